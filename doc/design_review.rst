@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written.
+Each finding below was shown by a failing case. The table gives the fix that
+went into the specification and the testbench run or flow run that covers
+it. Runs are named by their plusargs (``test=NAME``) in ``design.json``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An up frame whose down never comes (down cut short, two ups in a
+       row, a beam change inside a pair, samples stopping) held its slot
+       for ever. Two stuck slots lose every other pair, four lock the block,
+       and the stuck slot kept the root clock gate open.
+     - serious
+     - Frame control pairs only consecutive frames and frees a waiting up at
+       the next frame start that is not its down. The root gate ignores slot
+       state.
+     - ``test=errors``: each sequence, drop counters checked, a later good
+       pair committed exactly
+   * - R2
+     - A readout of beam b read and cleared a bin that the last commit of
+       beam b then wrote back with the old value added, so the bin was sent
+       twice and the pair landed in the next dwell.
+     - serious
+     - A readout starts only when frame control holds no complete pair of
+       its beam. Commits of other beams have priority at the banks. The
+       interface specification gives the readout's duration.
+     - ``test=readout``: requests during the last pair and during another
+       beam's commit, with random back-pressure
+   * - R3
+     - ``rst_n`` asserted in mid-traffic changed compute registers that the
+       register file reads at the asynchronous edge, and AXI still accepted
+       commands whose logic was in reset. The same held for ``aresetn``.
+     - serious
+     - Two-step reset per domain: the early reset closes the ports and is
+       seen by the other domain through a synchronizer; the late reset,
+       delayed on the domain's own clock, resets the rest. AXI ready is
+       withheld while the logic behind a register is not up.
+     - ``test=resets``: each reset alone and both, mid-traffic, at the
+       minimum length, from a random start, in both clock phases, with an
+       access in the first cycle after each reset
+   * - R4
+     - The overflow check saturated the first adder rank, so a = c = 20,000
+       in pass 0 gave 8,192 instead of 10,000.
+     - serious
+     - The adder ranks grow to 17 and 18 bits. The one-bit sign-extension
+       check applies only where a value is narrowed to 16 bits, after the
+       scale and after the twiddle product.
+     - ``test=datapath``: model cases ``r4_inphase``, ``r4_diag``,
+       ``r4_saturate`` with their overflow counts
+   * - R5
+     - ``rst_n`` in the middle of a fused pass left half the bins updated,
+       and its edge could disturb a macro access.
+     - moderate
+     - The accumulator banks are treated as undefined after reset and are
+       cleared (1,024 words in 256 cycles) before any commit or readout.
+     - ``test=resets``: reset in mid-commit, then a readout that holds
+       exactly the pairs committed after the clear
+   * - R6
+     - At one pair every 720 cycles the framer found too few free port-B
+       cycles, and the stall budget of the plan was too small.
+     - moderate
+     - The framer writes on whichever port is free; a full FIFO costs one
+       engine issue cycle.
+     - reference model schedule; ``test=rate720`` with no dropped frame
+   * - R7
+     - A twiddle format without +1.0 loses an LSB of every value above
+       16,384 at W^0, which the last up pass uses throughout.
+     - moderate
+     - Twiddles have 14 fraction bits, so W^0 is exactly 16,384.
+     - ``test=datapath``: model case ``r7_w0``
+   * - R8
+     - Keeping power bits 31:12 zeroes a tone below 8 ADC steps, however many
+       pairs are added.
+     - moderate
+     - Follows the requirement; the threshold is stated in the specification
+       and the integration notes.
+     - ``test=datapath``: model cases ``r8_threshold`` and ``r8_below``
+   * - R9
+     - The loop's data nets run up to 1.1 mm and the framer's writes up to
+       2.1 mm, longer than the plan assumed.
+     - moderate
+     - Repeaters are planned on those nets, and the macro clock is early.
+     - placed timing at the slow corner (``runs/``)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A pair of beam b reaching its commit while beam b is read out, with
+       the stream stalled, would split the pair across two readouts. A
+       waiting up could also hold a readout back.
+     - serious
+     - Only complete pairs hold a readout back. Once a readout runs, the
+       commit of a later pair of its beam waits until bin 255 is cleared;
+       frames that find no slot meanwhile are dropped and counted.
+     - ``test=readout``: readout of the beam being sampled, stalled after
+       word 100
+   * - S2
+     - Memory BIST left its pattern in the accumulator banks, and only
+       ``rst_n`` started a clear, so the first pairs were added to ones.
+     - serious
+     - The clear runs whenever ``bist_en`` falls too, and starts again if
+       ``bist_en`` rises during it; ``CLEAR_BUSY`` shows it.
+     - ``test=bist``: BIST ends by writing ones, then a pair and a readout
+   * - S3
+     - A reset took effect in its own domain before the other domain
+       stopped using its signals, so a half-reset register could send a
+       false command across.
+     - serious
+     - As R3: the other domain stops taking the signals before the late
+       reset changes them.
+     - ``test=resets``

@@ -1,0 +1,454 @@
+Interface of the spectral accumulator
+=====================================
+
+The block ``spa`` has two clocks, two resets and five port groups. Every
+input is sampled and every output is driven on the rising edge of its
+clock. Signal names are those of the RTL top ``rtl/spa.sv``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - west
+     - compute clock, 7.52 ns (133 MHz) in function, 40 ns in scan shift
+   * - ``rst_n``
+     - in
+     - west
+     - compute reset, active low, asynchronous assertion
+   * - ``aclk``
+     - in
+     - east
+     - register clock, 15.04 ns, rising edges on every second rising edge
+       of ``clk`` (same source, timed as synchronous)
+   * - ``aresetn``
+     - in
+     - east
+     - register reset, active low, asynchronous assertion
+
+Sample port (``clk``, west)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``smp_valid``
+     - 1
+     - a sample is presented in this cycle
+   * - ``smp_i``, ``smp_q``
+     - 12 each
+     - two's-complement I and Q
+   * - ``smp_frame_start``
+     - 1
+     - this sample is sample 0 of a new frame
+   * - ``smp_beam``
+     - 2
+     - beam of the frame, read with ``smp_frame_start``
+   * - ``smp_down``
+     - 1
+     - chirp direction of the frame (1 = down), read with
+       ``smp_frame_start``
+   * - ``smp_bad``
+     - 1
+     - this sample is flagged bad by the front end
+
+There is no back-pressure. The other sample inputs are ignored when
+``smp_valid`` is low, and ``smp_beam`` and ``smp_down`` are ignored on
+samples without ``smp_frame_start``. A frame is the sample with
+``smp_frame_start`` and the next 255 valid samples. Valid samples after the
+256th and before the next frame start are ignored.
+
+Result stream (``clk``, east)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``res_valid``
+     - out
+     - 1
+     - ``res_data`` holds a bin word
+   * - ``res_ready``
+     - in
+     - 1
+     - the SoC takes the word in this cycle if ``res_valid`` is high
+   * - ``res_data``
+     - out
+     - 64
+     - bin word: down-chirp sum in bits 63:32, up-chirp sum in bits 31:0
+   * - ``res_last``
+     - out
+     - 1
+     - high with the word of bin 255
+
+A readout sends the 256 bin words of one beam in bin order 0 to 255. A word
+is transferred in a cycle in which ``res_valid`` and ``res_ready`` are both
+high. Once ``res_valid`` is high it stays high, with ``res_data`` and
+``res_last`` unchanged, until the word is taken. ``res_ready`` may be held
+low for any time, and may be high without ``res_valid``.
+
+AXI4-Lite (``aclk``, east)
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Ports
+   * - write address
+     - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[7:0]``
+   * - write data
+     - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+   * - write response
+     - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
+   * - read address
+     - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[7:0]``
+   * - read data
+     - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+
+The slave handles one write and one read at a time, independently. A write
+is accepted in the cycle in which ``axi_awready`` and ``axi_wready`` are
+high together, which happens only when both ``axi_awvalid`` and
+``axi_wvalid`` are high and no write response is waiting. ``axi_bvalid``
+rises in the next cycle. A read is accepted when ``axi_arvalid`` and
+``axi_arready`` are high, and ``axi_rvalid`` rises in the next cycle. Address
+bits 1:0 are ignored. ``axi_wstrb`` is ignored: every write is a full word.
+An address outside the register map gives the response SLVERR (2'b10) and
+reads 0. Every other access gives OKAY (2'b00).
+
+A register write takes effect in the compute domain before its write
+response is given, so a read accepted after the response sees the effect.
+
+Registers
+---------
+
+The ``Domain`` column gives the clock domain of the logic behind each
+register. ``RW`` fields read back what was written. ``CMD`` registers act
+on a write and read as stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Domain
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - aclk
+     - RO
+     - 0x5350_4101
+     - block identifier
+   * - 0x04
+     - ``CTRL``
+     - aclk
+     - RW
+     - 0x0000_0001
+     - bit 0 ``ENABLE``: frames are accepted. Other bits read 0.
+   * - 0x08
+     - ``READOUT``
+     - clk
+     - CMD
+     - 0
+     - write: bits 1:0 ``BEAM``, request a readout of that beam. Read: bits
+       1:0 the beam of the last accepted request.
+   * - 0x0C
+     - ``STATUS``
+     - clk
+     - RO
+     - see below
+     - live state and sticky flags
+   * - 0x10
+     - ``CLEAR``
+     - clk
+     - CMD
+     - 0
+     - write with bit 0 set: clear the counters of 0x14 to 0x24 and the
+       sticky flags of ``STATUS``. Reads 0.
+   * - 0x14
+     - ``PAIR_CYCLES``
+     - clk
+     - RO
+     - 0
+     - bits 15:0 busy cycles of the last committed pair, bits 31:16 the
+       largest value since reset or ``CLEAR``
+   * - 0x18
+     - ``PAIRS``
+     - clk
+     - RO
+     - 0
+     - bits 15:0 pairs committed, saturating
+   * - 0x1C
+     - ``FRAME_DROPS``
+     - clk
+     - RO
+     - 0
+     - bits 15:0 frames dropped, saturating
+   * - 0x20
+     - ``PAIR_DROPS``
+     - clk
+     - RO
+     - 0
+     - bits 15:0 complete up frames freed without their down frame,
+       saturating
+   * - 0x24
+     - ``OVERFLOWS``
+     - clk
+     - RO
+     - 0
+     - bits 15:0 butterfly outputs that saturated, saturating
+
+``STATUS`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 0
+     - ``CLEAR_BUSY``
+     - the accumulator clear is running (1 after reset)
+   * - 1
+     - ``RO_PENDING``
+     - a readout request waits for its start condition
+   * - 2
+     - ``RO_ACTIVE``
+     - a readout is running
+   * - 5:4
+     - ``RO_BEAM``
+     - beam of the pending or running readout
+   * - 6
+     - ``ENGINE_BUSY``
+     - the FFT engine runs a frame
+   * - 7
+     - ``BIST``
+     - ``bist_en`` is high (registered)
+   * - 11:8
+     - ``SLOT_USED``
+     - working-memory slots in use, one bit each
+   * - 16
+     - ``BF_OVERFLOW``
+     - sticky: a butterfly output saturated
+   * - 17
+     - ``ACC_SATURATED``
+     - sticky: an accumulator bin saturated
+
+Frame counting
+~~~~~~~~~~~~~~
+
+A frame that starts while ``ENABLE`` is 0, or while the compute domain is
+in reset or in BIST, is ignored and not counted. Every other frame start is
+counted once, as a committed pair's frame or in ``FRAME_DROPS``:
+
+- a frame that finds no free slot (dropped whole);
+- a down frame whose previous frame start was not a complete, good up
+  frame of the same beam;
+- a frame cut short by a frame start before its 256th sample;
+- a frame with ``smp_bad`` on any of its 256 samples.
+
+``PAIR_DROPS`` counts good complete up frames that are freed because the
+next frame start was not their down frame, or because that down frame was
+dropped. ``PAIRS`` counts committed pairs.
+
+BIST port (``clk``, south)
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``bist_en``
+     - in
+     - 1
+     - the macros are under test; functional use stops
+   * - ``bist_sel``
+     - in
+     - 4
+     - macro and port: 0 to 3 working bank 0 to 3 port A, 4 to 7
+       accumulator bank 0 to 3, 8 to 11 working bank 0 to 3 port B, 12 to 15
+       none
+   * - ``bist_men``, ``bist_wen``, ``bist_ren``
+     - in
+     - 1 each
+     - memory enable, write and read, as the macro's pins
+   * - ``bist_addr``
+     - in
+     - 8
+     - word address
+   * - ``bist_din``, ``bist_bm``
+     - in
+     - 64 each
+     - write data and bit mask; a working bank uses bits 31:0
+   * - ``bist_dout``
+     - out
+     - 64
+     - read data; bits 63:32 read 0 for a working bank
+
+Every BIST input is registered once in the block, and ``bist_dout`` is
+driven from a register. An access presented before rising edge N is done
+by the macro at edge N+1, and read data appear on ``bist_dout`` after edge
+N+3, where they stay until the next read completes. Accesses are taken
+only in cycles in which the registered ``bist_en`` is high, so the first
+access may be presented one cycle after ``bist_en`` rises.
+
+Scan and test (south)
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``scan_en``
+     - in
+     - shift enable of the scan chains
+   * - ``test_mode``
+     - in
+     - forces every clock gate on, and makes the synchronized resets follow
+       ``rst_n`` and ``aresetn`` directly
+   * - ``scan_in[7:0]``
+     - in
+     - chain inputs; chains 0 to 5 on ``clk``, 6 and 7 on ``aclk``
+   * - ``scan_out[7:0]``
+     - out
+     - chain outputs, tied low in the RTL and connected by the flow
+
+Both ``scan_en`` and ``test_mode`` are 0 in functional use.
+
+Readout
+-------
+
+A write to ``READOUT`` requests a readout of beam ``BEAM``. The request is
+taken only when no readout is pending or running, the compute domain is
+out of reset and ``bist_en`` is low. Otherwise the write completes with
+OKAY and is ignored. A taken request is pending until both of these hold:
+
+- the accumulator clear is finished;
+- frame control holds no complete pair of that beam, that is no down
+  frame of the beam that has all 256 samples and waits for, or runs, its
+  commit.
+
+A waiting up frame, or a down frame still arriving, does not hold the
+readout back. Once the readout starts, the commit of every later pair of
+the same beam waits until bin 255 has been read and cleared. Frames that
+find no free slot meanwhile are dropped whole and counted.
+
+The readout reads each bin word, clears it to 0 and sends it. The commits
+of other beams have priority at the accumulator banks, so the stream can
+pause during their commits. The readout ends when the word of bin 255 is
+taken. With ``res_ready`` held high and no commit of another beam, it
+takes at most 270 cycles of ``clk`` from its start.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - framer write and engine access to one working bank
+     - never the same word, since a frame being written owns its slot. The
+       framer uses whichever port the engine leaves free; if neither is free
+       and its FIFO is full, the engine skips one issue cycle.
+   * - commit and readout of another beam
+     - the commit takes the bank; the readout waits for a free bank cycle
+   * - commit and readout of the same beam
+     - a readout starts only with no complete pair of the beam; a commit
+       that becomes due while it runs waits until bin 255 is cleared
+   * - readout and ``res_ready`` low
+     - the stream holds its word; the readout pauses, and so does the
+       commit of a later pair of that beam
+   * - two readout requests
+     - the second is ignored while the first is pending or running
+   * - ``CLEAR`` and a counter increment in the same cycle of ``clk``
+     - the clear wins and the increment is counted after it (the counter
+       reads 1)
+   * - ``CLEAR`` and a sticky flag set in the same cycle
+     - the flag is set
+   * - write to ``CTRL`` and a frame start in the same cycle of ``clk``
+     - the frame sees the old value
+   * - AXI read and write in the same cycle
+     - independent; a read of a register written in the same cycle returns
+       the old value
+   * - ``bist_en`` and functional use
+     - BIST wins. Raising ``bist_en`` frees every slot without counting,
+       stops the engine, cancels a pending readout and stops a running one.
+       A word already on ``res_data`` is still held until taken; no further
+       word is sent and ``res_last`` is not sent. When ``bist_en`` falls, the
+       accumulator clear runs before any commit or readout.
+   * - ``bist_en`` during the accumulator clear
+     - the clear stops and runs again, whole, when ``bist_en`` falls
+
+Resets
+------
+
+Each reset is asserted asynchronously at its pin. Inside the block it is
+applied in two steps. First the ports of its domain close and the other
+domain stops using its signals. Then, a fixed number of its own clock
+cycles later, its registers are reset, on its own clock. Both clocks must
+run during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Compute domain (``clk``)
+     - Register domain (``aclk``)
+   * - ``rst_n`` falls
+     - at once: ``res_valid`` low, samples ignored. After 8 cycles of
+       ``clk``: all compute registers reset, readout and frames lost,
+       counters 0.
+     - within 3 cycles of ``aclk``: accesses to compute-domain registers
+       get no ready; ``ID`` and ``CTRL`` still answer
+   * - ``rst_n`` rises
+     - 10 cycles of ``clk`` later the compute registers leave reset and the
+       accumulator clear starts (256 cycles, ``CLEAR_BUSY`` high). Samples
+       before then are ignored; frames that start during the clear are
+       taken, and their commit waits for the clear.
+     - within 3 cycles of ``aclk`` after that, compute-domain registers
+       answer again
+   * - ``aresetn`` falls
+     - within 3 cycles of ``clk``: commands and ``CTRL`` are no longer taken
+       from the register domain; ``ENABLE`` keeps its last value
+     - at once: every AXI ready low, no response starts. After 4 cycles of
+       ``aclk``: register-domain registers reset (``CTRL.ENABLE`` = 1)
+   * - ``aresetn`` rises
+     - within 3 cycles of ``clk`` after the register domain leaves reset,
+       commands and ``CTRL`` are taken again
+     - 6 cycles of ``aclk`` later the registers leave reset and the slave
+       accepts accesses
+
+An access accepted before its domain's registers are reset completes
+normally, and a response or read data in flight at the reset are dropped.
+A readout request accepted just before ``rst_n`` falls may start; the
+reset then stops it.
+
+Minimum lengths: ``rst_n`` must stay low for at least 16 cycles of
+``clk`` (120.3 ns), and ``aresetn`` for at least 8 cycles of ``aclk``
+(120.3 ns). This covers the 8-cycle step before the compute registers are
+reset, the 4-cycle step in the register domain, the three-cycle view of each
+domain's reset by the other, and the write-group FIFO, engine pipeline,
+stream and AXI handshakes, all of which are cleared by the register reset.
+Both resets may be asserted and released in any order and at any time.

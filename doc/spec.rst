@@ -1,0 +1,411 @@
+Spectral accumulator specification
+==================================
+
+The spectral accumulator ``spa`` takes the dechirped samples of a coherent
+wind lidar, windows each 256-sample chirp, runs a 256-point radix-4 FFT over
+it and adds the power spectrum of every good up/down chirp pair into per-beam
+bins. The SoC reads the bins of one beam at a time over a 64-bit stream, and
+controls the block through an AXI4-Lite register file. It is one flat level on
+IHP SG13G2 with a 133 MHz compute clock and eight SRAM macros. Ports,
+registers and the outcome of every conflict are given in the interface
+specification (``doc/interface.rst``).
+
+Data flow
+---------
+
+Samples arrive at 80 MS/s, about 3 cycles in 5 of the 7.52 ns clock, so one
+pair of frames (up chirp, then down chirp) takes 851.2 cycles to arrive.
+
+- The sample input stage registers the port on the ungated clock and opens the
+  root clock gate.
+- The framer windows I and Q, collects four consecutive samples into a write
+  group and writes the group to the four working banks in one cycle, through
+  a FIFO of 8 groups.
+- Frame control gives each frame a slot of the working memory, checks its
+  length and flags, and pairs an up frame only with the down frame directly
+  after it on the same beam.
+- The FFT engine runs four radix-4 passes in place over a complete frame, one
+  butterfly per cycle: port A of each bank reads, the read permutation turns
+  bank order into lane order, the butterfly computes, the write permutation
+  turns it back and port B writes.
+- An up spectrum stays in its slot. The last pass of the matching down frame
+  is fused with the commit. Its outputs, and the up words of the same bins read
+  on port B, go through four power units into the accumulator, which adds
+  them with saturation into the beam's bins.
+- A readout reads one beam's 256 bins in order, clears each one and sends it
+  on the result stream.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Contents
+   * - Sample input
+     - ``spa_sample_in``
+     - port registers on the ungated clock, wake request
+   * - Framer
+     - ``spa_framer``, ``spa_hann_rom``
+     - window table, two 12 x 16 multipliers, group assembly, 8-group FIFO,
+       port choice
+   * - Frame control
+     - ``spa_frame_ctrl``
+     - four slot states, pairing, length and flag checks, job queue, drop
+       counters
+   * - Pass sequencer
+     - ``spa_pass_seq``
+     - butterfly order, bank mapping, addresses, twiddle exponents, turnaround
+       guard, busy-cycle count
+   * - Permutations
+     - ``spa_perm`` (two)
+     - registered 4 x 4 rotation at 32 bits
+   * - Butterfly
+     - ``spa_butterfly``, ``spa_cmul`` (three), ``spa_twiddle_rom``
+     - 4-point DFT, scale by 1/4, overflow check, three complex multipliers
+   * - Power units
+     - ``spa_power`` (four)
+     - I^2 + Q^2, bits 31:12
+   * - Accumulator
+     - ``spa_accum``
+     - bank schedule, 32-bit saturating read-add-write, clear, readout access
+   * - Readout
+     - ``spa_readout``
+     - request handling, bin order, result stream with skid buffer
+   * - Register file
+     - ``spa_regs``, ``spa_status``
+     - AXI4-Lite slave on ``aclk``; on ``clk`` the command copies, counters
+       and sticky flags
+   * - BIST access
+     - ``spa_bist``
+     - registered BIST bus to all eight macros, read-back select
+   * - Resets and clocks
+     - ``spa_reset_ctrl``, ``spa_reset_sync``, ``spa_sync``,
+       ``spa_clock_gate``
+     - reset sequencing of both domains, synchronizers, root clock gate
+   * - Memories
+     - ``spa_wm_ram``, ``spa_acc_ram``
+     - one wrapper per macro type
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Rule
+   * - Sample I, Q
+     - signed 12 bit
+     - from the port
+   * - Window coefficient
+     - unsigned 16 bit
+     - ``w[n] = round(65535 * (1 - cos(2 pi n / 256)) / 2)``, so w[0] = 0,
+       w[128] = 65535, w[256 - n] = w[n]
+   * - Windowed sample
+     - signed 16 bit
+     - ``(x * w[n] + 2048) >>> 12``, the top 16 bits of the 28-bit product
+       rounded half up. The range is -32767 to 32751, so it never overflows.
+   * - Working word
+     - {I[15:0], Q[15:0]}
+     - I in bits 31:16
+   * - Twiddle
+     - signed 16 bit, 14 fraction bits
+     - ``W^e = round(16384 * cos(2 pi e / 256)) - j round(16384 * sin(2 pi e /
+       256))``, so W^0 = 16384 + j0 = +1.0 exactly
+   * - Butterfly sums
+     - 17 then 18 bit
+     - never clipped
+   * - Power
+     - unsigned 20 bit
+     - bits 31:12 of I^2 + Q^2
+   * - Bin
+     - unsigned 32 bit
+     - saturating at 0xFFFF_FFFF
+
+The butterfly of a pass takes the four operands a, b, c, d at positions n,
+n+S, n+2S, n+3S (stride S = 64, 16, 4, 1 in passes 0 to 3) and forms:
+
+- first rank (17 bit): t0 = a + c, t1 = a - c, t2 = b + d, t3 = b - d;
+- second rank (18 bit): u0 = t0 + t2, u2 = t0 - t2, u1 = t1 - j t3,
+  u3 = t1 + j t3, where -j (x + jy) = y - jx;
+- scale: ``v = (u + 2) >>> 2`` on each component, formed at 17 bits;
+- twiddle: y0 = v0, and y_q = v_q W^(q e) for q = 1, 2, 3, each component
+  formed as ``(sum of products + 8192) >>> 14`` at 17 bits.
+
+Overflow can occur only where a value is narrowed to 16 bits: after the scale
+(131,070 / 4 rounds to 32,768) and after the twiddle product (a component can
+reach 46,341). At these two points the value is kept one bit wider than its
+result, and when its top two bits differ it saturates to 32,767 or -32,768,
+``STATUS.BF_OVERFLOW`` is set and ``OVERFLOWS`` counts the output. This is the
+overflow check by one-bit sign extension of the reference course (Kemnitz,
+Entwurf digitaler Schaltungen F2, Handwerkszeug Teil 1, section 4.6,
+exercise 4.4: bit n exclusive-or bit n-1 of the widened value shows the
+overflow). The adders and multipliers follow sections 4.1 and 4.3 of the
+same course where synthesis needs a structure. The adder ranks
+grow instead, so a legal sum (a = c = 20,000 in pass 0, say) is never clipped.
+Since W^0 is exactly 16384, a product with it returns v unchanged. y0 takes no
+twiddle at all.
+
+The twiddle exponent of a butterfly is e = j 4^p, where j is its position n
+modulo S in pass p. Pass 3 has j = 0, so the up frame's last pass multiplies by
+W^0 throughout, as does every butterfly with j = 0.
+
+The FFT scales by 1/4 in each pass, 1/256 in all. A complex tone of amplitude A
+ADC steps, windowed (coherent gain 0.5, scale 16), gives a bin of about 8 A,
+and a power of 64 A^2. Bits 31:12 of the power are kept, so a tone below
+A = 8 steps (power below 4096) adds 0 to its bin however many pairs are added.
+This weak-tone threshold follows the requirement and is stated in the
+integration notes.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Organization
+   * - Working bank (WM)
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4
+     - 4 slots x 64 words of {I, Q}
+   * - Accumulator bank (ACC)
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 4
+     - 4 beams x 64 bins of {down[31:0], up[31:0]}
+
+Working-bank mapping: a frame position n (0 to 255) has base-4 digits d3 d2 d1
+d0. It lies in bank (d0 + d1 + d2 + d3) mod 4 at address {slot[1:0], n[7:2]}.
+The four operands of a butterfly differ in one digit only, and so do the four
+samples of a write group, so each touches every bank once. With r =
+(digit sum of the butterfly's first position) mod 4, operand q lies in bank
+(r + q) mod 4. The read permutation gives lane q the word of bank (r + q)
+mod 4, and the write permutation gives bank b the result of lane (b - r) mod 4.
+
+Accumulator mapping: bin k of beam b lies in bank k mod 4 at address {b[1:0],
+k[7:2]}. The FFT output is digit-reversed: position n = d3 d2 d1 d0 holds bin k
+= d0 d1 d2 d3.
+
+Macro pins: BM and the DLY pins are tied high, functional access uses port A
+and port B of the working banks and the single port of the accumulator banks,
+and the BIST pins carry the registered BIST bus. Every DOUT bit is captured by
+a register beside the macro with no logic ahead of it, since clock to DOUT is
+5.25 to 5.5 ns at the slow corner.
+
+Pass sequencing
+---------------
+
+A job is one complete frame in its slot. An up frame runs passes 0 to 3. A
+down frame runs passes 0 to 2 and then the fused pass, which is pass 3 with the
+commit. Jobs run in the order in which their frames became complete.
+
+Within passes 0 to 2, butterfly i (0 to 63) takes the first position formed by
+inserting a 0 digit at digit 3 - p of i. Pass 3 takes position 4i. The fused
+pass takes i = 0, 16, 32, 48, 1, 17, 33, 49, 2, and so on (i = 16 (t mod 4) +
+t div 4 for step t), so that consecutive butterflies feed accumulator banks 0,
+1, 2, 3 in turn.
+
+Pass loop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - read address register loaded (port A)
+   * - 1
+     - working banks read
+   * - 2
+     - DOUT captured beside the macros
+   * - 3
+     - read permutation register, at the butterfly
+   * - 4
+     - first adder rank
+   * - 5
+     - second adder rank, -j rotation, scale by 1/4
+   * - 6
+     - twiddle products
+   * - 7
+     - product sums, rounding and saturation
+   * - 8
+     - write permutation register (port B)
+   * - 9
+     - working banks written
+
+A pass starts only when the previous pass of the same frame has written its
+last word, so every read finds the last write to its word. The turnaround from
+the last issue of one pass to the first of the next is therefore 9 cycles. The
+next job may start right after the last issue of the previous one, since it
+uses another slot. An assertion in the sequencer checks that no read meets a
+pending write to its word.
+
+Framer writes and stalls
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each cycle the framer writes the oldest group of its FIFO on port A if the
+engine issues no read in that cycle, else on port B if no engine write is due.
+In passes 0 to 3 both ports are busy in steady state. When the FIFO holds 8
+groups, the sequencer issues nothing for one cycle, which gives port A to the
+framer. Such a skipped cycle is a bubble that moves down the pipeline, so no
+read or write of the pass is reordered. In the fused pass port A reads on even
+cycles and port B on odd cycles, so the framer always finds a port and the
+fused pass is never interrupted.
+
+A frame becomes a job only after its last write group has been written to the
+banks.
+
+Fused pass and commit
+~~~~~~~~~~~~~~~~~~~~~
+
+The fused pass issues one butterfly every second cycle. In the issue cycle
+port A reads the down operands; in the next cycle port B reads the up words at
+the same addresses in the up frame's slot. Both pass the read permutation, one
+cycle apart. The up words are delayed to meet the butterfly outputs of the same
+bins, and each of the four power units takes the down word of its lane in one
+cycle and the up word in the next.
+
+Butterfly i of pass 3 gives bins k = 64 q + 16 i0 + 4 i1 + i2 for lanes q =
+0 to 3, where i = 16 i2 + 4 i1 + i0. All four lie in bank i2 at addresses
+{beam, q, i0, i1}. In the fused order, each bank gets four bins every 8 cycles
+and reads them in four cycles, then writes the four sums in the next four, so
+the commit uses every bank cycle. A sum saturates at 0xFFFF_FFFF and sets
+``STATUS.ACC_SATURATED``.
+
+A fused pass starts only when the accumulator clear is finished and no readout
+of the pair's beam is running; while it waits, the engine waits.
+
+Accumulator clear
+~~~~~~~~~~~~~~~~~
+
+The accumulator banks are undefined after power-up, after ``rst_n`` and after
+BIST. After ``rst_n`` is released, and whenever ``bist_en`` falls, the block
+writes 0 to all 1,024 bin words, four banks at a time, in 256 cycles.
+``STATUS.CLEAR_BUSY`` is high from reset, or from the rise of ``bist_en``,
+until the clear is done. No commit or readout starts before then.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Per pair
+     - Cycles
+   * - up frame, 4 passes of 64 butterflies
+     - 256
+   * - down frame, 3 passes of 64
+     - 192
+   * - fused pass at half rate
+     - 128
+   * - turnarounds, 6 of 9 cycles inside the jobs and the drain of 2 jobs
+     - 72
+   * - framer bubbles at one pair every 720 cycles (model)
+     - 25 at most
+   * - total
+     - 673
+
+The requirement is one pair every 720 cycles or fewer, against 851 cycles of
+input. The engine counts its busy cycles for each pair (issue cycles,
+bubbles, turnarounds and drain, from the up job's first issue to the down
+job's last write, not waits for input) into ``PAIR_CYCLES``. The testbench's
+sustained workload prints ``FIGURE pair_cycles N`` with the largest value of
+the run. The reference model (``model/``) gives the cycles per pair at both
+rates and the FIFO's peak.
+
+Frame control
+-------------
+
+Each slot is free, filling, ready (complete, waiting for the engine), running
+or held (an up spectrum waiting for its down). At a frame start:
+
+- a down frame is taken only if the previous frame start was a complete, good
+  up frame of the same beam, which is then its partner;
+- any other frame start frees a waiting up frame and counts it in
+  ``PAIR_DROPS``;
+- an up frame, or a down frame with a partner, takes the lowest free slot, or
+  is dropped whole if none is free.
+
+A frame is complete at its 256th sample. A frame cut short by a frame start, or
+with ``smp_bad`` on any of its samples, is dropped when that is known; a down
+frame's partner is then freed too. A good complete up frame becomes a job; a
+good complete down frame becomes a job with its partner. A slot is freed when
+its frame is dropped and no job of it runs, when an up frame's partner is
+freed, or after a commit (both slots). So no slot is held for ever, and in
+normal running at most three slots are in use.
+
+Clocks, resets and gating
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+   * - ``clk``
+     - 7.52 ns
+     - 40 ns
+   * - ``aclk``
+     - 15.04 ns, rising with every second rising edge of ``clk``
+     - 40 ns
+
+``aclk`` comes from the same source as ``clk`` and is timed as synchronous,
+with no clock groups and no data synchronizers between the two. Values cross
+as levels or as toggles: a command written on ``aclk`` flips a toggle register,
+and the compute domain acts when its copy differs.
+
+Each reset is applied in two steps (``spa_reset_ctrl``). A reset synchronizer
+(asynchronous assertion, release after two stages) gives the early reset, which
+closes the domain's ports at once and is seen by the other domain through a
+two-stage synchronizer. A shift register on the domain's own clock delays it by
+8 cycles of ``clk`` (4 of ``aclk``) into the late reset, which resets every
+other register of the domain. So the other domain has stopped taking this
+domain's outputs before they change, and every register whose output crosses
+is reset on its own clock. On release the late reset follows the early one by
+the same delay. A domain that sees the other in reset holds its copies of the
+other's commands and configuration, and resynchronizes its toggle copies on
+the other's release without acting on them. The interface specification gives
+what each port does and the minimum length of each reset.
+
+A root clock gate (``spa_clock_gate`` on sg13g2_slgcp_1) sits beside the
+``clk`` pin. It stops the compute datapath, macros included, when the engine,
+framer, accumulator, readout and BIST bus are idle, the write FIFO is empty,
+and no command is waiting. A waiting up spectrum or a frame cut off by stopped
+samples does not hold it open, since their state is held in registers. The
+sample input stage, the reset logic and the command toggle copies stay on the
+ungated clock. Synthesis adds enable-based gates below the root, in the
+register file too. Every gate is forced on by ``test_mode``.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - ``clk`` 7.52 ns, ``aclk`` 15.04 ns
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - both 40 ns
+
+Every flip-flop is a scan flip-flop, in 8 chains, each within one clock domain
+(chains 0 to 5 on ``clk``, 6 and 7 on ``aclk``). The scan ports stand in the
+RTL, with ``scan_out`` tied low until the flow stitches the chains.
+``test_mode`` forces the clock gates on and makes the reset logic follow the
+reset pins.
+
+BIST reaches each macro through its own BIST pins, whose multiplexer the macro
+holds. The block registers the BIST bus once in each direction, so the memory
+test controller sees the fixed latency that the interface specification
+gives.
