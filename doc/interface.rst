@@ -357,8 +357,15 @@ find no free slot meanwhile are dropped whole and counted.
 The readout reads each bin word, clears it to 0 and sends it. The commits
 of other beams have priority at the accumulator banks, so the stream can
 pause during their commits. The readout ends when the word of bin 255 is
-taken. With ``res_ready`` held high and no commit of another beam, it
-takes at most 270 cycles of ``clk`` from its start.
+taken. With ``res_ready`` held high it takes 259 cycles of ``clk`` from
+its start, and up to 390 when a commit of another beam overlaps it.
+
+Beam-switch gap: the last pair of a dwell is committed at most 367 cycles
+after the dwell's last sample, and a readout requested by then ends 627
+cycles (4.71 us) after that sample with ``res_ready`` high. A gap of 640
+cycles between dwells keeps the readout inside the gap. A shorter gap loses
+nothing, since the next beam's first commit comes at least 851 cycles after
+its first sample.
 
 Where requests meet
 -------------------

@@ -144,7 +144,13 @@ result, and when its top two bits differ it saturates to 32,767 or -32,768,
 overflow check by one-bit sign extension of the reference course (Kemnitz,
 Entwurf digitaler Schaltungen F2, Handwerkszeug Teil 1, section 4.6,
 exercise 4.4: bit n exclusive-or bit n-1 of the widened value shows the
-overflow). The adders and multipliers follow sections 4.1 and 4.3 of the
+overflow). ``OVERFLOWS`` counts one for each butterfly output (lane) in
+which either component saturated at either point. The window keeps every
+value of a frame from the sample port at or below about 23,200 in magnitude
+(the model's largest is 23,166), so no frame from the port saturates; the
+check guards the format, and it is tested at the butterfly's own ports. The
+wider adder ranks are still needed, since later passes reach a first-rank sum
+of 42,806. The adders and multipliers follow sections 4.1 and 4.3 of the
 same course where synthesis needs a structure. The adder ranks
 grow instead, so a legal sum (a = c = 20,000 in pass 0, say) is never clipped.
 Since W^0 is exactly 16384, a product with it returns v unchanged. y0 takes no
@@ -158,6 +164,8 @@ The FFT scales by 1/4 in each pass, 1/256 in all. A complex tone of amplitude A
 ADC steps, windowed (coherent gain 0.5, scale 16), gives a bin of about 8 A,
 and a power of 64 A^2. Bits 31:12 of the power are kept, so a tone below
 A = 8 steps (power below 4096) adds 0 to its bin however many pairs are added.
+At A = 8 the result depends on bin and phase (the model gives 0 in 30 of 768
+cases); from A = 9 a tone always adds to its bin.
 This weak-tone threshold follows the requirement and is stated in the
 integration notes.
 
@@ -240,8 +248,11 @@ Pass loop:
      - working banks written
 
 A pass starts only when the previous pass of the same frame has written its
-last word, so every read finds the last write to its word. The turnaround from
-the last issue of one pass to the first of the next is therefore 9 cycles. The
+last word, so every read finds the last write to its word. The first issue of a
+pass is therefore 9 cycles after the last issue of the one before, with 8 idle
+cycles between. The model shows that passes 0 to 2 would need less, but the
+fused pass needs the whole gap, since its port-B reads would otherwise meet the
+last writes of pass 2. The
 next job may start right after the last issue of the previous one, since it
 uses another slot. An assertion in the sequencer checks that no read meets a
 pending write to its word.
@@ -300,19 +311,27 @@ Throughput
      - Cycles
    * - up frame, 4 passes of 64 butterflies
      - 256
+   * - up frame, 3 turnarounds of 8 idle cycles and the drain of the last
+       pass
+     - 32
    * - down frame, 3 passes of 64
      - 192
+   * - down frame, 3 turnarounds, the fused pass's last issue and the drain
+       through the power units and the accumulator
+     - 38
    * - fused pass at half rate
-     - 128
-   * - turnarounds, 6 of 9 cycles inside the jobs and the drain of 2 jobs
-     - 72
-   * - framer bubbles at one pair every 720 cycles (model)
-     - 25 at most
-   * - total
-     - 673
+     - 127
+   * - framer bubbles, largest at one pair every 720 cycles (model)
+     - 14
+   * - total, largest in the model
+     - 659
 
 The requirement is one pair every 720 cycles or fewer, against 851 cycles of
-input. The engine counts its busy cycles for each pair (issue cycles,
+input. The reference model gives 652 cycles at most at 80 MS/s and 659 at one
+pair every 720 cycles, a margin of 8.5%. Its write FIFO reaches 8 groups at
+both rates, and all four slots are in use for a few cycles of each pair at the
+720-cycle rate, since the next down frame starts 360 cycles after the previous
+one ends and its commit ends at 367. The engine counts its busy cycles for each pair (issue cycles,
 bubbles, turnarounds and drain, from the up job's first issue to the down
 job's last write, not waits for input) into ``PAIR_CYCLES``. The testbench's
 sustained workload prints ``FIGURE pair_cycles N`` with the largest value of
@@ -337,8 +356,8 @@ with ``smp_bad`` on any of its samples, is dropped when that is known; a down
 frame's partner is then freed too. A good complete up frame becomes a job; a
 good complete down frame becomes a job with its partner. A slot is freed when
 its frame is dropped and no job of it runs, when an up frame's partner is
-freed, or after a commit (both slots). So no slot is held for ever, and in
-normal running at most three slots are in use.
+freed, or after a commit (both slots). So no slot is held for ever. At 80 MS/s
+at most three slots are in use.
 
 Clocks, resets and gating
 -------------------------
