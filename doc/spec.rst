@@ -103,8 +103,9 @@ Number formats
      - from the port
    * - Window coefficient
      - unsigned 16 bit
-     - ``w[n] = round(65535 * (1 - cos(2 pi n / 256)) / 2)``, so w[0] = 0,
-       w[128] = 65535, w[256 - n] = w[n]
+     - ``w[n] = round(65535 * (1 - cos(2 pi n / 256)) / 2)``, rounded half
+       up with the cosine taken exactly, so w[0] = 0, w[64] = 32768,
+       w[128] = 65535 and w[256 - n] = w[n]
    * - Windowed sample
      - signed 16 bit
      - ``(x * w[n] + 2048) >>> 12``, the top 16 bits of the 28-bit product
@@ -138,7 +139,7 @@ n+S, n+2S, n+3S (stride S = 64, 16, 4, 1 in passes 0 to 3) and forms:
 
 Overflow can occur only where a value is narrowed to 16 bits: after the scale
 (131,070 / 4 rounds to 32,768) and after the twiddle product (a component can
-reach 46,341). At these two points the value is kept one bit wider than its
+reach 46,340). At these two points the value is kept one bit wider than its
 result, and when its top two bits differ it saturates to 32,767 or -32,768,
 ``STATUS.BF_OVERFLOW`` is set and ``OVERFLOWS`` counts the output. This is the
 overflow check by one-bit sign extension of the reference course (Kemnitz,

@@ -1,0 +1,8 @@
+// Sizes shared by the spectral accumulator modules.
+package spa_pkg;
+
+  localparam int LANES = 4;   // butterfly lanes and working banks
+  localparam int SLOTS = 4;   // frame slots in the working memory
+  localparam int BEAMS = 4;   // beams in the accumulator
+
+endpackage
