@@ -254,8 +254,15 @@ Frame counting
 ~~~~~~~~~~~~~~
 
 A frame that starts while ``ENABLE`` is 0, or while the compute domain is
-in reset or in BIST, is ignored and not counted. Every other frame start is
-counted once, as a committed pair's frame or in ``FRAME_DROPS``:
+in reset or in BIST, is ignored and not counted. Such a frame start still
+ends the frame before it (cut short if it had fewer than 256 samples) and
+frees a waiting up frame, so no up frame is held while frames are disabled.
+Every other frame start is counted exactly once: as a frame of a committed
+pair (``PAIRS`` counts the pair), in ``PAIR_DROPS`` or in ``FRAME_DROPS``,
+so frames counted = 2 ``PAIRS`` + ``PAIR_DROPS`` + ``FRAME_DROPS`` once the
+engine is idle.
+
+``FRAME_DROPS`` counts:
 
 - a frame that finds no free slot (dropped whole);
 - a down frame whose previous frame start was not a complete, good up
@@ -266,6 +273,9 @@ counted once, as a committed pair's frame or in ``FRAME_DROPS``:
 ``PAIR_DROPS`` counts good complete up frames that are freed because the
 next frame start was not their down frame, or because that down frame was
 dropped. ``PAIRS`` counts committed pairs.
+
+Two drops at one frame start are counted in consecutive cycles. A slot freed
+at a frame start can be taken by the frame that starts.
 
 BIST port (``clk``, south)
 --------------------------
@@ -434,8 +444,8 @@ run during a reset.
        accumulator clear starts (256 cycles, ``CLEAR_BUSY`` high). Samples
        before then are ignored; frames that start during the clear are
        taken, and their commit waits for the clear.
-     - within 3 cycles of ``aclk`` after that, compute-domain registers
-       answer again
+     - compute-domain registers answer again 4 to 5 cycles of ``aclk``
+       after that
    * - ``aresetn`` falls
      - within 3 cycles of ``clk``: commands and ``CTRL`` are no longer taken
        from the register domain; ``ENABLE`` keeps its last value
@@ -444,8 +454,9 @@ run during a reset.
    * - ``aresetn`` rises
      - within 3 cycles of ``clk`` after the register domain leaves reset,
        commands and ``CTRL`` are taken again
-     - 6 cycles of ``aclk`` later the registers leave reset and the slave
-       accepts accesses
+     - 6 cycles of ``aclk`` later the registers leave reset. The slave
+       accepts its first access at the 9th rising edge of ``aclk`` after
+       ``aresetn`` rises.
 
 An access accepted before its domain's registers are reset completes
 normally, and a response or read data in flight at the reset are dropped.

@@ -399,8 +399,9 @@ A root clock gate (``spa_clock_gate`` on sg13g2_slgcp_1) sits beside the
 framer, accumulator, readout and BIST bus are idle, the write FIFO is empty,
 and no command is waiting. A waiting up spectrum or a frame cut off by stopped
 samples does not hold it open, since their state is held in registers. The
-sample input stage, the reset logic and the command toggle copies stay on the
-ungated clock. Synthesis adds enable-based gates below the root, in the
+sample input stage and the reset logic stay on the ungated clock. A command
+waiting in the register domain opens the gate, so the compute domain's copy
+of its toggle follows it at the next gated edge. Synthesis adds enable-based gates below the root, in the
 register file too. Every gate is forced on by ``test_mode``.
 
 Modes and test

@@ -1,0 +1,223 @@
+// AXI4-Lite register file on the register clock.
+module spa_regs (
+  input  logic        aclk,
+  input  logic        early_n,
+  input  logic        late_n,
+  input  logic        compute_up_sync,
+
+  input  logic        axi_awvalid,
+  output logic        axi_awready,
+  input  logic [7:0]  axi_awaddr,
+  input  logic        axi_wvalid,
+  output logic        axi_wready,
+  input  logic [31:0] axi_wdata,
+  input  logic [3:0]  axi_wstrb,
+  output logic        axi_bvalid,
+  input  logic        axi_bready,
+  output logic [1:0]  axi_bresp,
+  input  logic        axi_arvalid,
+  output logic        axi_arready,
+  input  logic [7:0]  axi_araddr,
+  output logic        axi_rvalid,
+  input  logic        axi_rready,
+  output logic [31:0] axi_rdata,
+  output logic [1:0]  axi_rresp,
+
+  output logic        ctrl_enable,
+  output logic        readout_toggle,
+  output logic [1:0]  readout_beam,
+  output logic        clear_toggle,
+
+  input  logic [31:0] status,
+  input  logic [1:0]  readout_last_beam,
+  input  logic [31:0] pair_cycles,
+  input  logic [15:0] pairs,
+  input  logic [15:0] frame_drops,
+  input  logic [15:0] pair_drops,
+  input  logic [15:0] overflows
+);
+
+  // REGISTER MAP
+  localparam logic [31:0] ID_VALUE = 32'h5350_4101;
+  localparam logic [1:0]  OKAY = 2'b00;
+  localparam logic [1:0]  SLVERR = 2'b10;
+
+  // index is address bits 7:2
+  localparam logic [5:0] ID = 6'h00;
+  localparam logic [5:0] CTRL = 6'h01;
+  localparam logic [5:0] READOUT = 6'h02;
+  localparam logic [5:0] STATUS = 6'h03;
+  localparam logic [5:0] CLEAR = 6'h04;
+  localparam logic [5:0] PAIR_CYCLES = 6'h05;
+  localparam logic [5:0] PAIRS = 6'h06;
+  localparam logic [5:0] FRAME_DROPS = 6'h07;
+  localparam logic [5:0] PAIR_DROPS = 6'h08;
+  localparam logic [5:0] OVERFLOWS = 6'h09;
+
+  logic [5:0]  write_index;
+  logic [5:0]  read_index;
+  logic        write_mapped;
+  logic        read_mapped;
+  logic        write_compute;
+  logic        read_compute;
+  logic        domain_ready;
+  logic        write_ready;
+  logic        read_ready;
+  logic        write_accept;
+  logic        read_accept;
+  logic [31:0] read_value;
+
+  // ADDRESS DECODE
+  assign write_index = axi_awaddr[7:2];
+  assign read_index = axi_araddr[7:2];
+  assign write_mapped = write_index <= OVERFLOWS;
+  assign read_mapped = read_index <= OVERFLOWS;
+  assign write_compute = write_mapped && write_index >= READOUT;
+  assign read_compute = read_mapped && read_index >= READOUT;
+
+  // DOMAIN READY
+  // Accesses start one cycle after the late reset ends, which gives the compute
+  // domain time to see this domain up before a command toggle can move.
+  always_ff @(posedge aclk or negedge early_n) begin
+    if (!early_n) begin
+      domain_ready <= 1'b0;
+    end else begin
+      domain_ready <= late_n;
+    end
+  end
+
+  // WRITE CHANNEL
+  // Ready is a register raised for one cycle once both valids are seen, so a
+  // write is accepted in the cycle after address and data arrive together.
+  assign write_accept = write_ready && axi_awvalid && axi_wvalid;
+
+  always_ff @(posedge aclk or negedge early_n) begin
+    if (!early_n) begin
+      write_ready <= 1'b0;
+      axi_bvalid <= 1'b0;
+      axi_bresp <= OKAY;
+    end else begin
+      write_ready <= !write_ready
+                     && axi_awvalid
+                     && axi_wvalid
+                     && !axi_bvalid
+                     && domain_ready
+                     && (!write_compute || compute_up_sync);
+
+      if (write_accept) begin
+        axi_bvalid <= 1'b1;
+        axi_bresp <= write_mapped ? OKAY : SLVERR;
+      end else if (axi_bready) begin
+        axi_bvalid <= 1'b0;
+      end
+    end
+  end
+
+  assign axi_awready = write_ready;
+  assign axi_wready = write_ready;
+
+  // WRITABLE REGISTERS
+  always_ff @(posedge aclk or negedge late_n) begin
+    if (!late_n) begin
+      ctrl_enable <= 1'b1;
+      readout_toggle <= 1'b0;
+      readout_beam <= 2'd0;
+      clear_toggle <= 1'b0;
+    end else if (write_accept) begin
+      case (write_index)
+        CTRL: begin
+          ctrl_enable <= axi_wdata[0];
+        end
+        READOUT: begin
+          readout_toggle <= !readout_toggle;
+          readout_beam <= axi_wdata[1:0];
+        end
+        CLEAR: begin
+          if (axi_wdata[0]) begin
+            clear_toggle <= !clear_toggle;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // READ CHANNEL
+  assign read_accept = read_ready && axi_arvalid;
+
+  always_comb begin
+    case (read_index)
+      ID:          read_value = ID_VALUE;
+      CTRL:        read_value = {31'd0, ctrl_enable};
+      READOUT:     read_value = {30'd0, readout_last_beam};
+      STATUS:      read_value = status;
+      PAIR_CYCLES: read_value = pair_cycles;
+      PAIRS:       read_value = {16'd0, pairs};
+      FRAME_DROPS: read_value = {16'd0, frame_drops};
+      PAIR_DROPS:  read_value = {16'd0, pair_drops};
+      OVERFLOWS:   read_value = {16'd0, overflows};
+      default:     read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge aclk or negedge early_n) begin
+    if (!early_n) begin
+      read_ready <= 1'b0;
+      axi_rvalid <= 1'b0;
+      axi_rresp <= OKAY;
+      axi_rdata <= 32'd0;
+    end else begin
+      read_ready <= !read_ready
+                    && axi_arvalid
+                    && !axi_rvalid
+                    && domain_ready
+                    && (!read_compute || compute_up_sync);
+
+      if (read_accept) begin
+        axi_rvalid <= 1'b1;
+        axi_rresp <= read_mapped ? OKAY : SLVERR;
+        axi_rdata <= read_value;
+      end else if (axi_rready) begin
+        axi_rvalid <= 1'b0;
+      end
+    end
+  end
+
+  assign axi_arready = read_ready;
+
+`ifndef SYNTHESIS
+  // PROTOCOL CHECKS
+  // Master side: a valid is held with its payload until it is taken.
+  assert property (@(posedge aclk) disable iff (!early_n)
+                   axi_awvalid && !axi_awready |=> axi_awvalid && $stable(axi_awaddr))
+    else $error("awvalid dropped or awaddr changed before awready");
+  assert property (@(posedge aclk) disable iff (!early_n)
+                   axi_wvalid && !axi_wready |=> axi_wvalid && $stable(axi_wdata))
+    else $error("wvalid dropped or wdata changed before wready");
+  assert property (@(posedge aclk) disable iff (!early_n)
+                   axi_arvalid && !axi_arready |=> axi_arvalid && $stable(axi_araddr))
+    else $error("arvalid dropped or araddr changed before arready");
+
+  // Slave side: a response is held until taken and comes in the cycle after acceptance.
+  assert property (@(posedge aclk) disable iff (!early_n)
+                   axi_bvalid && !axi_bready |=> axi_bvalid && $stable(axi_bresp))
+    else $error("bvalid or bresp changed before bready");
+  assert property (@(posedge aclk) disable iff (!early_n)
+                   axi_rvalid && !axi_rready |=> axi_rvalid && $stable({axi_rdata, axi_rresp}))
+    else $error("rvalid or rdata changed before rready");
+  assert property (@(posedge aclk) disable iff (!early_n)
+                   write_accept |=> axi_bvalid && !write_ready)
+    else $error("write response missing after acceptance");
+  assert property (@(posedge aclk) disable iff (!early_n)
+                   read_accept |=> axi_rvalid && !read_ready)
+    else $error("read data missing after acceptance");
+  assert property (@(posedge aclk) disable iff (!early_n)
+                   write_ready |-> !axi_bvalid)
+    else $error("write ready while a response waits");
+  assert property (@(posedge aclk) disable iff (!early_n)
+                   read_ready |-> !axi_rvalid)
+    else $error("read ready while read data wait");
+`endif
+
+endmodule
