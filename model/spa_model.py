@@ -367,6 +367,9 @@ def overflow_margin(seed=4):
 # REPORT
 
 def main():
+    import spa_schedule
+    lanes = spa_schedule.lane_counts()
+
     check_mapping()
     check_commit()
 
@@ -384,8 +387,7 @@ def main():
         peaks["scaled"], peaks["product"]))
     print()
 
-    import spa_schedule
-    spa_schedule.report()
+    spa_schedule.report(lanes)
 
 
 if __name__ == "__main__":

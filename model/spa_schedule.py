@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import os
 import sys
 from collections import deque
@@ -13,7 +14,6 @@ CLOCK_MHZ = 133.0
 FIFO_DEPTH = 8
 PASS_WRITE = 8   # port B write, cycles after the port A read of the same butterfly
 TURNAROUND = 9   # last issue of a pass to first issue of the next, same frame
-FUSED_SPACING = 2
 
 # Sample on the port to its write group in the FIFO: input register, window
 # lookup, product and group register.
@@ -30,6 +30,16 @@ ACC_WRITE = ACC_READ + 4
 
 # Readout: bank read, capture beside the macro, stream register.
 READOUT_LATENCY = 3
+
+
+def issue_spacing(lanes):
+    return 4 // lanes
+
+
+# The power units take the down and the up word of every lane, so a fused
+# butterfly holds them for twice the cycles of an ordinary one.
+def fused_spacing(lanes):
+    return 8 // lanes
 
 
 class Frame:
@@ -78,7 +88,10 @@ def valid_pattern(numerator, denominator, cycles):
 
 class Engine:
     def __init__(self, numerator, denominator, pairs, seed=1, turnaround=TURNAROUND, data=True,
-                 pass_write=PASS_WRITE):
+                 pass_write=PASS_WRITE, lanes=4):
+        self.spacing = issue_spacing(lanes)
+        self.fused_spacing = fused_spacing(lanes)
+        self.last_issue = None
         self.turnaround = turnaround
         self.pass_write = pass_write
         self.data = data
@@ -131,6 +144,9 @@ class Engine:
     # ENGINE ISSUE
 
     def engine_step(self, cycle):
+        if self.last_issue is not None and cycle < self.last_issue + self.spacing:
+            return False
+
         if self.job is None or self.job.issue_done:
             if self.jobs and self.jobs[0].ready <= cycle:
                 self.job = self.jobs.popleft()
@@ -146,7 +162,7 @@ class Engine:
         turnaround = max(self.turnaround, self.pass_write + 1) if fused else self.turnaround
         if job.index == 0 and job.p > 0 and cycle < job.pass_end + turnaround:
             return False
-        if fused and job.index > 0 and cycle < job.last_issue + FUSED_SPACING:
+        if fused and job.index > 0 and cycle < job.last_issue + self.fused_spacing:
             return False
         if not fused and self.fifo_count(cycle) >= FIFO_DEPTH:
             job.bubbles += 1
@@ -174,6 +190,7 @@ class Engine:
         if job.first_issue is None:
             job.first_issue = cycle
         job.last_issue = cycle
+        self.last_issue = cycle
         job.index += 1
         if job.index == model.GROUPS:
             job.index = 0
@@ -352,13 +369,13 @@ class Engine:
         return same and overflows == self.overflows
 
 
-def readout_cycles(commit_start=None):
+def readout_cycles(commit_start=None, lanes=4):
     """Cycles from the readout's start to the transfer of bin 255, res_ready high.
     A fused pass of another beam issuing from commit_start takes bank priority."""
     busy = set()
     if commit_start is not None:
         for t in range(model.GROUPS):
-            issue = commit_start + FUSED_SPACING * t
+            issue = commit_start + fused_spacing(lanes) * t
             for q in range(4):
                 busy.add((issue + ACC_READ + q, t % 4))
                 busy.add((issue + ACC_WRITE + q, t % 4))
@@ -382,12 +399,33 @@ def readout_cycles(commit_start=None):
     return last_read + READOUT_LATENCY + 1
 
 
-def report():
-    rates = [("80 MS/s", 80, 133), ("one pair per 720 cycles", 512, 720)]
-    pairs = 120
+def readout_beside_commit(lanes, starts):
+    return max(readout_cycles(start, lanes) for start in starts)
+
+
+RATES = {
+    4: [("80 MS/s", 80, 133), ("one pair per 720 cycles", 512, 720)],
+    2: [("40 MS/s", 40, 133), ("one pair per 1,440 cycles", 512, 1440)],
+}
+
+ROWS = [
+    "PAIR_CYCLES, largest",
+    "PAIR_CYCLES, smallest",
+    "up job, first issue to last write",
+    "down job, first issue to last bin write",
+    "bubbles per pair, largest",
+    "write FIFO peak (groups)",
+    "slots in use, peak",
+    "last sample of a pair to its last bin write",
+    "reads ahead of their word's last write",
+    "bins against the pass model",
+]
+
+
+def schedule_table(lanes, pairs):
     columns = []
-    for _, numerator, denominator in rates:
-        engine = Engine(numerator, denominator, pairs).run()
+    for _, numerator, denominator in RATES[lanes]:
+        engine = Engine(numerator, denominator, pairs, lanes=lanes).run()
         figures = engine.pair_figures()
         columns.append([
             max(f["cycles"] for f in figures),
@@ -401,44 +439,47 @@ def report():
             len(engine.violations),
             "equal" if engine.check_data() else "DIFFERENT",
         ])
+    return columns
 
-    rows = [
-        "PAIR_CYCLES, largest",
-        "PAIR_CYCLES, smallest",
-        "up job, first issue to last write",
-        "down job, first issue to last bin write",
-        "bubbles per pair, largest",
-        "write FIFO peak (groups)",
-        "slots in use, peak",
-        "last sample of a pair to its last bin write",
-        "reads ahead of their word's last write",
-        "bins against the pass model",
-    ]
-    print("Engine schedule, %d pairs at each rate, random full-range samples" % pairs)
-    print()
-    print("| Figure | %s |" % " | ".join(name for name, _, _ in rates))
-    print("|---|---|---|")
-    for k, row in enumerate(rows):
-        print("| %s | %s |" % (row, " | ".join(str(column[k]) for column in columns)))
-    print()
+
+def report(lane_counts=(4, 2)):
+    pairs = 120
+    for lanes in lane_counts:
+        rates = RATES[lanes]
+        columns = schedule_table(lanes, pairs)
+        print("Engine schedule, %d lanes, %d pairs at each rate, random full-range samples" % (lanes, pairs))
+        print()
+        print("| Figure | %s |" % " | ".join(name for name, _, _ in rates))
+        print("|---|---|---|")
+        for k, row in enumerate(ROWS):
+            print("| %s | %s |" % (row, " | ".join(str(column[k]) for column in columns)))
+        print()
+
+        alone = readout_cycles(lanes=lanes)
+        shared = readout_beside_commit(lanes, range(-400, 400))
+        latency = max(column[7] for column in columns)
+        print("Readout, res_ready high: %d cycles alone, %d at most beside a commit of another beam" % (
+            alone, shared))
+        print("Last sample of a dwell to the end of its commit: %d cycles (%.2f us)" % (
+            latency, latency / CLOCK_MHZ))
+        print("Last sample to the last word of the readout: %d cycles (%.2f us)" % (
+            latency + 1 + alone, (latency + 1 + alone) / CLOCK_MHZ))
+        print()
 
     # A write landing 16 cycles after its read, with no turnaround, must be caught.
     late = Engine(80, 133, 3, turnaround=1, pass_write=16, data=False).run()
     early = Engine(80, 133, 3, turnaround=1, data=False).run()
     print("Read check self-test, no idle cycle between passes: %d reads flagged with the"
           " write at +8, %d with the write at +16" % (len(early.violations), len(late.violations)))
-    print()
 
-    alone = readout_cycles()
-    shared = max(readout_cycles(start) for start in range(0, 300, 3))
-    latency = max(column[7] for column in columns)
-    print("Readout, res_ready high: %d cycles alone, %d at most beside a commit of another beam" % (
-        alone, shared))
-    print("Last sample of a dwell to the end of its commit: %d cycles (%.2f us)" % (
-        latency, latency / CLOCK_MHZ))
-    print("Last sample to the last word of the readout: %d cycles (%.2f us)" % (
-        latency + 1 + alone, (latency + 1 + alone) / CLOCK_MHZ))
+
+def lane_counts(arguments=None):
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lanes", type=int, choices=sorted(RATES), action="append",
+                        help="butterfly lanes, repeatable (default: all)")
+    chosen = parser.parse_args(arguments).lanes
+    return tuple(chosen) if chosen else tuple(sorted(RATES, reverse=True))
 
 
 if __name__ == "__main__":
-    report()
+    report(lane_counts())
