@@ -1,0 +1,47 @@
+set_thread_count 4
+
+proc read_libraries {} {
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+  }
+}
+
+proc read_layouts {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+}
+
+# Each stage starts from the database of the one before it.
+proc open_stage {name} {
+  read_libraries
+  read_db [file join $::env(PNR_DIR) $name.odb]
+  read_sdc $::env(PNR_SDC)
+  source $::env(RC_FILE)
+}
+
+proc save_stage {name} {
+  file mkdir $::env(PNR_DIR)
+  write_db [file join $::env(PNR_DIR) $name.odb]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Instances sort by their bank index, so bank 0 comes first.
+proc macros_of {master_name} {
+  set named {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend named [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $named] {lindex $pair 1}]
+}
