@@ -1,0 +1,61 @@
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# SYNTHESIS
+# The run writes into a folder of its own. The netlist is copied out only when
+# its content differs, so stages after it see a new date only with new content.
+SYNTH_DIR := $(BUILD)/synth
+STAMP_FILES_synth = design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+STAMP_TEXT_synth = $(shell gatesyn --version)
+
+$(SYNTH_DIR)/done: $(STAMPS)/synth.sha
+	rm -rf $(SYNTH_DIR)/run
+	mkdir -p $(SYNTH_DIR)/run
+	EDA_NO_STAMP=1 gatesyn tools/synth.tcl $(SYNTH_DIR)/run constraints/func.sdc $(RTL_FILES) \
+	  > $(SYNTH_DIR)/run/synth.log 2>&1 || { grep -E '^(ERROR|Warning)' $(SYNTH_DIR)/run/synth.log; exit 1; }
+	grep -E '^(Warning|Note: \[FLOW-040\])' $(SYNTH_DIR)/run/synth.log || true
+	cat $(SYNTH_DIR)/run/unit_counts.txt
+	cmp -s $(SYNTH_DIR)/run/spa.v $(SYNTH_NETLIST) || cp $(SYNTH_DIR)/run/spa.v $(SYNTH_NETLIST)
+	cd $(SYNTH_DIR)/run && for name in spa_stages spa_hints; do rm -rf ../$$name && cp -r $$name ../$$name; done
+	cd $(SYNTH_DIR)/run && cp synth.log registers.tsv cell_usage.txt estimate.txt timing.txt unit_counts.txt ..
+	touch $@
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/done ;
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level below.
+EQ_DIR := $(BUILD)/eqcheck
+STAMP_FILES_eqcheck = $(PLACED_NETLIST) $(SYNTH_DIR)/spa_hints design.json $(RTL_FILES) tools/eqcheck.yaml
+STAMP_TEXT_eqcheck = $(shell eqcheck --version) $(shell gatesyn --version)
+
+$(STAMPS)/eqcheck.sha: $(PLACED_NETLIST) $(SYNTH_DIR)/done
+
+$(EQ_DIR)/passed: $(STAMPS)/eqcheck.sha
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/inputs
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQ_DIR)/inputs/ref.v \
+	  --findings $(EQ_DIR)/inputs/ref.findings $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
+	cp $(PLACED_NETLIST) $(EQ_DIR)/inputs/net.v
+	cp -r $(SYNTH_DIR)/spa_hints $(EQ_DIR)/inputs/hints
+	sed 's|@KIT@|$(KIT)|g' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; grep -h 'Verdict' eqcheck.out; exit $$status
+	touch $@
+
+# SIGN-OFF
+# Each partial run has a folder of its own.
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+signoff-function:
+	signoff run -j 4 $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
+
+signoff-early: $(PLACED_DEF)
+	signoff run -j 4 $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+signoff-full:
+	signoff run -j 4 $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+
+.PHONY: signoff-function signoff-early signoff-full

@@ -1,0 +1,117 @@
+# PLACE AND ROUTE
+# Each stage is one laypnr session that reads the database of the stage before
+# it and writes its own. Settings reach the scripts through the environment.
+PNR_DIR := $(BUILD)/pnr
+PNR_LOGS := $(PNR_DIR)/logs
+PNR_SDC := constraints/func.sdc
+PNR_SCRIPTS := flow/setup.tcl tools/pnr.mk
+
+# Sign-off reads the flow platform's technology and cell LEFs, whose via rules
+# and TopMetal1 pitch differ from the kit's own, so the layout is built on them.
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+LAYPNR := laypnr -threads 4 -no_splash -exit
+LAYPNR_VERSION := $(shell laypnr --version)
+
+# At 0.60 the placer spread datapath cells across the working rows into the
+# accumulator bands, and global routing took their wires round the row ends.
+PLACE_DENSITY := 0.70
+
+# Repairs add no clock gate or bus holder, and no plain flop once the scan
+# flops are in.
+DONT_USE_CELLS := sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp*
+
+PNR_ENV := PNR_DIR=$(PNR_DIR) \
+  PNR_NETLIST=$(SYNTH_NETLIST) \
+  PNR_SDC=$(PNR_SDC) \
+  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+  CELL_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  MACRO_LEFS="$(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
+  SLOW_LIBS="$(SLOW_LIBS)" \
+  RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
+  PLACE_DENSITY=$(PLACE_DENSITY) \
+  DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+# run_stage,SCRIPT,LOG
+define run_stage
+	@mkdir -p $(PNR_LOGS)
+	@echo "laypnr $(1)"
+	@start=$$(date +%s); \
+	$(PNR_ENV) $(LAYPNR) $(1) > $(PNR_LOGS)/$(2).log 2>&1 || { tail -30 $(PNR_LOGS)/$(2).log; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s" >> $(PNR_LOGS)/runtime.txt
+endef
+
+# STAGES
+STAMP_FILES_floorplan = $(SYNTH_NETLIST) $(PNR_SDC) flow/floorplan.tcl $(PNR_SCRIPTS)
+STAMP_TEXT_floorplan = $(LAYPNR_VERSION)
+$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST)
+$(PNR_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha
+	@rm -f $(PNR_LOGS)/runtime.txt
+	$(call run_stage,flow/floorplan.tcl,floorplan)
+
+STAMP_FILES_scan = $(PNR_DIR)/floorplan.odb flow/scan.tcl $(PNR_SCRIPTS)
+$(STAMPS)/scan.sha: $(PNR_DIR)/floorplan.odb
+$(PNR_DIR)/scan.odb: $(STAMPS)/scan.sha
+	$(call run_stage,flow/scan.tcl,scan)
+
+STAMP_FILES_pdn = $(PNR_DIR)/scan.odb flow/pdn.tcl $(PNR_SCRIPTS)
+$(STAMPS)/pdn.sha: $(PNR_DIR)/scan.odb
+$(PNR_DIR)/pdn.odb: $(STAMPS)/pdn.sha
+	$(call run_stage,flow/pdn.tcl,pdn)
+
+STAMP_FILES_gpl = $(PNR_DIR)/pdn.odb flow/global_place.tcl $(PNR_SCRIPTS)
+STAMP_TEXT_gpl = $(PLACE_DENSITY) $(DONT_USE_CELLS)
+$(STAMPS)/gpl.sha: $(PNR_DIR)/pdn.odb
+$(PNR_DIR)/gpl.odb: $(STAMPS)/gpl.sha
+	$(call run_stage,flow/global_place.tcl,global_place)
+
+STAMP_FILES_place = $(PNR_DIR)/gpl.odb flow/detail_place.tcl $(PNR_SCRIPTS)
+STAMP_TEXT_place = $(DONT_USE_CELLS)
+$(STAMPS)/place.sha: $(PNR_DIR)/gpl.odb
+$(PNR_DIR)/place.odb: $(STAMPS)/place.sha
+	$(call run_stage,flow/detail_place.tcl,detail_place)
+
+$(PNR_DIR)/reports/setup_summary.rpt: $(PNR_DIR)/place.odb flow/report.tcl
+	$(call run_stage,flow/report.tcl,report)
+	@cat $(PNR_DIR)/reports/place_summary.rpt
+
+$(PLACED_DEF): $(PNR_DIR)/place.odb flow/write.tcl $(PNR_DIR)/reports/setup_summary.rpt
+	$(call run_stage,flow/write.tcl,write)
+
+$(PLACED_NETLIST): $(PLACED_DEF) ;
+
+gpl: $(PNR_DIR)/gpl.odb
+
+# CHECKS
+# The placed design is held to the floorplan and scan targets. Each script in
+# tests/faults spoils a copy of it, and the check named by the script must
+# fail on that copy while every other check passes.
+check-placed: $(PNR_DIR)/place.odb
+	$(PNR_ENV) CHECK_INPUT=$(PNR_DIR)/place.odb $(LAYPNR) scripts/check_placed.tcl
+	@$(MAKE) --no-print-directory check-placed-faults
+
+check-placed-faults: $(PNR_DIR)/place.odb
+	@mkdir -p $(PNR_DIR)/faults
+	@for fault in tests/faults/*.tcl; do \
+	  name=$$(basename $$fault .tcl); \
+	  $(PNR_ENV) FAULT_DEF=$(PNR_DIR)/faults/$$name.def $(LAYPNR) $$fault > $(PNR_DIR)/faults/$$name.make.log 2>&1 \
+	    || { cat $(PNR_DIR)/faults/$$name.make.log; exit 1; }; \
+	  $(PNR_ENV) CHECK_INPUT=$(PNR_DIR)/faults/$$name.def $(LAYPNR) scripts/check_placed.tcl > $(PNR_DIR)/faults/$$name.log 2>&1; \
+	  failed=$$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(PNR_DIR)/faults/$$name.log | sort -u | tr '\n' ' '); \
+	  if [ "$$failed" = "$$name " ]; then \
+	    echo "fault $$name caught: $$(grep "^FAIL $$name" $(PNR_DIR)/faults/$$name.log)"; \
+	  else \
+	    echo "fault $$name: failed checks [$$failed], wanted [$$name]"; exit 1; \
+	  fi; \
+	done
+
+# PICTURES
+layout-picture: $(PLACED_DEF)
+	$(PNR_ENV) QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1200 PICTURE_DEF=$(PLACED_DEF) \
+	  PICTURE_PNG=$(PNR_DIR)/reports/layout.png \
+	  PICTURE_DENSITY_PNG=$(PNR_DIR)/reports/density.png \
+	  PICTURE_CONGESTION_PNG=$(PNR_DIR)/reports/congestion.png \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(PNR_LOGS)/picture.log 2>&1
+
+.PHONY: gpl check-placed check-placed-faults layout-picture

@@ -1,0 +1,64 @@
+# TESTBENCH
+# bench runs every plusargs entry of design.json in Verilator, bench-poppy
+# does the same in Poppy, and bench-one RUN='+test=errors' runs one entry.
+# A run passes when its last line (Verilator's closing report aside) is
+# BENCH PASS. Logs go to build/sim/<simulator>/<run>.log.
+
+SIM_DIR := $(BUILD)/sim
+SIM_SEED ?= 1
+SIM_PERIOD := 7.52
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS := \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	tb/models/sg13g2_slgcp_1.v
+BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+BENCH_INCLUDES := $(wildcard tb/*.svh)
+RUN ?= +test=workload
+
+# The kit's clock gate model takes its clock through a timing-check delayed
+# net, which Verilator schedules after the flops it clocks, so the bench
+# uses the small model in tb/models for both simulators.
+$(SIM_DIR)/files.f: design.json tools/sim.mk
+	mkdir -p $(@D)
+	printf '%s\n' -DFUNCTIONAL -Itb $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $@
+
+$(SIM_DIR)/verilator/spa_tb: $(SIM_DIR)/files.f $(RTL_FILES) $(BENCH_FILES) $(BENCH_INCLUDES) tb/models/sg13g2_slgcp_1.v
+	mkdir -p $(@D)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module spa_tb \
+	  -f $< -Mdir $(@D) -o spa_tb > $(SIM_DIR)/verilator/build.log 2>&1 \
+	  || { tail -20 $(SIM_DIR)/verilator/build.log; exit 1; }
+
+# One run: $(call bench_run,simulator,plusargs,command)
+define bench_run
+name=$$(echo "$(2)" | sed 's/^+//; s/ +/,/g'); \
+log=$(SIM_DIR)/$(1)/$$name.log; \
+start=$$(date +%s%N); \
+$(3) $(2) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
+seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
+last=$$(grep -v '^- ' $$log | tail -1); \
+if [ "$$last" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; fi; \
+printf '%-8s %-32s %6.1f s  %s\n' $$verdict "$$name" $$seconds "$$(grep -c '^FAIL' $$log) failures"
+endef
+
+bench: $(SIM_DIR)/verilator/spa_tb
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	{ failed=0; while read -r run; do \
+	  line=$$($(call bench_run,verilator,$$run,$(SIM_DIR)/verilator/spa_tb)); \
+	  echo "$$line"; case "$$line" in FAIL*) failed=1;; esac; \
+	done; exit $$failed; }
+
+bench-poppy: $(SIM_DIR)/files.f
+	@mkdir -p $(SIM_DIR)/poppy
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	{ failed=0; while read -r run; do \
+	  line=$$($(call bench_run,poppy,$$run,poppy sim -f $(SIM_DIR)/files.f --top spa_tb --seed $(SIM_SEED))); \
+	  echo "$$line"; case "$$line" in FAIL*) failed=1;; esac; \
+	done; exit $$failed; }
+
+bench-one: $(SIM_DIR)/verilator/spa_tb
+	@$(call bench_run,verilator,$(RUN),$(SIM_DIR)/verilator/spa_tb)
+
+.PHONY: bench bench-poppy bench-one

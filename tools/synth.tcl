@@ -1,0 +1,87 @@
+set out_dir [lindex $argv 0]
+set sdc_file [lindex $argv 1]
+set rtl_files [lrange $argv 2 end]
+
+set_thread_count 4
+
+# LIBRARIES
+# The first library sets the time unit, so the standard cells come before the
+# macros.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+# Latches and the plain clock gate have no scan form, and the bus holder
+# serves no logic.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
+
+# REGISTERS
+# Every register of the RTL keeps its name and polarity, so that equivalence
+# and sign-off pair them one to one.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# CLOCK GATING
+# Synthesis ties the test enable of each inferred gate low and has no
+# setting that ties it to test_mode.
+set_clock_gating -cells sg13g2_slgcp_1
+
+# DESIGN
+# Modules stay as groups for the count by unit. Logic is still optimised
+# across their borders, and the netlist is written flat.
+set_keep_hierarchy -all -across
+read_rtl -top spa {*}$rtl_files
+link_design spa
+read_sdc -read_dir /opt/signoff $sdc_file
+
+synthesize -stages $out_dir/spa_stages
+write_hints $out_dir/spa_hints
+
+# OUTPUTS
+write_netlist -flat $out_dir/spa.v
+write_register_record -flat $out_dir/registers.tsv
+report_cell_usage -flat > $out_dir/cell_usage.txt
+report_estimate -path_count 20 > $out_dir/estimate.txt
+report_checks -path_count 20 > $out_dir/timing.txt
+
+# COUNT BY UNIT
+# A unit is a top-level instance. Cells of spa itself are listed under its
+# name.
+set units {}
+foreach cell [get_cells -hierarchical *] {
+  set name [get_full_name $cell]
+  set cut [string first / $name]
+  set unit [expr {$cut < 0 ? "spa" : [string range $name 0 [expr {$cut - 1}]]}]
+  set kind [get_property $cell ref_name]
+  set registers [regexp {^sg13g2_s?df} $kind]
+  set macros [get_property $cell is_macro]
+  if {![dict exists $units $unit]} {
+    dict set units $unit {0 0 0 0.0}
+  }
+  lassign [dict get $units $unit] count register_count macro_count area
+  dict set units $unit [list [incr count] [incr register_count $registers] [incr macro_count $macros] \
+    [expr {$area + [get_property $cell area]}]]
+}
+
+set rows {}
+set total {0 0 0 0.0}
+dict for {unit figures} $units {
+  lappend rows [list $unit {*}$figures]
+  set total [lmap sum $total figure $figures { expr {$sum + $figure} }]
+}
+set file [open $out_dir/unit_counts.txt w]
+puts $file [format "%-32s %8s %10s %7s %12s" unit cells registers macros area_um2]
+foreach row [lsort -integer -decreasing -index 1 $rows] {
+  lassign $row unit count register_count macro_count area
+  puts $file [format "%-32s %8d %10d %7d %12.1f" $unit $count $register_count $macro_count $area]
+}
+lassign $total count register_count macro_count area
+puts $file [format "%-32s %8d %10d %7d %12.1f" total $count $register_count $macro_count $area]
+close $file
