@@ -26,8 +26,10 @@ Operation
 - Bits 31:12 of each power value are accumulated, as the requirements say. A
   tone below about 8 ADC steps of amplitude gives a power below 4096 and adds
   nothing to its bin, however many pairs are summed.
-- ``PAIR_CYCLES`` shows the engine's busy cycles per pair against the budget
-  of 720.
+- The block is built with two butterfly lanes, so the sample port takes
+  40 MS/s (one pair of frames every 1,702 cycles of ``clk``); the front end's
+  80 MS/s needs the four-lane build. ``PAIR_CYCLES`` shows the engine's busy
+  cycles per pair against the two-lane budget of 1,440.
 
 Memory test
 -----------

@@ -13,8 +13,10 @@ specification (``doc/interface.rst``).
 Data flow
 ---------
 
-Samples arrive at 80 MS/s, about 3 cycles in 5 of the 7.52 ns clock, so one
-pair of frames (up chirp, then down chirp) takes 851.2 cycles to arrive.
+Samples arrive at 40 MS/s with the two butterfly lanes that the block is
+built with (see Sizing and throughput), about 3 cycles in 10 of the 7.52 ns
+clock, so one pair of frames (up chirp, then down chirp) takes 1,702 cycles to
+arrive. A four-lane build takes the front end's full 80 MS/s.
 
 - The sample input stage registers the port on the ungated clock and opens the
   root clock gate.
@@ -302,42 +304,90 @@ writes 0 to all 1,024 bin words, four banks at a time, in 256 cycles.
 ``STATUS.CLEAR_BUSY`` is high from reset, or from the rise of ``bist_en``,
 until the clear is done. No commit or readout starts before then.
 
-Throughput
-----------
+Sizing and throughput
+---------------------
+
+The number of butterfly lanes, ``LANES`` in ``rtl/spa_pkg.sv``, sets the
+size. With four lanes a butterfly enters every cycle and has three twiddle
+multipliers; with two it enters every second cycle and has two, which take
+lanes 1 and 3 in turn. The working and accumulator banks, the permutations
+and the four power units are the same for both. The requirement accepts two to
+four lanes and plans 32,000 cells; with two lanes a pair may take 1,440 cycles
+and the sample rate is halved to 40 MS/s. The RTL builds 4 and 2, and 3 is not
+a legal value, since a radix-4 butterfly has four operands.
+
+The first synthesis, with four lanes, gave these counts (slow corner, 7.52 ns,
+registers kept, clock gating):
 
 .. list-table::
    :header-rows: 1
 
-   * - Per pair
+   * - Unit
+     - Cells, LANES = 4
+     - Cells, LANES = 2
+   * - butterfly (``u_butterfly``)
+     - 16,781
+     - 12,132
+   * - accumulator and power units (``u_accum``)
+     - 11,075
+     - 10,957
+   * - framer (``u_framer``)
+     - 6,623
+     - 6,647
+   * - readout, pass sequencer, permutations
+     - 4,924
+     - 4,950
+   * - BIST, frame control, register file, top level
+     - 3,212
+     - 3,163
+   * - wrappers, resets, sample input, root gate
+     - 672
+     - 673
+   * - total
+     - 43,287
+     - 38,522
+
+From the four-lane counts we estimated two lanes at 39,550 cells: the
+butterfly alone, synthesized in both forms, shrinks by 3,737 cells, and no
+other unit depends on the lane count. Two lanes lie nearer 32,000 (7,550
+over against 11,287), so we set ``LANES = 2``. The second column is the
+synthesis of that choice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Per pair, LANES = 2
      - Cycles
-   * - up frame, 4 passes of 64 butterflies
-     - 256
+   * - up frame, 4 passes of 64 butterflies every second cycle
+     - 508
    * - up frame, 3 turnarounds of 8 idle cycles and the drain of the last
        pass
      - 32
-   * - down frame, 3 passes of 64
-     - 192
+   * - down frame, 3 passes of 64 butterflies every second cycle
+     - 381
    * - down frame, 3 turnarounds, the fused pass's last issue and the drain
        through the power units and the accumulator
      - 38
-   * - fused pass at half rate
+   * - fused pass, one butterfly every second cycle
      - 127
-   * - framer bubbles, largest at one pair every 720 cycles (model)
-     - 14
-   * - total, largest in the model
-     - 659
+   * - framer bubbles
+     - 0
+   * - total in the model
+     - 1,086
 
-The requirement is one pair every 720 cycles or fewer, against 851 cycles of
-input. The reference model gives 652 cycles at most at 80 MS/s and 659 at one
-pair every 720 cycles, a margin of 8.5%. Its write FIFO reaches 8 groups at
-both rates, and all four slots are in use for a few cycles of each pair at the
-720-cycle rate, since the next down frame starts 360 cycles after the previous
-one ends and its commit ends at 367. The engine counts its busy cycles for each pair (issue cycles,
-bubbles, turnarounds and drain, from the up job's first issue to the down
-job's last write, not waits for input) into ``PAIR_CYCLES``. The testbench's
-sustained workload prints ``FIGURE pair_cycles N`` with the largest value of
-the run. The reference model (``model/``) gives the cycles per pair at both
-rates and the FIFO's peak.
+The requirement for two lanes is one pair every 1,440 cycles or fewer, against
+1,702 cycles of input at 40 MS/s; the model's 1,086 leaves a margin of 25%.
+Since port A is free in every other cycle of a pass, the framer never fills
+its FIFO, and the engine never inserts a bubble. With four lanes the model
+gives 652 cycles at 80 MS/s and 659 at one pair every 720 cycles, against the
+four-lane requirement of 720.
+
+The engine counts its busy cycles for each pair (issue cycles, bubbles,
+turnarounds and drain, from the up job's first issue to the down job's last
+write, not waits for input) into ``PAIR_CYCLES``. The testbench's sustained
+workload prints ``FIGURE pair_cycles N`` with the largest value of the run.
+The reference model (``model/``) gives the cycles per pair at both rates and
+lane counts, and the FIFO's peak.
 
 Frame control
 -------------
@@ -357,8 +407,8 @@ with ``smp_bad`` on any of its samples, is dropped when that is known; a down
 frame's partner is then freed too. A good complete up frame becomes a job; a
 good complete down frame becomes a job with its partner. A slot is freed when
 its frame is dropped and no job of it runs, when an up frame's partner is
-freed, or after a commit (both slots). So no slot is held for ever. At 80 MS/s
-at most three slots are in use.
+freed, or after a commit (both slots). So no slot is held for ever. In the
+model at most three slots are in use with two lanes.
 
 Clocks, resets and gating
 -------------------------

@@ -36,10 +36,10 @@ def issue_spacing(lanes):
     return 4 // lanes
 
 
-# The power units take the down and the up word of every lane, so a fused
-# butterfly holds them for twice the cycles of an ordinary one.
 def fused_spacing(lanes):
-    return 8 // lanes
+    # The four power units take a fused butterfly every second cycle at
+    # either lane count, the rate of the single-port accumulator banks.
+    return 2
 
 
 class Frame:
