@@ -68,7 +68,7 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=rate720",
+      "+test=max_rate",
       "+test=idle",
       "+test=errors",
       "+test=races",

@@ -370,12 +370,13 @@ pause during their commits. The readout ends when the word of bin 255 is
 taken. With ``res_ready`` held high it takes 259 cycles of ``clk`` from
 its start, and up to 390 when a commit of another beam overlaps it.
 
-Beam-switch gap: the last pair of a dwell is committed at most 550 cycles
-after the dwell's last sample, and a readout requested by then ends 810
-cycles (6.09 us) after that sample with ``res_ready`` high. A gap of 820
+Beam-switch gap: the last pair of a dwell is committed at most 570 cycles
+after the dwell's last sample, and a readout requested by then ends at most
+830 cycles (6.24 us) after that sample with ``res_ready`` high. A gap of 840
 cycles between dwells keeps the readout inside the gap. A shorter gap loses
 nothing, since the next beam's first commit comes at least 1,702 cycles after
-its first sample.
+its first sample. The reference model gives 550 and 810 cycles for these two
+figures, and the testbench measured up to 12 cycles more on the RTL.
 
 Where requests meet
 -------------------

@@ -1,0 +1,1193 @@
+// SUSTAINED WORKLOAD
+// Four beams in turn at the full sample rate. Each beam is read out in the
+// gap after its dwell, which must hold the readout whole.
+int readouts_running = 0;
+
+task automatic test_workload();
+  startup();
+  reg_write(ADDR_CLEAR, 1);
+  $display("FIGURE load_from_ns %0d", $rtoi($realtime));
+
+  for (int beam = 0; beam < 4; beam++) begin
+    for (int pair = 0; pair < 3; pair++)
+      send_pair(beam);
+    readouts_running++;
+    fork
+      automatic int dwell_beam = beam;
+      automatic longint dwell_end = cycle;
+      begin
+        readout(dwell_beam);
+        if (cycle - dwell_end > 830)
+          fail($sformatf("readout of beam %0d ended %0d cycles after the dwell's last sample (bin 0 offered after %0d), more than 830",
+                         dwell_beam, cycle - dwell_end, sink.first_offer + 1 - dwell_end));
+        readouts_running--;
+      end
+    join_none
+    source.pause(840);
+  end
+  while (readouts_running != 0)
+    cycles(1);
+  $display("FIGURE load_to_ns %0d", $rtoi($realtime));
+
+  check_counters("after the workload");
+  report_pair_cycles();
+  expect_quiet("after the workload");
+endtask
+
+// Every pair's busy cycles must meet the requirement of the build
+task automatic report_pair_cycles();
+  bit [31:0] data;
+  int least;
+  least = lanes == 4 ? 256 + 192 + 128 : 508 + 381 + 127;
+  reg_read(ADDR_PAIR_CYCLES, data);
+  $display("FIGURE pair_cycles %0d", data[31:16]);
+  if (data[31:16] > pair_budget())
+    fail($sformatf("PAIR_CYCLES maximum %0d exceeds %0d", data[31:16], pair_budget()));
+  if (data[31:16] < least)
+    fail($sformatf("PAIR_CYCLES maximum %0d is below the %0d issue cycles of a pair", data[31:16], least));
+  if (data[15:0] > data[31:16] || data[15:0] < least)
+    fail($sformatf("PAIR_CYCLES last %0d out of range (maximum %0d)", data[15:0], data[31:16]));
+endtask
+
+// ONE PAIR PER BUDGET
+// 512 samples in 1,440 cycles, or in 720 with four lanes
+task automatic test_max_rate();
+  startup();
+  source.set_rate(512, pair_budget());
+  for (int pair = 0; pair < 8; pair++)
+    send_pair(pair % 4);
+  source.pause(600);
+  readout_all();
+  check_counters("at one pair per budget");
+  expect_reg(ADDR_FRAME_DROPS, 0, '1, "FRAME_DROPS at one pair per budget");
+  expect_reg(ADDR_PAIR_DROPS, 0, '1, "PAIR_DROPS at one pair per budget");
+  expect_reg(ADDR_PAIRS, 8, '1, "PAIRS at one pair per budget");
+  report_pair_cycles();
+  reg_write(ADDR_CLEAR, 1);
+  board.clear_counters();
+  expect_reg(ADDR_PAIR_CYCLES, 0, '1, "PAIR_CYCLES after CLEAR");
+  expect_quiet("after the run at one pair per budget");
+endtask
+
+// IDLE
+// Samples stopped and the bus quiet, for the idle power window
+task automatic test_idle();
+  source.noise = 0;
+  source.idle();
+  startup();
+  cycles(50);
+  $display("FIGURE idle_from_ns %0d", $rtoi($realtime));
+  cycles(3000);
+  $display("FIGURE idle_to_ns %0d", $rtoi($realtime));
+  expect_quiet("after the idle time");
+  check_counters("after the idle time");
+  if (sink.taken != 0)
+    fail("result words were sent while idle");
+endtask
+
+// DIRECTED VECTORS
+// Each case is one pair into cleared bins with its expected words and
+// overflow count. The model's arithmetic is checked against them as well.
+task automatic test_cases();
+  string names[6];
+  names = '{"r4_inphase", "r4_diag", "r7_w0", "r8_threshold", "r8_below", "random"};
+  startup();
+  foreach (names[c])
+    run_case(names[c], c % 4);
+  expect_quiet("after the cases");
+endtask
+
+task automatic run_case(input string name, input int beam);
+  frame_t up_samples, down_samples;
+  bit [63:0] expected[256];
+  int overflows;
+  bit [63:0] words[256];
+  spectrum_t up_power, down_power;
+  int model_overflows;
+  bit [31:0] data;
+  bit ok;
+  int shown;
+
+  ok = load_case(name, up_samples, down_samples, expected, overflows);
+  if (!ok)
+    return;
+
+  // model against the vectors
+  model_overflows = 0;
+  frame_power(up_samples, up_power, model_overflows);
+  frame_power(down_samples, down_power, model_overflows);
+  for (int k = 0; k < 256; k++)
+    if ({12'b0, down_power[k], 12'b0, up_power[k]} !== expected[k]) begin
+      fail($sformatf("case %s: bench model gives %h%h for bin %0d, vectors %h", name,
+                     32'(down_power[k]), 32'(up_power[k]), k, expected[k]));
+      break;
+    end
+  if (model_overflows != overflows)
+    fail($sformatf("case %s: bench model counts %0d overflows, vectors %0d", name, model_overflows, overflows));
+
+  // block against the vectors
+  reg_write(ADDR_CLEAR, 1);
+  board.clear_counters();
+  source.send_frame(beam, 0, up_samples);
+  source.send_frame(beam, 1, down_samples);
+  source.pause(20);
+  request_readout(beam);
+  while (sink.words.size() < 256)
+    cycles(1);
+  for (int k = 0; k < 256; k++)
+    words[k] = sink.words[k];
+  shown = 0;
+  for (int k = 0; k < 256 && shown < 4; k++)
+    if (words[k] !== expected[k]) begin
+      fail($sformatf("case %s: bin %0d reads down %h up %h, vectors give down %h up %h", name, k,
+                     words[k][63:32], words[k][31:0], expected[k][63:32], expected[k][31:0]));
+      shown++;
+    end
+  collect_readout(beam, readout_accepted);
+
+  reg_read(ADDR_OVERFLOWS, data);
+  if (data !== 32'(overflows))
+    fail($sformatf("case %s: OVERFLOWS reads %0d, vectors give %0d", name, data, overflows));
+  check_counters($sformatf("case %s", name));
+  reg_write(ADDR_CLEAR, 1);
+  board.clear_counters();
+  reg_read(ADDR_STATUS, data);
+  if (data[STATUS_BF_OVERFLOW] || data[STATUS_ACC_SATURATED])
+    fail($sformatf("case %s: STATUS %h keeps a sticky flag after CLEAR", name, data));
+endtask
+
+// Reads tests/cases/NAME.smp, .exp and .ovf; lines that start with # or //
+// and empty lines are skipped
+function automatic bit load_case(input string name, output frame_t up_samples, output frame_t down_samples,
+                                 output bit [63:0] expected[256], output int overflows);
+  int file;
+  string line;
+  int count;
+  bit [11:0] i_value, q_value;
+  bit [63:0] word;
+
+  file = $fopen({"tests/cases/", name, ".smp"}, "r");
+  if (file == 0) begin
+    fail($sformatf("case %s: cannot open tests/cases/%s.smp", name, name));
+    return 0;
+  end
+  count = 0;
+  while (count < 512 && $fgets(line, file)) begin
+    if (skipped(line))
+      continue;
+    if ($sscanf(line, "%h %h", i_value, q_value) != 2) begin
+      fail($sformatf("case %s: unreadable sample line '%s'", name, line));
+      break;
+    end
+    if (count < 256)
+      up_samples[count] = {i_value, q_value};
+    else
+      down_samples[count - 256] = {i_value, q_value};
+    count++;
+  end
+  $fclose(file);
+  if (count != 512) begin
+    fail($sformatf("case %s: %0d samples instead of 512", name, count));
+    return 0;
+  end
+
+  file = $fopen({"tests/cases/", name, ".exp"}, "r");
+  if (file == 0) begin
+    fail($sformatf("case %s: cannot open tests/cases/%s.exp", name, name));
+    return 0;
+  end
+  count = 0;
+  while (count < 256 && $fgets(line, file)) begin
+    if (skipped(line))
+      continue;
+    if ($sscanf(line, "%h", word) != 1) begin
+      fail($sformatf("case %s: unreadable bin line '%s'", name, line));
+      break;
+    end
+    expected[count] = word;
+    count++;
+  end
+  $fclose(file);
+  if (count != 256) begin
+    fail($sformatf("case %s: %0d bins instead of 256", name, count));
+    return 0;
+  end
+
+  file = $fopen({"tests/cases/", name, ".ovf"}, "r");
+  if (file == 0) begin
+    fail($sformatf("case %s: cannot open tests/cases/%s.ovf", name, name));
+    return 0;
+  end
+  overflows = -1;
+  while (overflows < 0 && $fgets(line, file))
+    if (!skipped(line))
+      void'($sscanf(line, "%d", overflows));
+  $fclose(file);
+  if (overflows < 0) begin
+    fail($sformatf("case %s: no overflow count", name));
+    return 0;
+  end
+  return 1;
+endfunction
+
+function automatic bit skipped(input string line);
+  for (int c = 0; c < line.len(); c++) begin
+    if (line[c] == " " || line[c] == "\t" || line[c] == "\n" || line[c] == "\r")
+      continue;
+    return line[c] == "#" || (line[c] == "/" && c + 1 < line.len() && line[c + 1] == "/");
+  end
+  return 1;
+endfunction
+
+// REGISTER FILE
+task automatic test_axi();
+  bit [31:0] data;
+  bit [31:0] read_data;
+  bit [1:0] resp;
+  bit [1:0] read_resp;
+  bit done;
+  bit read_done;
+
+  axi.ready_delay = 3;
+  startup();
+
+  // identifier and address bits 1:0
+  expect_reg(ADDR_ID, ID_VALUE, '1, "ID");
+  expect_reg(8'h01, ID_VALUE, '1, "ID at 0x01");
+  expect_reg(8'h03, ID_VALUE, '1, "ID at 0x03");
+  reg_write(ADDR_ID, 32'h0);
+  expect_reg(ADDR_ID, ID_VALUE, '1, "ID after a write");
+
+  // CTRL
+  reg_write(ADDR_CTRL, 32'hFFFF_FFFF);
+  expect_reg(ADDR_CTRL, 32'h1, '1, "CTRL after writing all ones");
+  axi.write(ADDR_CTRL, 32'h0, resp, done, 0, 0, 4'h0);
+  if (resp !== RESP_OKAY)
+    fail("CTRL write with no strobes did not answer OKAY");
+  expect_reg(ADDR_CTRL, 32'h0, '1, "CTRL after a write with no strobes");
+  reg_write(8'h06, 32'h1);
+  expect_reg(ADDR_CTRL, 32'h1, '1, "CTRL written at 0x06");
+
+  // write address before data and data before address
+  axi.write(ADDR_CTRL, 32'h0, resp, done, 3, 0);
+  expect_reg(ADDR_CTRL, 32'h0, '1, "CTRL after a write with late address");
+  axi.write(ADDR_CTRL, 32'h1, resp, done, 0, 4);
+  expect_reg(ADDR_CTRL, 32'h1, '1, "CTRL after a write with late data");
+
+  // read and write accepted together: the read returns the old value
+  begin
+    bit checked;
+    longint write_cycle, read_cycle;
+    checked = 0;
+    for (int lag = 0; lag < 3 && !checked; lag++) begin
+      reg_write(ADDR_CTRL, 32'h0);
+      fork
+        axi.write_timed(ADDR_CTRL, 32'h1, resp, done, write_cycle);
+        begin
+          repeat (lag)
+            aclk_point();
+          axi.read_timed(ADDR_CTRL, read_data, read_resp, read_done, read_cycle);
+        end
+      join
+      if (write_cycle == read_cycle) begin
+        checked = 1;
+        if (read_data !== 32'h0)
+          fail($sformatf("CTRL read in the cycle of its write returned %h, expected the old value 0", read_data));
+      end
+    end
+    if (!checked)
+      note("no write and read of CTRL were accepted in the same cycle, so that case went unchecked");
+  end
+  expect_reg(ADDR_CTRL, 32'h1, '1, "CTRL after the joint access");
+
+  // read-only registers ignore writes
+  for (bit [7:0] addr = ADDR_STATUS; addr <= ADDR_OVERFLOWS; addr += 4)
+    if (addr != ADDR_CLEAR)
+      reg_write(addr, 32'hFFFF_FFFF);
+  expect_quiet("after writes to read-only registers");
+  check_counters("after writes to read-only registers");
+  expect_reg(ADDR_PAIR_CYCLES, 32'h0, '1, "PAIR_CYCLES after reset");
+  expect_reg(ADDR_CLEAR, 32'h0, '1, "CLEAR");
+  expect_reg(ADDR_READOUT, 32'h0, '1, "READOUT after reset");
+
+  // unmapped addresses
+  for (int addr = 8'h28; addr < 256; addr += (addr < 8'h40 ? 4 : 28)) begin
+    axi.read(addr, data, resp, done);
+    if (resp !== RESP_SLVERR || data !== 32'h0)
+      fail($sformatf("read of unmapped 0x%02h gave %h with response %b", addr, data, resp));
+    axi.write(addr, 32'hFFFF_FFFF, resp, done);
+    if (resp !== RESP_SLVERR)
+      fail($sformatf("write to unmapped 0x%02h gave response %b", addr, resp));
+  end
+  expect_reg(ADDR_CTRL, 32'h1, '1, "CTRL after unmapped writes");
+
+  // counters, then CLEAR with bit 0 low and high
+  make_drops(5);
+  source.pause(20);
+  check_counters("after five dropped frames");
+  reg_write(ADDR_CLEAR, 32'hFFFF_FFFE);
+  check_counters("after CLEAR with bit 0 low");
+  reg_write(ADDR_CLEAR, 32'h1);
+  board.clear_counters();
+  check_counters("after CLEAR");
+
+  // a readout takes effect before the write response
+  request_readout(32'hFFFF_FFF2);
+  reg_read(ADDR_STATUS, data);
+  if (!(data[STATUS_RO_PENDING] || data[STATUS_RO_ACTIVE]) || data[5:4] !== 2'd2)
+    fail($sformatf("STATUS %h just after the READOUT response shows no readout of beam 2", data));
+  expect_reg(ADDR_READOUT, 32'h2, '1, "READOUT after a request of beam 2");
+
+  // a second request while the first runs is ignored
+  reg_write(ADDR_READOUT, 32'h3);
+  expect_reg(ADDR_READOUT, 32'h2, '1, "READOUT after an ignored request");
+  collect_readout(2, readout_accepted);
+  source.pause(400);
+  if (sink.taken != 256)
+    fail($sformatf("%0d result words for one readout", sink.taken));
+
+  // readout length with the stream ready and nothing else running
+  begin
+    longint start;
+    request_readout(1);
+    start = readout_accepted;
+    collect_readout(1, readout_accepted);
+    if (cycle - start > 259 + 8)
+      fail($sformatf("readout took %0d cycles from its request, more than 259", cycle - start));
+  end
+
+  // CLEAR takes effect before its response
+  make_drops(2);
+  source.pause(20);
+  reg_write(ADDR_CLEAR, 32'h1);
+  board.clear_counters();
+  expect_reg(ADDR_FRAME_DROPS, 32'h0, '1, "FRAME_DROPS read right after CLEAR");
+
+  // saturation of a counter
+  make_drops(65540);
+  source.pause(20);
+  check_counters("after 65540 dropped frames");
+  reg_write(ADDR_CLEAR, 32'h1);
+  board.clear_counters();
+  expect_quiet("at the end");
+endtask
+
+// Down frames with no up frame before them, one sample each
+task automatic make_drops(input int count);
+  frame_t samples;
+  foreach (samples[n])
+    samples[n] = 0;
+  for (int drop = 0; drop < count; drop++)
+    source.send_frame(drop % 4, 1, samples, 1);
+endtask
+
+// FRAME ERRORS
+// Each broken sequence is followed by a good pair, and the counters are
+// checked once the engine has drained.
+task automatic test_errors();
+  bit [31:0] data;
+  amplitude = 1000;
+  startup();
+
+  // a pair in the engine holds two slots
+  send_pair(2);
+  wait_status_bit(STATUS_ENGINE_BUSY, 1, 6, "ENGINE_BUSY");
+  reg_read(ADDR_STATUS, data);
+  if ($countones(data[11:8]) != 2)
+    fail($sformatf("STATUS.SLOT_USED is %b while a pair runs, expected two slots", data[11:8]));
+  drain("one pair");
+
+  // two up frames, then the down of the second
+  send_up(0);
+  send_up(0);
+  send_down(0);
+  drain("up, up, down");
+
+  // beam change inside a pair, then a down with no up before it
+  send_up(1);
+  send_down(2);
+  send_down(2);
+  send_pair(1);
+  drain("beam change and lone down");
+
+  // short up cut by its down, short down cut by the next up
+  send_up(3, 100);
+  send_down(3);
+  send_up(3);
+  send_down(3, 200);
+  send_pair(3);
+  drain("short frames");
+
+  // bad samples: in an up, first and last sample of a down, and on
+  // ignored samples after the 256th
+  send_up(1, 256, 200);
+  send_down(1);
+  send_up(1);
+  send_down(1, 256, 0);
+  send_up(1);
+  send_down(1, 256, 255);
+  send_up(2, 256, 270, 30);
+  send_down(2, 256, -1, 12);
+  drain("bad samples");
+
+  // samples stop after a complete up, and in the middle of one
+  send_up(3);
+  source.pause(1500);
+  send_pair(0);
+  send_up(1, 120);
+  source.pause(1500);
+  send_pair(1);
+  drain("stopped samples");
+  readout_all();
+
+  // frames with ENABLE low are ignored and not counted, but a frame start
+  // still frees a waiting up frame and cuts a short frame
+  send_up(2);
+  reg_write(ADDR_CTRL, 0);
+  board.enabled = 0;
+  send_up(2, 256, 10);
+  send_pair(2);
+  reg_write(ADDR_CTRL, 1);
+  board.enabled = 1;
+  send_up(3, 100);
+  reg_write(ADDR_CTRL, 0);
+  board.enabled = 0;
+  send_down(3, 50);
+  reg_write(ADDR_CTRL, 1);
+  board.enabled = 1;
+  send_pair(2);
+  drain("ENABLE low");
+  readout(2);
+
+  // no free slot: two complete pairs of beam 3 wait behind a stalled readout
+  sink.hold = 1;
+  request_readout(3);
+  wait_status_bit(STATUS_RO_ACTIVE, 1, 50, "RO_ACTIVE");
+  send_pair(3);
+  send_pair(3);
+  source.pause(200);
+  expect_reg(ADDR_STATUS, 32'h0000_0F00, 32'h0000_0F00, "STATUS.SLOT_USED with two pairs waiting");
+  board.no_slot = 2;
+  send_up(3, 40);
+  send_down(3, 40);
+  send_up(0, 40);
+  send_down(0, 40);
+  source.pause(20);
+  if (board.no_slot != 0)
+    fail("bench: no-slot frames were not all seen");
+  sink.hold = 0;
+  collect_readout(3, readout_accepted);
+  drain("no free slot");
+  readout(3);
+  readout(0);
+  expect_quiet("after the error sequences");
+endtask
+
+// Waits for the engine to finish every queued job, then compares the counters
+task automatic drain(input string what);
+  bit [31:0] data;
+  int idle_reads;
+  int polls;
+  source.pause(600);
+  idle_reads = 0;
+  polls = 0;
+  while (idle_reads < 2 && polls < 400) begin
+    reg_read(ADDR_STATUS, data);
+    idle_reads = data[STATUS_ENGINE_BUSY] ? 0 : idle_reads + 1;
+    polls++;
+    cycles(20);
+  end
+  if (idle_reads < 2)
+    fail($sformatf("%s: STATUS.ENGINE_BUSY still set after %0d polls", what, polls));
+  check_counters(what);
+endtask
+
+// READOUT RACES
+task automatic test_races();
+  int offsets[7];
+  int commit_offsets[5];
+  sink.ready_percent = 70;
+  startup();
+
+  // request near the end of the beam's last pair, from well before its
+  // last sample to well after it; a pair left out must come whole in the
+  // next readout of the beam
+  offsets = '{-60, -6, 0, 6, 60, 220, 420};
+  foreach (offsets[o]) begin
+    send_up(1);
+    fork
+      send_down(1);
+      begin
+        cycles(source.span(256) + offsets[o]);
+        request_readout(1);
+        // well after the last sample the complete pair holds the request back
+        if (offsets[o] >= 60 && offsets[o] <= 220) begin
+          bit [31:0] data;
+          reg_read(ADDR_STATUS, data);
+          if (!data[STATUS_RO_PENDING] || data[STATUS_RO_ACTIVE] || data[5:4] != 1)
+            fail($sformatf("STATUS %h while beam 1's last pair waits for its commit, expected a pending readout of beam 1",
+                           data));
+        end
+      end
+    join
+    collect_readout(1, readout_accepted);
+  end
+  source.pause(600);
+  readout(1);
+
+  // request while another beam commits: beam 2 holds a pair and is read out
+  // with the stream ready during the commit of a pair of beam 0
+  sink.ready_percent = 100;
+  commit_offsets = '{0, 300, 420, 470, 520};
+  foreach (commit_offsets[o]) begin
+    send_pair(2);
+    send_up(0);
+    fork
+      send_down(0);
+      begin
+        longint start;
+        cycles(source.span(256) + commit_offsets[o]);
+        request_readout(2);
+        start = readout_accepted;
+        collect_readout(2, readout_accepted);
+        if (cycle - start > 390 + 8)
+          fail($sformatf("readout of beam 2 beside a commit took %0d cycles from its request, more than 390",
+                         cycle - start));
+      end
+    join
+  end
+  source.pause(600);
+  readout(0);
+  readout(2);
+  sink.ready_percent = 70;
+
+  // readout of the beam being sampled: started inside an up frame, inside
+  // a down frame, and held by the stream while a pair completes
+  send_up(3);
+  fork
+    send_down(3);
+    begin
+      cycles(source.span(100));
+      request_readout(3);
+      collect_readout(3, readout_accepted);
+    end
+  join
+  fork
+    send_pair(3);
+    begin
+      cycles(source.span(60));
+      request_readout(3);
+      collect_readout(3, readout_accepted);
+    end
+  join
+  fork
+    begin
+      send_pair(3);
+      send_pair(3);
+    end
+    begin
+      cycles(source.span(512) - 300);
+      sink.hold = 1;
+      request_readout(3);
+      cycles(600);
+      sink.hold = 0;
+      collect_readout(3, readout_accepted);
+    end
+  join
+  source.pause(600);
+  readout(3);
+  check_counters("after the readout races");
+  expect_quiet("after the readout races");
+endtask
+
+// BIST
+// An access presented before edge N is done by the macro at N+1, and its
+// read data show after edge N+3.
+bit [63:0] bist_last_read;
+bit        bist_last_known = 0;
+
+function automatic void bist_idle();
+  bist_men = 0;
+  bist_wen = 0;
+  bist_ren = 0;
+  bist_sel = random32();
+  bist_addr = random32();
+  bist_din = random64();
+  bist_bm = random64();
+endfunction
+
+task automatic bist_write(input int sel, input int addr, input bit [63:0] data, input bit [63:0] mask);
+  bist_sel = sel;
+  bist_men = 1;
+  bist_wen = 1;
+  bist_ren = 0;
+  bist_addr = addr;
+  bist_din = data;
+  bist_bm = mask;
+  cycles(1);
+  bist_idle();
+endtask
+
+task automatic bist_read(input int sel, input int addr, input bit [63:0] expected);
+  bist_sel = sel;
+  bist_men = 1;
+  bist_wen = 0;
+  bist_ren = 1;
+  bist_addr = addr;
+  bist_din = random64();
+  bist_bm = random64();
+  fork
+    automatic bit [63:0] previous = bist_last_read;
+    automatic bit known = bist_last_known;
+    check_bist_read(sel, addr, expected, previous, known);
+  join_none
+  bist_last_read = expected;
+  bist_last_known = 1;
+  cycles(1);
+  bist_idle();
+endtask
+
+task automatic check_bist_read(input int sel, input int addr, input bit [63:0] expected,
+                               input bit [63:0] previous, input bit known);
+  // sample point ahead of edge N+3, then of edge N+4
+  #(2 * quarter);
+  cycles(3);
+  #(2 * quarter);
+  if (known && bist_dout !== previous)
+    fail($sformatf("BIST read of sel %0d address %0d: bist_dout %h changed before edge N+3 (previous data %h)",
+                   sel, addr, bist_dout, previous));
+  #(4 * quarter);
+  if (bist_dout !== expected)
+    fail($sformatf("BIST read of sel %0d address %0d: bist_dout %h after edge N+3, expected %h",
+                   sel, addr, bist_dout, expected));
+endtask
+
+task automatic test_bist();
+  bit [63:0] contents[8][256];           // by macro: working banks, then accumulator banks
+  bit [63:0] width;
+  bit [31:0] data;
+  startup();
+
+  // enter BIST, first access one cycle later
+  bist_idle();
+  bist_en = 1;
+  board.bist_flush();
+  cycles(1);
+  bist_write(0, 7, 64'h0123_4567, '1);
+  bist_read(0, 7, 64'h0123_4567);
+  reg_read(ADDR_STATUS, data);
+  if (!data[STATUS_BIST] || !data[STATUS_CLEAR_BUSY])
+    fail($sformatf("STATUS %h in BIST, expected BIST and CLEAR_BUSY set", data));
+
+  // every macro through every port: full words, masked words, other port
+  for (int sel = 0; sel < 12; sel++) begin
+    int macro;
+    int addresses[6];
+    macro = sel >= 8 ? sel - 8 : sel;
+    width = sel >= 4 && sel < 8 ? '1 : 64'hFFFF_FFFF;
+    addresses = '{0, 1, 85, 170, 255, 0};
+    addresses[5] = random_range(2, 254);
+    foreach (addresses[a]) begin
+      bit [63:0] value;
+      value = random64() & width;
+      bist_write(sel, addresses[a], value, '1);
+      contents[macro][addresses[a]] = value;
+    end
+    foreach (addresses[a])
+      bist_read(sel, addresses[a], contents[macro][addresses[a]]);
+    foreach (addresses[a]) begin
+      bit [63:0] value, mask;
+      value = random64() & width;
+      mask = random64();
+      bist_write(sel, addresses[a], value, mask);
+      contents[macro][addresses[a]] = (contents[macro][addresses[a]] & ~mask) | (value & mask & width);
+    end
+    foreach (addresses[a])
+      bist_read(sel < 4 ? sel + 8 : (sel >= 8 ? sel - 8 : sel), addresses[a], contents[macro][addresses[a]]);
+  end
+  cycles(6);
+
+  // select 12 to 15 reaches no macro, and bist_dout keeps the last read
+  for (int sel = 12; sel < 16; sel++)
+    bist_write(sel, 85, '0, '1);
+  cycles(4);
+  if (bist_dout !== bist_last_read)
+    fail($sformatf("bist_dout %h did not keep the last read data %h over writes", bist_dout, bist_last_read));
+  for (int sel = 0; sel < 8; sel++)
+    bist_read(sel, 85, contents[sel][85]);
+  cycles(6);
+
+  // leave ones in every accumulator word
+  for (int sel = 4; sel < 8; sel++)
+    for (int addr = 0; addr < 256; addr++)
+      bist_write(sel, addr, '1, '1);
+  cycles(4);
+  reg_read(ADDR_STATUS, data);
+  if (!data[STATUS_BIST] || !data[STATUS_CLEAR_BUSY])
+    fail($sformatf("STATUS %h late in BIST, expected BIST and CLEAR_BUSY set", data));
+  bist_en = 0;
+  cycles(2);
+  reg_read(ADDR_STATUS, data);
+  if (!data[STATUS_CLEAR_BUSY])
+    fail($sformatf("STATUS %h after BIST, expected CLEAR_BUSY set", data));
+  wait_clear_done("after BIST");
+  expect_quiet("after BIST");
+  readout_all();
+
+  // BIST raised during the clear: the clear runs again whole
+  bist_en = 1;
+  cycles(1);
+  for (int addr = 0; addr < 256; addr++)
+    bist_write(5, addr, '1, '1);
+  bist_en = 0;
+  cycles(100);
+  bist_en = 1;
+  cycles(1);
+  for (int addr = 0; addr < 256; addr++)
+    bist_write(6, addr, '1, '1);
+  bist_en = 0;
+  cycles(2);
+  wait_clear_done("after BIST during the clear");
+  readout_all();
+
+  // BIST stops a running readout: the word on res_data is kept, no more
+  send_pair(1);
+  source.pause(900);
+  sink.hold = 1;
+  request_readout(1);
+  wait_status_bit(STATUS_RO_ACTIVE, 1, 50, "RO_ACTIVE");
+  cycles(20);
+  bist_en = 1;
+  board.bist_flush();
+  cycles(20);
+  reg_read(ADDR_STATUS, data);
+  if (data[STATUS_RO_ACTIVE] || data[STATUS_RO_PENDING])
+    fail($sformatf("STATUS %h: readout still shown after bist_en rose", data));
+  sink.expected = 1;
+  sink.hold = 0;
+  cycles(40);
+  if (sink.words.size() > 1)
+    fail($sformatf("%0d result words sent after bist_en rose", sink.words.size()));
+  sink.abandon();
+  bist_en = 0;
+  cycles(2);
+  wait_clear_done("after BIST stopped a readout");
+  readout(1);
+
+  // BIST cancels a pending readout and drops frames without counting them
+  send_up(2);
+  fork
+    send_down(2);
+    begin
+      cycles(source.span(256) + 2);
+      reg_write(ADDR_READOUT, 2);
+      reg_read(ADDR_STATUS, data);
+      if (!data[STATUS_RO_PENDING])
+        note($sformatf("STATUS %h: readout of beam 2 not pending behind its pair", data));
+    end
+  join
+  // the pair is lost before its commit, so PAIRS does not count it
+  bist_en = 1;
+  board.bist_flush();
+  board.pairs--;
+  cycles(4);
+  board.listening = 0;
+  send_up(3);
+  board.listening = 1;
+  reg_read(ADDR_STATUS, data);
+  if (data[STATUS_RO_PENDING] || data[STATUS_RO_ACTIVE] || data[11:8] != 0)
+    fail($sformatf("STATUS %h in BIST: readout or slots still shown", data));
+  bist_en = 0;
+  cycles(2);
+  wait_clear_done("after BIST cancelled a readout");
+  check_counters("after BIST cancelled a readout");
+  if (sink.taken != 0 && sink.words.size() != 0)
+    fail("result words of a cancelled readout");
+  readout_all();
+  expect_quiet("after BIST");
+endtask
+
+// RESETS
+// Both at their minimum length. The first access after each release is
+// presented in the first cycle and must be taken within the stated delay.
+task automatic pulse_rst_n();
+  bit [31:0] data;
+  bit [1:0] resp;
+  bit accepted;
+  bit register_up;
+  longint accept_cycle;
+  rst_n = 0;
+  board.listening = 0;
+  board.reset_compute();
+  sink.abandon();
+  repeat (16)
+    @(posedge clk);
+  #(quarter);
+  rst_n = 1;
+  register_up = aresetn && cycle - aresetn_rose > 20;
+  axi.read_timed(ADDR_STATUS, data, resp, accepted, accept_cycle, 1);
+  if (!accepted || !register_up || !aresetn)
+    return;
+  // compute registers leave reset 10 cycles after the release and answer
+  // 4 to 5 aclk cycles later; one clk cycle is added for the phase of aclk
+  if (accept_cycle + 1 - rst_n_rose < 10 + 2 * 4 || accept_cycle + 1 - rst_n_rose > 10 + 1 + 2 * 5)
+    fail_kind("register access after rst_n", $sformatf("STATUS read presented at the release of rst_n taken at clk edge %0d after it",
+                   accept_cycle + 1 - rst_n_rose));
+  if (resp !== RESP_OKAY || !data[STATUS_CLEAR_BUSY])
+    fail($sformatf("first STATUS read after rst_n gave %h (response %b), expected CLEAR_BUSY", data, resp));
+endtask
+
+task automatic pulse_aresetn();
+  bit [31:0] data;
+  bit [1:0] resp;
+  bit [1:0] write_resp;
+  bit accepted;
+  bit write_accepted;
+  bit read_free;
+  longint accept_cycle;
+  longint write_accept_cycle;
+  aresetn = 0;
+  repeat (8)
+    @(posedge aclk);
+  #(quarter);
+  aresetn = 1;
+  read_free = axi.read_idle();
+  fork
+    axi.read_timed(ADDR_CTRL, data, resp, accepted, accept_cycle, 1);
+    axi.write_timed(ADDR_CTRL, 1, write_resp, write_accepted, write_accept_cycle, 1);
+  join
+  // the first access is taken at the 9th rising edge of aclk after the release
+  if (write_accept_cycle + 1 - aresetn_rose != 2 * 9)
+    fail_kind("register access after aresetn", $sformatf("CTRL write presented at the release of aresetn taken at aclk edge %0d after it",
+                   (write_accept_cycle + 1 - aresetn_rose) / 2));
+  if (read_free && accept_cycle + 1 - aresetn_rose != 2 * 9)
+    fail_kind("register access after aresetn", $sformatf("CTRL read presented at the release of aresetn taken at aclk edge %0d after it",
+                   (accept_cycle + 1 - aresetn_rose) / 2));
+  if (resp !== RESP_OKAY || data !== 32'h1)
+    fail($sformatf("first CTRL read after aresetn gave %h (response %b), expected the reset value 1", data, resp));
+  if (write_resp !== RESP_OKAY)
+    fail($sformatf("first CTRL write after aresetn gave response %b", write_resp));
+endtask
+
+task automatic pulse_both(input int rst_n_delay, input int aresetn_delay);
+  fork
+    begin
+      cycles(rst_n_delay);
+      pulse_rst_n();
+    end
+    begin
+      cycles(aresetn_delay);
+      pulse_aresetn();
+    end
+  join
+endtask
+
+// A READOUT or CLEAR write with a reset asserted offset half periods of clk
+// after its valids rose, which puts the edge at every point of the crossing.
+// The extra eighth of a period keeps the edge off the bench's drive and
+// sample points, so that no check races with it.
+task automatic reset_during_command(input bit register_reset, input bit clear_command, input int offset);
+  bit [1:0] resp;
+  bit accepted;
+  longint accept_cycle;
+  longint reset_cycle;
+  string what;
+  int beam;
+  beam = offset % 4;
+  what = $sformatf("%s %0d.%0d clk cycles after the valids of a %s write", register_reset ? "aresetn" : "rst_n",
+                   offset / 2, offset % 2 ? 5 : 0, clear_command ? "CLEAR" : "READOUT");
+  if (clear_command) begin
+    make_drops(1);
+    source.pause(10);
+  end
+  else
+    sink.expect_readout();
+
+  fork
+    axi.write_timed(clear_command ? ADDR_CLEAR : ADDR_READOUT, clear_command ? 1 : beam, resp, accepted, accept_cycle);
+    begin
+      aclk_point();
+      #(offset * 2 * quarter + quarter / 2);
+      reset_cycle = cycle;
+      if (register_reset)
+        pulse_aresetn();
+      else
+        pulse_rst_n();
+    end
+  join
+  if (accepted)
+    what = {what, $sformatf(" (accepted at cycle %0d, reset at cycle %0d)", accept_cycle, reset_cycle)};
+  else
+    what = {what, $sformatf(" (not accepted, reset at cycle %0d)", reset_cycle)};
+
+  if (!register_reset) begin
+    // a command taken before the compute reset is lost with it
+    if (!clear_command && accepted && accept_cycle > rst_n_rose) begin
+      sink.expect_readout();
+      readout_accepted = accept_cycle;
+    end
+    wait_clear_done("after rst_n");
+    board.listening = 1;
+    if (sink.expected != 0)
+      collect_readout(beam, readout_accepted);
+  end
+  else if (clear_command) begin
+    if (accepted)
+      board.clear_counters();
+  end
+  else if (accepted) begin
+    // an accepted request completes although its response was dropped
+    int waited;
+    waited = 0;
+    while (sink.words.size() < 256 && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (sink.words.size() < 256) begin
+      fail($sformatf("%s: the accepted READOUT of beam %0d gave %0d words", what, beam, sink.words.size()));
+      sink.abandon();
+    end
+    else
+      collect_readout(beam, accept_cycle);
+  end
+  else
+    sink.abandon();
+
+  source.pause(300);
+  if (sink.expected != 0 || sink.words.size() != 0)
+    fail($sformatf("%s: readout words left over", what));
+  check_counters(what);
+  expect_quiet(what);
+endtask
+
+task automatic test_resets();
+  bit [31:0] data;
+  bit [1:0] resp;
+  bit done;
+  longint accept_cycle;
+  startup();
+
+  // rst_n alone in mid-traffic with a readout running: register domain
+  // answers for ID and CTRL, compute registers wait for the release
+  send_pair(0);
+  source.pause(900);
+  sink.ready_percent = 30;
+  request_readout(0);
+  cycles(150);
+  fork
+    send_up(1);
+    begin
+      cycles(100);
+      fork
+        pulse_rst_n();
+        begin
+          repeat (3)
+            aclk_point();
+          expect_reg(ADDR_ID, ID_VALUE, '1, "ID during rst_n");
+          reg_write(ADDR_CTRL, 1);
+          axi.read_timed(ADDR_PAIRS, data, resp, done, accept_cycle);
+          if (accept_cycle <= rst_n_rose)
+            fail("PAIRS read accepted while the compute domain was in reset");
+          if (data !== 0)
+            fail($sformatf("PAIRS reads %0d after rst_n", data));
+        end
+      join
+    end
+  join
+  sink.ready_percent = 100;
+  board.listening = 1;
+  source.pause(10);
+  send_pair(2);
+  wait_clear_done("after rst_n in mid-traffic");
+  source.pause(600);
+  readout_all();
+  check_counters("after rst_n in mid-traffic");
+
+  // rst_n in the middle of a commit, twice
+  for (int attempt = 0; attempt < 2; attempt++) begin
+    send_pair(1);
+    cycles(440 + 60 * attempt);
+    pulse_rst_n();
+    wait_clear_done("after rst_n in a commit");
+    board.listening = 1;
+    readout_all();
+    check_counters("after rst_n in a commit");
+  end
+
+  // aresetn alone in mid-traffic: the compute domain carries on
+  fork
+    send_pair(3);
+    begin
+      cycles(300);
+      pulse_aresetn();
+    end
+    begin
+      for (int poll = 0; poll < 8; poll++)
+        axi.read(ADDR_STATUS, data, resp, done);
+    end
+  join
+  source.pause(600);
+  readout(3);
+  check_counters("after aresetn in mid-traffic");
+
+  // ENABLE low is kept by the compute domain during aresetn, and the reset
+  // value 1 is taken after it
+  reg_write(ADDR_CTRL, 0);
+  fork
+    begin
+      aresetn = 0;
+      cycles(4);
+      board.listening = 0;
+      send_up(0, 6);
+      board.listening = 1;
+    end
+  join
+  repeat (8)
+    @(posedge aclk);
+  #(quarter);
+  aresetn = 1;
+  expect_reg(ADDR_CTRL, 32'h1, '1, "CTRL after aresetn");
+  source.pause(10);
+  send_pair(0);
+  source.pause(600);
+  readout(0);
+  check_counters("after aresetn with ENABLE low");
+
+  // a compute command in the first cycle after aresetn
+  aresetn = 0;
+  repeat (8)
+    @(posedge aclk);
+  #(quarter);
+  aresetn = 1;
+  request_readout(1, 1);
+  if (readout_accepted + 1 - aresetn_rose != 2 * 9)
+    fail($sformatf("READOUT presented at the release of aresetn taken at aclk edge %0d after it",
+                   (readout_accepted + 1 - aresetn_rose) / 2));
+  collect_readout(1, readout_accepted);
+
+  // samples in the first cycles after rst_n are ignored: a lone down
+  // frame there would be counted
+  fork
+    pulse_rst_n();
+    begin
+      @(posedge rst_n);
+      cycles(2);
+      source.send_random(3, 1, amplitude, 3);
+    end
+  join
+  wait_clear_done("after a frame start just after rst_n");
+  board.listening = 1;
+  check_counters("after a frame start just after rst_n");
+
+  // both together, and overlapping in each order
+  send_up(2);
+  pulse_both(0, 0);
+  wait_clear_done("after both resets");
+  board.listening = 1;
+  send_pair(2);
+  pulse_both(0, 5);
+  wait_clear_done("after rst_n then aresetn");
+  board.listening = 1;
+  send_pair(2);
+  pulse_both(7, 0);
+  wait_clear_done("after aresetn then rst_n");
+  board.listening = 1;
+  check_counters("after both resets");
+  send_pair(2);
+  source.pause(600);
+  readout_all();
+
+  // each cycle of a command crossing between the clocks
+  for (int offset = 0; offset < 16; offset++)
+    reset_during_command(0, 0, offset);
+  for (int offset = 0; offset < 16; offset += 2)
+    reset_during_command(0, 1, offset);
+  for (int offset = 0; offset < 16; offset++)
+    reset_during_command(1, 0, offset);
+  for (int offset = 0; offset < 16; offset++)
+    reset_during_command(1, 1, offset);
+
+  check_counters("after the resets");
+  expect_quiet("after the resets");
+endtask
+
+// From a random state: random traffic and commands, then resets at random
+// points in random order; afterwards the bins hold only later pairs.
+task automatic test_resets_random();
+  bit [31:0] data;
+  bit [1:0] resp;
+  bit done;
+  startup();
+  for (int round = 0; round < 4; round++) begin
+    int length;
+    int order;
+    int delay;
+    length = random_range(200, 2500);
+    order = random_range(0, 2);
+    delay = random_range(0, 12);
+    sink.ready_percent = random_range(20, 100);
+    board.listening = 0;
+    sink.accept_all = 1;
+    fork
+      begin
+        cycles(length);
+        case (order)
+          0: pulse_rst_n();
+          1: pulse_both(0, delay);
+          default: pulse_both(delay, 0);
+        endcase
+      end
+      begin
+        longint started;
+        started = cycle;
+        while (cycle - started < length) begin
+          int choice;
+          choice = random_range(0, 9);
+          if (choice < 6)
+            send_frame_random();
+          else if (choice < 8)
+            axi.write(ADDR_READOUT, random32(), resp, done);
+          else if (choice < 9)
+            axi.write(ADDR_CLEAR, random32(), resp, done);
+          else
+            axi.write(ADDR_CTRL, random_range(0, 3) != 0, resp, done);
+        end
+      end
+    join
+
+    // let a readout requested around the reset finish unchecked
+    sink.ready_percent = 100;
+    wait_clear_done("after a random reset");
+    wait_status_bit(STATUS_RO_PENDING, 0, 20, "RO_PENDING");
+    wait_status_bit(STATUS_RO_ACTIVE, 0, 150, "RO_ACTIVE");
+    cycles(4);
+    sink.accept_all = 0;
+    sink.abandon();
+    reg_write(ADDR_CTRL, 1);
+    board.reset_compute();
+    board.listening = 1;
+    sink.ready_percent = 80;
+    check_counters("after a random reset");
+    send_pair(random_range(0, 3));
+    source.pause(600);
+    readout_all();
+    check_counters("after a random reset and one pair");
+  end
+  expect_quiet("after random resets");
+endtask
+
+task automatic send_frame_random();
+  int beam;
+  bit down;
+  int length;
+  int bad_index;
+  beam = random_range(0, 3);
+  down = random32() % 2;
+  length = 256;
+  if (random_range(0, 3) == 0)
+    length = random_range(1, 255);
+  bad_index = -1;
+  if (random_range(0, 20) == 0)
+    bad_index = random_range(0, 255);
+  source.send_random(beam, down, 2047, length, bad_index);
+endtask
