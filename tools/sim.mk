@@ -2,7 +2,8 @@
 # bench runs every plusargs entry of design.json in Verilator, bench-poppy
 # does the same in Poppy, and bench-one RUN='+test=errors' runs one entry.
 # A run passes when its last line (Verilator's closing report aside) is
-# BENCH PASS. Logs go to build/sim/<simulator>/<run>.log.
+# BENCH PASS. Logs go to build/sim/<simulator>/<run>.log. POPPY_INIT sets
+# the start state of Poppy's registers, for example -initreg random:3.
 
 SIM_DIR := $(BUILD)/sim
 SIM_SEED ?= 1
@@ -17,6 +18,7 @@ SIM_MODELS := \
 BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
 BENCH_INCLUDES := $(wildcard tb/*.svh)
 RUN ?= +test=workload
+POPPY_INIT ?=
 
 # The kit's clock gate model takes its clock through a timing-check delayed
 # net, which Verilator schedules after the flops it clocks, so the bench
@@ -40,7 +42,7 @@ $(3) $(2) +period_ns=$(SIM_PERIOD) > $$log 2>&1; \
 seconds=$$(awk "BEGIN { print ($$(date +%s%N) - $$start) / 1e9 }"); \
 last=$$(grep -v '^- ' $$log | tail -1); \
 if [ "$$last" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; fi; \
-printf '%-8s %-32s %6.1f s  %s\n' $$verdict "$$name" $$seconds "$$(grep -c '^FAIL' $$log) failures"
+printf '%-5s %-28s %6.1f s  %s\n' $$verdict "$$name" $$seconds "$$last"
 endef
 
 bench: $(SIM_DIR)/verilator/spa_tb
@@ -54,7 +56,7 @@ bench-poppy: $(SIM_DIR)/files.f
 	@mkdir -p $(SIM_DIR)/poppy
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
 	{ failed=0; while read -r run; do \
-	  line=$$($(call bench_run,poppy,$$run,poppy sim -f $(SIM_DIR)/files.f --top spa_tb --seed $(SIM_SEED))); \
+	  line=$$($(call bench_run,poppy,$$run,poppy sim -f $(SIM_DIR)/files.f --top spa_tb --seed $(SIM_SEED) $(POPPY_INIT))); \
 	  echo "$$line"; case "$$line" in FAIL*) failed=1;; esac; \
 	done; exit $$failed; }
 
