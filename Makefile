@@ -59,3 +59,26 @@ clean:
 	rm -rf $(BUILD)/*
 
 .PHONY: all synth place eqcheck early bench model signoff ci clean FORCE
+
+# UNIT TEST
+# The window keeps frames from the sample port away from the butterfly's
+# saturation points, so the butterfly is also tested alone on the model's
+# vectors. unit-fault shows the test failing on a vector with a wrong result.
+UNIT_DIR := $(BUILD)/unit
+UNIT_FILES := rtl/spa_pkg.sv rtl/spa_twiddle_rom.sv rtl/spa_cmul.sv rtl/spa_butterfly.sv tests/unit/butterfly_tb.sv
+
+$(UNIT_DIR)/butterfly_tb: $(UNIT_FILES)
+	mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module butterfly_tb \
+	  $(UNIT_FILES) -Mdir $(@D) -o butterfly_tb > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+unit: $(UNIT_DIR)/butterfly_tb
+	$(UNIT_DIR)/butterfly_tb | grep -q '^UNIT PASS'
+
+unit-fault: $(UNIT_DIR)/butterfly_tb
+	sed '3s/^\(\([^ ]* \)\{5\}\)2710/\12711/' tests/cases/butterfly.vec > $(UNIT_DIR)/bad.vec
+	! cmp -s tests/cases/butterfly.vec $(UNIT_DIR)/bad.vec
+	! $(UNIT_DIR)/butterfly_tb +vectors=$(UNIT_DIR)/bad.vec > $(UNIT_DIR)/fault.log 2>&1
+	grep -q 'UNIT FAIL' $(UNIT_DIR)/fault.log
+
+.PHONY: unit unit-fault

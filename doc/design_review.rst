@@ -37,7 +37,7 @@ First review
      - A readout starts only when frame control holds no complete pair of
        its beam. Commits of other beams have priority at the banks. The
        interface specification gives the readout's duration.
-     - ``test=readout``: requests during the last pair and during another
+     - ``test=races``: requests during the last pair and during another
        beam's commit, with random back-pressure
    * - R3
      - ``rst_n`` asserted in mid-traffic changed compute registers that the
@@ -58,8 +58,10 @@ First review
      - The adder ranks grow to 17 and 18 bits. The one-bit sign-extension
        check applies only where a value is narrowed to 16 bits, after the
        scale and after the twiddle product.
-     - ``test=datapath``: model cases ``r4_inphase``, ``r4_diag``,
-       ``r4_saturate`` with their overflow counts
+     - ``test=cases``: model cases ``r4_inphase`` and ``r4_diag``
+       (no overflow); ``make unit``: the butterfly alone on the model's
+       vectors, four of which must saturate, since no frame from the
+       sample port can reach a saturation point
    * - R5
      - ``rst_n`` in the middle of a fused pass left half the bins updated,
        and its edge could disturb a macro access.
@@ -74,20 +76,21 @@ First review
      - moderate
      - The framer writes on whichever port is free; a full FIFO costs one
        engine issue cycle.
-     - reference model schedule; ``test=rate720`` with no dropped frame
+     - reference model schedule; ``test=max_rate``, one pair per lane budget
+       with no dropped frame
    * - R7
      - A twiddle format without +1.0 loses an LSB of every value above
        16,384 at W^0, which the last up pass uses throughout.
      - moderate
      - Twiddles have 14 fraction bits, so W^0 is exactly 16,384.
-     - ``test=datapath``: model case ``r7_w0``
+     - ``test=cases``: model case ``r7_w0``
    * - R8
      - Keeping power bits 31:12 zeroes a tone below 8 ADC steps, however many
        pairs are added.
      - moderate
      - Follows the requirement; the threshold is stated in the specification
        and the integration notes.
-     - ``test=datapath``: model cases ``r8_threshold`` and ``r8_below``
+     - ``test=cases``: model cases ``r8_threshold`` and ``r8_below``
    * - R9
      - The loop's data nets run up to 1.1 mm and the framer's writes up to
        2.1 mm, longer than the plan assumed.
@@ -115,7 +118,7 @@ Second review
      - Only complete pairs hold a readout back. Once a readout runs, the
        commit of a later pair of its beam waits until bin 255 is cleared;
        frames that find no slot meanwhile are dropped and counted.
-     - ``test=readout``: readout of the beam being sampled, stalled after
+     - ``test=races``: readout of the beam being sampled, stalled after
        word 100
    * - S2
      - Memory BIST left its pattern in the accumulator banks, and only
