@@ -118,15 +118,17 @@ Second review
      - Only complete pairs hold a readout back. Once a readout runs, the
        commit of a later pair of its beam waits until bin 255 is cleared;
        frames that find no slot meanwhile are dropped and counted.
-     - ``test=races``: readout of the beam being sampled, stalled after
-       word 100
+     - ``test=races``: readouts of the beam being sampled, started inside
+       an up and inside a down frame, and held by the stream while two pairs
+       of the beam complete
    * - S2
      - Memory BIST left its pattern in the accumulator banks, and only
        ``rst_n`` started a clear, so the first pairs were added to ones.
      - serious
      - The clear runs whenever ``bist_en`` falls too, and starts again if
        ``bist_en`` rises during it; ``CLEAR_BUSY`` shows it.
-     - ``test=bist``: BIST ends by writing ones, then a pair and a readout
+     - ``test=bist``: BIST leaves ones in the accumulator banks, also when
+       raised during the clear; every bin then reads 0
    * - S3
      - A reset took effect in its own domain before the other domain
        stopped using its signals, so a half-reset register could send a
