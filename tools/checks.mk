@@ -1,0 +1,157 @@
+# OWN CHECKS
+# What the sign-off command does not measure. Each check writes its figure and
+# one PASS or FAIL line to $(CHECK_DIR)/KEY.log, and fails on a miss, a
+# time-out or an input that it cannot read. They judge the final layout, or
+# the one named by CHECK_LAYOUT (make checks CHECK_LAYOUT=build/pnr/place).
+FINAL_LAYOUT := $(PNR_DIR)/final
+CHECK_LAYOUT ?= $(FINAL_LAYOUT)
+CHECK_DIR ?= $(BUILD)/checks
+CHECK_NETLIST ?= $(CHECK_LAYOUT).v
+CHECK_DEF ?= $(CHECK_LAYOUT).def
+CHECK_GDS ?= $(CHECK_LAYOUT).gds
+CHECK_SYNTH ?= $(SYNTH_NETLIST)
+CHECK_CLOCK_SDC ?= constraints/func.sdc
+CHECK_KEYS := scan_flush reset_x clock_tree idle_power utilization topmetal2
+CHECK_TARGETS := check-scan-flush check-reset-x check-clock-tree check-idle-power check-utilization check-topmetal2
+RUN_CHECK := scripts/run_check.sh
+
+# Only the final layout must be routed. A placed one is timed on estimated wires.
+CHECK_ROUTED ?= $(if $(filter $(FINAL_LAYOUT),$(CHECK_LAYOUT)),1,0)
+
+CHECK_ENV := $(PNR_ENV) \
+  CHECK_DEF=$(CHECK_DEF) \
+  CHECK_ROUTED=$(CHECK_ROUTED) \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+
+# CORNERS
+# Standard cells, then both macros. The kit has the macros' fast corner at
+# -55 C only.
+corner_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(2).lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(2).lib
+CHECK_TYPICAL_LIBS := $(call corner_libs,typ_1p20V_25C,typ_1p20V_25C)
+CHECK_FAST_LIBS := $(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+
+# NETLIST SIMULATION
+# The kit's cell models with zero delay, and the kit's macro models.
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog
+NETLIST_MODELS := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+NETLIST_SIM = poppy sim -f $(1) --top $(2) --seed $(SIM_SEED) -nospecify
+
+# SCAN SHIFT
+check-scan-flush:
+	@mkdir -p $(CHECK_DIR)/scan_flush
+	@printf '%s\n' -DFUNCTIONAL $(NETLIST_MODELS) $(CHECK_NETLIST) scripts/scan_flush_tb.sv > $(CHECK_DIR)/scan_flush/files.f
+	@$(RUN_CHECK) scan_flush $(CHECK_DIR)/scan_flush.log python3 scripts/scan_flush.py \
+	  --netlist $(CHECK_NETLIST) --log $(CHECK_DIR)/scan_flush/sim.log -- \
+	  $(call NETLIST_SIM,$(CHECK_DIR)/scan_flush/files.f,scan_flush_tb)
+
+# CONTROL OUTPUTS AFTER RESET
+# The RTL runs with the bench's clock gate model, the netlist with the kit's.
+check-reset-x:
+	@mkdir -p $(CHECK_DIR)/reset_x
+	@printf '%s\n' -DFUNCTIONAL $(SIM_MODELS) $(RTL_FILES) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x/rtl.f
+	@printf '%s\n' -DFUNCTIONAL $(NETLIST_MODELS) $(CHECK_NETLIST) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x/netlist.f
+	@$(RUN_CHECK) reset_x $(CHECK_DIR)/reset_x.log python3 scripts/reset_x.py --logs $(CHECK_DIR)/reset_x \
+	  --run rtl "poppy sim -f $(CHECK_DIR)/reset_x/rtl.f --top reset_x_tb --seed $(SIM_SEED)" \
+	  --run netlist "$(call NETLIST_SIM,$(CHECK_DIR)/reset_x/netlist.f,reset_x_tb)"
+
+# CLOCK TREE
+# Insertion is taken in functional mode. Every other SDC of constraints/ is a
+# mode in which a clock-path slew limit is measured too.
+CHECK_OTHER_MODES := $(foreach sdc,$(filter-out constraints/func.sdc,$(wildcard constraints/*.sdc)), \
+  --mode $(basename $(notdir $(sdc))) $(sdc))
+
+check-clock-tree:
+	@mkdir -p $(CHECK_DIR)/clock_tree
+	@$(RUN_CHECK) clock_tree $(CHECK_DIR)/clock_tree.log env $(CHECK_ENV) python3 scripts/clock_tree.py \
+	  --mode func $(CHECK_CLOCK_SDC) $(CHECK_OTHER_MODES) \
+	  --corner slow "$(SLOW_LIBS)" --corner typical "$(CHECK_TYPICAL_LIBS)" --corner fast "$(CHECK_FAST_LIBS)" \
+	  --insertion-corner slow --insertion-ns 2.7 \
+	  --command "$(LAYPNR) scripts/clock_tree.tcl" --work $(CHECK_DIR)/clock_tree
+
+# IDLE POWER
+# The bench's idle and workload runs on the netlist give the activity, and
+# their windows come from the figures that they print.
+POWER_SIM = $(call NETLIST_SIM,$(CHECK_DIR)/idle_power/files.f,spa_tb) --top power_dump +period_ns=$(SIM_PERIOD)
+
+check-idle-power:
+	@mkdir -p $(CHECK_DIR)/idle_power
+	@printf '%s\n' -DFUNCTIONAL -Itb $(NETLIST_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) scripts/power_dump.sv \
+	  > $(CHECK_DIR)/idle_power/files.f
+	@$(RUN_CHECK) idle_power $(CHECK_DIR)/idle_power.log env $(CHECK_ENV) \
+	  CHECK_SDC=constraints/func.sdc CHECK_LIBS="$(CHECK_TYPICAL_LIBS)" CHECK_WORK=$(CHECK_DIR)/idle_power \
+	  python3 scripts/idle_power.py --work $(CHECK_DIR)/idle_power --corner typical --limit-pct 15 \
+	  --power "$(LAYPNR) scripts/power.tcl" \
+	  --run idle idle_from_ns idle_to_ns "$(POWER_SIM) +test=idle" \
+	  --run full load_from_ns load_to_ns "$(POWER_SIM) +test=workload"
+
+# UTILIZATION
+check-utilization:
+	@$(RUN_CHECK) utilization $(CHECK_DIR)/utilization.log env $(CHECK_ENV) CHECK_SYNTH=$(CHECK_SYNTH) \
+	  $(LAYPNR) scripts/utilization.tcl
+
+# TOPMETAL2
+check-topmetal2:
+	@$(RUN_CHECK) topmetal2 $(CHECK_DIR)/topmetal2.log python3 scripts/topmetal2.py \
+	  --gds $(CHECK_GDS) --layer-map $(PLATFORM_DIR)/sg13g2.map
+
+checks:
+	@$(MAKE) -k $(CHECK_TARGETS)
+
+# FAULTS
+# Each check must fail on its bad input in tests/faults with a figure, not
+# because it could not run. Every fault is tried, and the target fails at the
+# end if one was missed.
+FAULT_DIR := $(CHECK_DIR)/faults
+
+# expect_failure,KEY,TARGET AND SETTINGS
+define expect_failure
+	@$(MAKE) $(2) CHECK_DIR=$(FAULT_DIR)/$(1) > $(FAULT_DIR)/$(1).make.log 2>&1; \
+	verdict=$$(grep -E '^(PASS|FAIL) $(1):' $(FAULT_DIR)/$(1)/$(1).log | tail -1); \
+	case "$$verdict" in \
+	  "FAIL $(1): cannot run"*|PASS*|"") echo "fault $(1) missed: $${verdict:-no verdict}" | tee -a $(FAULT_DIR)/missed;; \
+	  *) echo "fault $(1) caught: $$verdict";; \
+	esac
+endef
+
+checks-faults:
+	@mkdir -p $(FAULT_DIR)
+	@rm -f $(FAULT_DIR)/missed
+	@python3 tests/faults/scan_flush.py $(CHECK_NETLIST) $(FAULT_DIR)/scan_flush.v
+	$(call expect_failure,scan_flush,check-scan-flush CHECK_NETLIST=$(FAULT_DIR)/scan_flush.v)
+	@python3 tests/faults/reset_x.py $(CHECK_NETLIST) $(FAULT_DIR)/reset_x.v
+	$(call expect_failure,reset_x,check-reset-x CHECK_NETLIST=$(FAULT_DIR)/reset_x.v)
+	$(call expect_failure,clock_tree,check-clock-tree CHECK_CLOCK_SDC=tests/faults/clock_tree.sdc)
+	@python3 tests/faults/idle_power.py $(CHECK_NETLIST) $(FAULT_DIR)/idle_power.v
+	$(call expect_failure,idle_power,check-idle-power CHECK_NETLIST=$(FAULT_DIR)/idle_power.v)
+	@python3 tests/faults/utilization.py $(CHECK_DEF) $(FAULT_DIR)/utilization.def
+	$(call expect_failure,utilization,check-utilization CHECK_DEF=$(FAULT_DIR)/utilization.def)
+	@python3 tests/faults/topmetal2.py $(FAULT_DIR)/topmetal2.gds
+	$(call expect_failure,topmetal2,check-topmetal2 CHECK_GDS=$(FAULT_DIR)/topmetal2.gds)
+	@test ! -s $(FAULT_DIR)/missed
+
+# SIGN-OFF
+# The layout is rebuilt from the sources as far as they changed, then judged by
+# the sign-off command and the own checks. Every failure becomes a row of
+# signoff/pending with its figure, and the summary says whether the level is
+# signed off.
+SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_ARGS ?=
+
+signoff:
+	@mkdir -p $(SIGNOFF_DIR)
+	-@{ $(MAKE) synth $(FINAL_LAYOUT).def $(FINAL_LAYOUT).v $(FINAL_LAYOUT).gds && echo "BUILD PASS"; } \
+	  > $(SIGNOFF_DIR)/build.log 2>&1; tail -5 $(SIGNOFF_DIR)/build.log
+	-signoff run -j 4 $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full \
+	  > $(SIGNOFF_DIR)/full.log 2>&1; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_DIR)/full.log
+	-@$(MAKE) checks CHECK_LAYOUT=$(FINAL_LAYOUT) CHECK_DIR=$(SIGNOFF_DIR)/checks
+	@python3 scripts/signoff_summary.py --name $(TOP) --build-log $(SIGNOFF_DIR)/build.log \
+	  --report $(SIGNOFF_DIR)/full/report.json --checks $(SIGNOFF_DIR)/checks --keys $(CHECK_KEYS) \
+	  --pending signoff/pending --summary $(SIGNOFF_DIR)/summary.txt
+
+.PHONY: checks checks-faults signoff $(CHECK_TARGETS)
