@@ -26,6 +26,7 @@ FORCE:
 include tools/flow.mk
 include tools/pnr.mk
 include tools/sim.mk
+include tools/checks.mk
 
 # STAGES
 synth: $(SYNTH_NETLIST)
@@ -38,8 +39,6 @@ early: signoff-early
 
 model:
 	python3 model/spa_model.py
-
-signoff: signoff-full
 
 all: synth place eqcheck early bench
 
