@@ -101,10 +101,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in and the chains stitched after synthesis; scan_out is tied low in the RTL"
+reason = "scan flip-flops are swapped in and the chains stitched after synthesis, and the test pins of the clock gates that synthesis adds are joined to test_mode then; scan_out is tied low in the RTL"
 
 # STRUCTURE
 [[allow]]
