@@ -46,6 +46,47 @@ foreach {inst suffix} $flops {
   incr swapped
 }
 
+# CLOCK GATE TEST ENABLE
+# Synthesis ties the test enable of the gates that it infers low. Each goes to test_mode instead, so
+# that test mode holds every gate open, and the tie cells and buffers left without a load are removed.
+set test_mode [[$block findBTerm test_mode] getNet]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match *clockgate* [$inst getName]]} {
+    lappend gates $inst
+  }
+}
+set regated 0
+set removed 0
+foreach inst $gates {
+  set enable [$inst findITerm SCE]
+  set old_net [$enable getNet]
+  $enable disconnect
+  $enable connect $test_mode
+  incr regated
+  while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    set loads 0
+    set driver NULL
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL" ||
+        ![regexp {^sg13g2_(tielo|tiehi|buf_|inv_)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set input [$driver findITerm A]
+    set next_net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    incr removed
+    set old_net $next_net
+  }
+}
+
 # REPORT
 set remaining 0
 foreach inst [$block getInsts] {
@@ -58,6 +99,7 @@ set report [open [file join $::env(PNR_DIR) reports scan.rpt] w]
 foreach channel [list stdout $report] {
   puts $channel "scan flops swapped  $swapped"
   puts $channel "plain flops left    $remaining"
+  puts $channel "gates on test_mode  $regated, $removed tie and buffer cells removed"
 }
 close $report
 if {$remaining > 0} {
