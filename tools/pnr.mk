@@ -22,12 +22,15 @@ PLACE_DENSITY := 0.70
 # flops are in.
 DONT_USE_CELLS := sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp*
 
+MACRO_LEF_FILES := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
 PNR_ENV := PNR_DIR=$(PNR_DIR) \
   PNR_NETLIST=$(SYNTH_NETLIST) \
   PNR_SDC=$(PNR_SDC) \
   TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
   CELL_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-  MACRO_LEFS="$(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef" \
+  MACRO_LEFS="$(MACRO_LEF_FILES)" \
   SLOW_LIBS="$(SLOW_LIBS)" \
   RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
   PLACE_DENSITY=$(PLACE_DENSITY) \
@@ -115,3 +118,113 @@ layout-picture: $(PLACED_DEF)
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(PNR_LOGS)/picture.log 2>&1
 
 .PHONY: gpl check-placed check-placed-faults layout-picture
+
+# CLOCK TREE TO GDS
+# These stages run outside CI. From the clock tree on, each session times the
+# slow and the fast corner together; the macros' fast view is characterized at
+# -55 C.
+FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Skew that the tree builder may spend on timing, and how far the macros'
+# clock pins run ahead of the registers.
+CTS_MAX_SKEW := 0.25
+MACRO_CLOCK_LEAD := 0.5
+
+# Sign-off read setup 0.12 ns worse than the flow's own extraction. Hold into
+# the SRAMs needs margin at the slow corner once the wires are extracted.
+SETUP_MARGIN := 0.1
+HOLD_MARGIN := 0.1
+
+# Sign-off reads 12 % more wire capacitance at the slow corner than the
+# router's extraction, so slew and load limits keep a wider margin.
+LIMIT_MARGIN := 20
+
+ROUTE_ENV := $(PNR_ENV) \
+  FAST_LIBS="$(FAST_LIBS)" \
+  RCX_RULES=$(RCX_RULES) \
+  CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
+  MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD) \
+  SETUP_MARGIN=$(SETUP_MARGIN) \
+  HOLD_MARGIN=$(HOLD_MARGIN) \
+  LIMIT_MARGIN=$(LIMIT_MARGIN)
+ROUTE_SCRIPTS := $(PNR_SCRIPTS) flow/corners.tcl
+
+# run_route_stage,SCRIPT,LOG
+define run_route_stage
+	@mkdir -p $(PNR_LOGS)
+	@echo "laypnr $(1)"
+	@start=$$(date +%s); \
+	$(ROUTE_ENV) $(LAYPNR) $(1) > $(PNR_LOGS)/$(2).log 2>&1 || { tail -30 $(PNR_LOGS)/$(2).log; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s" >> $(PNR_LOGS)/runtime.txt
+endef
+
+STAMP_FILES_stitch = $(PNR_DIR)/place.odb flow/scan_stitch.tcl $(PNR_SCRIPTS)
+STAMP_TEXT_stitch = $(DONT_USE_CELLS)
+$(STAMPS)/stitch.sha: $(PNR_DIR)/place.odb
+$(PNR_DIR)/stitch.odb: $(STAMPS)/stitch.sha
+	$(call run_route_stage,flow/scan_stitch.tcl,scan_stitch)
+
+STAMP_FILES_cts = $(PNR_DIR)/stitch.odb flow/cts.tcl $(ROUTE_SCRIPTS)
+STAMP_TEXT_cts = $(CTS_MAX_SKEW) $(MACRO_CLOCK_LEAD)
+$(STAMPS)/cts.sha: $(PNR_DIR)/stitch.odb
+$(PNR_DIR)/cts.odb: $(STAMPS)/cts.sha
+	$(call run_route_stage,flow/cts.tcl,cts)
+
+STAMP_FILES_repair = $(PNR_DIR)/cts.odb flow/repair.tcl $(ROUTE_SCRIPTS)
+STAMP_TEXT_repair = $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIMIT_MARGIN)
+$(STAMPS)/repair.sha: $(PNR_DIR)/cts.odb
+$(PNR_DIR)/repair.odb: $(STAMPS)/repair.sha
+	$(call run_route_stage,flow/repair.tcl,repair)
+
+STAMP_FILES_groute = $(PNR_DIR)/repair.odb flow/groute.tcl $(ROUTE_SCRIPTS)
+STAMP_TEXT_groute = $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIMIT_MARGIN)
+$(STAMPS)/groute.sha: $(PNR_DIR)/repair.odb
+$(PNR_DIR)/groute.odb: $(STAMPS)/groute.sha
+	$(call run_route_stage,flow/groute.tcl,groute)
+
+STAMP_FILES_droute = $(PNR_DIR)/groute.odb flow/droute.tcl $(ROUTE_SCRIPTS)
+$(STAMPS)/droute.sha: $(PNR_DIR)/groute.odb
+$(PNR_DIR)/droute.odb: $(STAMPS)/droute.sha
+	$(call run_route_stage,flow/droute.tcl,droute)
+
+STAMP_FILES_final = $(PNR_DIR)/droute.odb flow/finish.tcl $(ROUTE_SCRIPTS)
+$(STAMPS)/final.sha: $(PNR_DIR)/droute.odb
+$(PNR_DIR)/final.odb: $(STAMPS)/final.sha
+	$(call run_route_stage,flow/finish.tcl,finish)
+	@cat $(PNR_DIR)/reports/final_summary.rpt
+
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb ;
+
+# GDS
+# KLayout streams the routed DEF and takes every cell and macro from the
+# kit's own GDS.
+GDS_LAYOUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
+  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd top=$(TOP) \
+	  -rd def_file=$(PNR_DIR)/final.def -rd gds_file=$@ \
+	  -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEF_FILES)" \
+	  -rd layouts="$(GDS_LAYOUTS)" > $(PNR_LOGS)/gds.log 2>&1 || { tail -20 $(PNR_LOGS)/gds.log; exit 1; }
+	@tail -1 $(PNR_LOGS)/gds.log
+
+final-picture: $(PNR_DIR)/final.def
+	$(PNR_ENV) QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1200 PICTURE_DEF=$(PNR_DIR)/final.def \
+	  PICTURE_PNG=$(PNR_DIR)/reports/final_layout.png \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(PNR_LOGS)/final_picture.log 2>&1
+
+# The full sign-off reads the routed DEF and the GDS.
+signoff-full: $(PNR_DIR)/final.gds
+
+stitch: $(PNR_DIR)/stitch.odb
+cts: $(PNR_DIR)/cts.odb
+groute: $(PNR_DIR)/groute.odb
+route: $(PNR_DIR)/final.odb
+gds: $(PNR_DIR)/final.gds
+
+.PHONY: final-picture stitch cts groute route gds
