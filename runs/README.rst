@@ -35,3 +35,39 @@ Records of the decisive runs are beside this file.
      - not run
      - 49,604 / 795,097
      - ``place_02_channel.rst``
+   * - route_01
+     - before a2455f0
+     - GDS, four lanes
+     - +0.196 / 0 (sign-off +0.144)
+     - -0.019 slow, +0.007 fast (sign-off +0.021)
+     - none
+     - 0
+     - 52,565
+     - ``route_first.rst``
+   * - route_02
+     - before a2455f0
+     - GDS, four lanes, clock and port fixes
+     - +0.188 / 0 (sign-off +0.065)
+     - +0.167 slow, +0.067 fast
+     - none
+     - 0
+     - 52,315
+     - ``route_clock_and_ports.rst``
+   * - route_03
+     - before a2455f0
+     - GDS, two lanes
+     - +0.465 / 0 (sign-off +0.476)
+     - +0.221 slow, +0.084 fast (sign-off +0.091)
+     - none
+     - 0
+     - 47,053 / 766,511
+     - ``route_two_lanes.rst``
+   * - route_04
+     - a2455f0
+     - GDS, two lanes, repair after routing, setup margin 0.1 ns
+     - +0.227 / 0 (sign-off +0.301)
+     - +0.210 slow, +0.079 fast (sign-off +0.078)
+     - none
+     - 0
+     - 46,777 / 763,496
+     - ``route_limits_after_routing.rst``
