@@ -217,6 +217,7 @@ final-picture: $(PNR_DIR)/final.def
 	$(PNR_ENV) QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1200 PICTURE_DEF=$(PNR_DIR)/final.def \
 	  PICTURE_PNG=$(PNR_DIR)/reports/final_layout.png \
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(PNR_LOGS)/final_picture.log 2>&1
+	convert $(PNR_DIR)/reports/final_layout.png -resize 480x -colors 64 PNG8:doc/layout.png
 
 # The full sign-off reads the routed DEF and the GDS.
 signoff-full: $(PNR_DIR)/final.gds
