@@ -480,3 +480,89 @@ BIST reaches each macro through its own BIST pins, whose multiplexer the macro
 holds. The block registers the BIST bus once in each direction, so the memory
 test controller sees the fixed latency that the interface specification
 gives.
+
+Floorplan
+---------
+
+The outline is computed from the synthesized netlist: the standard-cell area
+counted with scan flip-flops (685,312 um2 at two lanes) and the macro area
+(757,789 um2), divided by the starting utilization of 46%, gives a core of
+3.14 mm2. At 1.3:1 that is 2,019.84 x 1,553.58 um, in a die of 2,040.00 x
+1,576.26 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, from the north edge
+     - Height (um)
+     - Contents
+   * - north accumulator row
+     - 118.78
+     - ACC0 and ACC1, R0, pins facing south
+   * - north accumulator band
+     - 93.5
+     - capture and read-add-write logic of ACC0 and ACC1
+   * - north working row
+     - 136.97
+     - WM0 and WM1, R0, pins facing south, 40 um free channel between
+   * - centre band
+     - 855
+     - permutations, butterfly, power units, sequencer, framer, readout,
+       register file
+   * - south working row
+     - 136.97
+     - WM2 and WM3, MX, pins facing north
+   * - south accumulator band
+     - 93.5
+     - as the north band, for ACC2 and ACC3
+   * - south accumulator row
+     - 118.78
+     - ACC2 and ACC3, MX, pins facing north
+
+The working rows face each other across the centre band, so the loop's 256
+data bits each way stay inside it. Their data pins span each macro's 703 um,
+so the farthest loop nets are about 1.1 mm long, and the framer's writes to
+the far banks about 2 mm. The channel between the two banks of a working row
+is kept free of cells, because only TopMetal1 runs north to south over the
+macros and wires from the accumulator bands to the centre would otherwise go
+round the row ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - west
+     - ``smp_*``, ``clk``, ``rst_n``
+     - 32
+     - Metal3, Metal5
+   * - east
+     - ``res_*``, ``axi_*``, ``aclk``, ``aresetn``
+     - 167
+     - Metal3, Metal5
+   * - south, between ACC2 and ACC3 (450 um)
+     - ``bist_*``, ``scan_*``, ``test_mode``
+     - 226
+     - Metal2, Metal4
+
+Power: Metal1 rails, Metal5 straps that cross the macros' Metal4 supply pins,
+and TopMetal1 straps that carry the block's supply pins. Nothing is drawn on
+TopMetal2. Signals use Metal2 to TopMetal1.
+
+Clock: the root gate sits beside the ``clk`` pin. Insertion must stay at or
+under 2.7 ns at the slow corner. The macros' clock pins are fed from an
+earlier branch of the tree, about 0.4 ns ahead of the registers, because hold
+on DIN and BM is 0.72 to 1.05 ns at the slow corner; the rest is hold
+buffering. ``aclk`` gets a delay chain at its pin that matches the mean
+arrival of ``clk``, so the paths between the clocks see little skew.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6dbfd29. Its synthesis has 38,522 cells and 5,943
+registers, 598,800 um2 of standard cells (685,312 um2 with scan flip-flops) and
+757,789 um2 of macros, and the outline above (starting utilization 46% at
+1.3:1). A later RTL change needs a reason from a report, a review or a
+failing test, named in its commit message.
