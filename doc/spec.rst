@@ -485,10 +485,10 @@ Floorplan
 ---------
 
 The outline is computed from the synthesized netlist: the standard-cell area
-counted with scan flip-flops (685,312 um2 at two lanes) and the macro area
+counted with scan flip-flops (687,541 um2 at two lanes) and the macro area
 (757,789 um2), divided by the starting utilization of 46%, gives a core of
-3.14 mm2. At 1.3:1 that is 2,019.84 x 1,553.58 um, in a die of 2,040.00 x
-1,576.26 um.
+3.15 mm2. At 1.3:1 that is 2,024.64 x 1,557.36 um, in a die of 2,044.80 x
+1,580.04 um.
 
 .. list-table::
    :header-rows: 1
@@ -561,8 +561,10 @@ arrival of ``clk``, so the paths between the clocks see little skew.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6dbfd29. Its synthesis has 38,522 cells and 5,943
-registers, 598,800 um2 of standard cells (685,312 um2 with scan flip-flops) and
+The RTL is frozen at commit 6dbfd29. Its synthesis has 38,683 cells and 5,943
+registers, 601,038 um2 of standard cells (687,541 um2 with scan flip-flops) and
 757,789 um2 of macros, and the outline above (starting utilization 46% at
-1.3:1). A later RTL change needs a reason from a report, a review or a
+1.3:1). The per-unit table above comes from the first two-lane synthesis,
+before array bits were named for the comparison with the RTL (161 cells
+fewer). A later RTL change needs a reason from a report, a review or a
 failing test, named in its commit message.
