@@ -166,9 +166,10 @@ package spa_tb_pkg;
     return value;
   endfunction
 
-  // In-place radix-4 DIF over 256 points, overflow counted per output
-  function automatic void fft(inout int re[256], inout int im[256], inout int overflows);
-    for (int pass = 0; pass < 4; pass++) begin
+  // In-place radix-4 DIF over 256 points, overflow counted per output. It
+  // may stop early, since a down frame keeps the words of pass 2 in its slot.
+  function automatic void fft(inout int re[256], inout int im[256], inout int overflows, input int passes = 4);
+    for (int pass = 0; pass < passes; pass++) begin
       int stride;
       stride = 1 << (2 * (3 - pass));
       for (int n = 0; n < 256; n++) begin
@@ -229,6 +230,25 @@ package spa_tb_pkg;
     end
   endfunction
 
+  // Working words of a frame after the given passes, by position
+  function automatic void frame_words(input frame_t samples, input int passes, output bit [31:0] words[256]);
+    int re[256], im[256];
+    int overflows;
+    overflows = 0;
+    for (int n = 0; n < 256; n++) begin
+      re[n] = windowed(samples[n][23:12], n);
+      im[n] = windowed(samples[n][11:0], n);
+    end
+    fft(re, im, overflows, passes);
+    for (int n = 0; n < 256; n++)
+      words[n] = {16'(re[n]), 16'(im[n])};
+  endfunction
+
+  // bank of position n in a slot
+  function automatic int working_bank(int n);
+    return ((n & 3) + ((n >> 2) & 3) + ((n >> 4) & 3) + ((n >> 6) & 3)) % 4;
+  endfunction
+
   function automatic int digit_reverse(int k);
     return ((k & 3) << 6) | (((k >> 2) & 3) << 4) | (((k >> 4) & 3) << 2) | ((k >> 6) & 3);
   endfunction
@@ -282,6 +302,11 @@ package spa_tb_pkg;
       end
       samples[n] = {clip12(i), clip12(q)};
     end
+  endfunction
+
+  function automatic void noise_frame(output frame_t samples, input stream_t stream);
+    foreach (samples[n])
+      samples[n] = random32(stream);
   endfunction
 
   function automatic void random_frame(output frame_t samples, input int amplitude, input stream_t stream);

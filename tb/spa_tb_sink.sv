@@ -14,6 +14,8 @@ module spa_tb_sink (
   // BACK-PRESSURE
   int ready_percent = 100;
   bit hold = 0;                          // res_ready low whatever the percentage
+  int release_words = 0;                 // words still taken while held
+  longint release_from = 0;              // first cycle of that release
 
   // RECEIVED WORDS
   bit [63:0] words[$];
@@ -47,6 +49,8 @@ module spa_tb_sink (
     @(posedge clk);
     #(quarter);
     res_ready = !hold && random_range(1, 100, STREAM_SINK) <= ready_percent;
+    if (hold && release_words > 0 && cycle >= release_from)
+      res_ready = 1;
     #(2 * quarter);
     check();
   end
@@ -76,6 +80,8 @@ module spa_tb_sink (
 
     if (res_valid && res_ready) begin
       taken++;
+      if (hold && release_words > 0)
+        release_words--;
       if (accept_all) begin
         if (res_last !== (index == 255))
           fail($sformatf("res_last is %b with the word of bin %0d", res_last, index));

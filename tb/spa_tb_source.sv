@@ -20,6 +20,7 @@ module spa_tb_source (
   int unsigned accumulator = 0;
   bit noise = 1;                         // random values on ignored inputs
   longint sent = 0;
+  int presented = -1;                    // index of the frame sample now on the port
 
   // REQUESTS
   // Callers queue frames and pauses and wait for them, so the sending code
@@ -160,6 +161,7 @@ module spa_tb_source (
     framed = work.kind == FRAME || work.kind == RANDOM_FRAME;
 
     index = 0;
+    presented = -1;
     while (index < work.length + work.extra) begin
       if (work.kind != PAUSE && slot_due()) begin
         smp_valid = 1;
@@ -171,11 +173,13 @@ module spa_tb_source (
           {smp_i, smp_q} = work.samples[index];
         else
           {smp_i, smp_q} = random32(STREAM_SOURCE);
+        presented = framed ? index : -1;
         index++;
         sent++;
       end
       else begin
         idle();
+        presented = -1;
         if (work.kind == PAUSE)
           index++;
       end
@@ -183,6 +187,7 @@ module spa_tb_source (
       #(quarter);
     end
     idle();
+    presented = -1;
   endtask
 
 endmodule

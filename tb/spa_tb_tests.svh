@@ -37,16 +37,29 @@ endtask
 // Every pair's busy cycles must meet the requirement of the build
 task automatic report_pair_cycles();
   bit [31:0] data;
-  int least;
-  least = lanes == 4 ? 256 + 192 + 128 : 508 + 381 + 127;
   reg_read(ADDR_PAIR_CYCLES, data);
   $display("FIGURE pair_cycles %0d", data[31:16]);
+  check_pair_cycles("");
+endtask
+
+function automatic int pair_issue_cycles();
+  return lanes == 4 ? 256 + 192 + 128 : 508 + 381 + 127;
+endfunction
+
+// Waits for input and for the start of a fused pass are not busy cycles, so
+// no pair may count more than the budget, however long it waited.
+task automatic check_pair_cycles(input string when);
+  bit [31:0] data;
+  string where;
+  where = when == "" ? "" : {" ", when};
+  reg_read(ADDR_PAIR_CYCLES, data);
   if (data[31:16] > pair_budget())
-    fail($sformatf("PAIR_CYCLES maximum %0d exceeds %0d", data[31:16], pair_budget()));
-  if (data[31:16] < least)
-    fail($sformatf("PAIR_CYCLES maximum %0d is below the %0d issue cycles of a pair", data[31:16], least));
-  if (data[15:0] > data[31:16] || data[15:0] < least)
-    fail($sformatf("PAIR_CYCLES last %0d out of range (maximum %0d)", data[15:0], data[31:16]));
+    fail($sformatf("PAIR_CYCLES maximum %0d exceeds %0d%s", data[31:16], pair_budget(), where));
+  if (data[31:16] < pair_issue_cycles())
+    fail($sformatf("PAIR_CYCLES maximum %0d is below the %0d issue cycles of a pair%s", data[31:16],
+                   pair_issue_cycles(), where));
+  if (data[15:0] > data[31:16] || data[15:0] < pair_issue_cycles())
+    fail($sformatf("PAIR_CYCLES last %0d out of range (maximum %0d)%s", data[15:0], data[31:16], where));
 endtask
 
 // ONE PAIR PER BUDGET
@@ -67,6 +80,50 @@ task automatic test_max_rate();
   board.clear_counters();
   expect_reg(ADDR_PAIR_CYCLES, 0, '1, "PAIR_CYCLES after CLEAR");
   expect_quiet("after the run at one pair per budget");
+
+  // an up frame alone commits nothing
+  send_up(0);
+  source.pause(700);
+  expect_reg(ADDR_PAIR_CYCLES, 0, '1, "PAIR_CYCLES after an up frame alone");
+  send_down(0);
+  source.pause(600);
+  readout(0);
+  pair_cycles_elapsed();
+endtask
+
+// Single pairs at the front end's full rate, with a gap before the down
+// frame that moves the down job's start from right after the up job's last
+// issue, through its drain, to a wait for input. A readout requested behind
+// the pair starts only after the commit, so the busy cycles of the pair can
+// never exceed the cycles from the up frame's last sample to the first
+// result word. One pair at a time fits the slots at any rate. A last pair
+// has a sample in every cycle.
+task automatic pair_cycles_elapsed();
+  source.set_rate(6016, 10000);
+  for (int gap = 104; gap < 118; gap++)
+    elapsed_pair(gap % 4, gap);
+  source.set_rate(1, 1);
+  elapsed_pair(1, 0);
+  source.set_rate(sample_rate(), 10000);
+  check_pair_cycles("after single pairs at the full rate");
+  check_counters("after single pairs at the full rate");
+endtask
+
+task automatic elapsed_pair(input int beam, input int gap);
+  bit [31:0] data;
+  longint up_end;
+  longint elapsed;
+  send_up(beam);
+  up_end = cycle;
+  source.pause(gap);
+  send_down(beam);
+  source.pause(20);
+  readout(beam);
+  elapsed = sink.first_offer - up_end;
+  reg_read(ADDR_PAIR_CYCLES, data);
+  if (data[15:0] > elapsed || data[15:0] < pair_issue_cycles())
+    fail($sformatf("PAIR_CYCLES last %0d with a gap of %0d cycles before the down frame, expected %0d to %0d",
+                   data[15:0], gap, pair_issue_cycles(), elapsed));
 endtask
 
 // IDLE
@@ -480,6 +537,33 @@ task automatic test_errors();
   drain("no free slot");
   readout(3);
   readout(0);
+
+  // Up frames freed while their jobs wait are released when the jobs end.
+  // A pair of beam 1 waits for its fused pass behind a held readout, up
+  // frames of beams 0 and 2 take slots 2 and 3, and the down frame of beam 2
+  // finds no slot, which frees its up. The pauses let each up frame become a
+  // job first. Commits, job ends and a new frame come while the job in slot
+  // 3 still waits.
+  sink.hold = 1;
+  request_readout(1);
+  wait_status_bit(STATUS_RO_ACTIVE, 1, 50, "RO_ACTIVE");
+  send_pair(1);
+  send_up(0);
+  source.pause(30);
+  send_up(2);
+  source.pause(30);
+  board.no_slot = 1;
+  send_down(2, 40);
+  source.pause(20);
+  expect_reg(ADDR_STATUS, 32'h0000_0F00, 32'h0000_0F00, "STATUS.SLOT_USED with two freed up frames waiting");
+  sink.hold = 0;
+  collect_readout(1, readout_accepted);
+  source.pause(250);
+  send_pair(3);
+  drain("up frames freed while their jobs wait");
+  readout(1);
+  readout(3);
+  check_pair_cycles("after pairs held behind a readout");
   expect_quiet("after the error sequences");
 endtask
 
@@ -596,8 +680,55 @@ task automatic test_races();
   join
   source.pause(600);
   readout(3);
+  commit_beside_held_readout();
   check_counters("after the readout races");
+  check_pair_cycles("after the readout races");
   expect_quiet("after the readout races");
+endtask
+
+// A commit of another beam can take bank 3 in the cycle after the readout
+// read a bin there, and the bin's clear then waits for the whole commit. The
+// readout is held with bin 7 next, and one word is taken at a cycle swept
+// across the start of the commit. The readout must still clear exactly the
+// bins it sent. Beams 0 and 2 take turns, and noise frames give every bin a
+// large sum.
+task automatic commit_beside_held_readout();
+  int reading;
+  int committing;
+  committing = 2;
+  send_noise(committing, 0);
+  send_noise(committing, 1);
+  source.pause(600);
+  for (int offset = 416; offset < 436; offset++) begin
+    longint down_end;
+    reading = committing;
+    committing = 2 - committing;
+    send_noise(committing, 0);
+    fork
+      send_noise(committing, 1);
+      begin
+        cycles(source.span(128));
+        sink.hold = 1;
+        request_readout(reading);
+        sink.release_from = 0;
+        sink.release_words = 2;
+      end
+    join
+    down_end = cycle;
+    sink.release_from = down_end + offset;
+    sink.release_words = 1;
+    cycles(offset + 200);
+    sink.hold = 0;
+    collect_readout(reading, readout_accepted);
+  end
+  source.pause(600);
+  readout(committing);
+endtask
+
+task automatic send_noise(input int beam, input bit down);
+  frame_t samples;
+  noise_frame(samples, STREAM_TEST);
+  source.send_frame(beam, down, samples);
 endtask
 
 // BIST
@@ -668,11 +799,9 @@ task automatic test_bist();
   bit [31:0] data;
   startup();
 
-  // enter BIST, first access one cycle later
+  // a pair, then BIST with the first access one cycle later
   bist_idle();
-  bist_en = 1;
-  board.bist_flush();
-  cycles(1);
+  pair_contents();
   bist_write(0, 7, 64'h0123_4567, '1);
   bist_read(0, 7, 64'h0123_4567);
   reg_read(ADDR_STATUS, data);
@@ -706,6 +835,7 @@ task automatic test_bist();
       bist_read(sel < 4 ? sel + 8 : (sel >= 8 ? sel - 8 : sel), addresses[a], contents[macro][addresses[a]]);
   end
   cycles(6);
+  bist_march(contents);
 
   // select 12 to 15 reaches no macro, and bist_dout keeps the last read
   for (int sel = 12; sel < 16; sel++)
@@ -804,7 +934,133 @@ task automatic test_bist();
   if (sink.taken != 0 && sink.words.size() != 0)
     fail("result words of a cancelled readout");
   readout_all();
+
+  // A bad sample presented with the rise of bist_en falls in BIST, so the
+  // down frame and its waiting up are freed without being counted.
+  send_up(0);
+  fork
+    send_down(0, 256, 100);
+    begin
+      wait (source.presented == 100);
+      bist_en = 1;
+      board.listening = 0;
+      board.bist_flush();
+    end
+  join
+  cycles(4);
+  bist_en = 0;
+  cycles(2);
+  wait_clear_done("after BIST rose on a bad sample");
+  board.listening = 1;
+  check_counters("after BIST rose on a bad sample");
+  bist_in_commit_tail();
   expect_quiet("after BIST");
+endtask
+
+// A one-cycle BIST pulse swept across the last fused issue of a pair and the
+// drain behind it. Stopped before its last write, the pair is not committed,
+// so PAIRS does not count it and PAIR_CYCLES, cleared before, stays 0.
+// Committed, it shows in both.
+task automatic bist_in_commit_tail();
+  bit [31:0] pairs;
+  bit [31:0] data;
+  for (int offset = 532; offset < 560; offset++) begin
+    reg_write(ADDR_CLEAR, 1);
+    board.clear_counters();
+    send_up(2);
+    send_down(2);
+    cycles(offset);
+    bist_en = 1;
+    board.bist_flush();
+    cycles(1);
+    bist_en = 0;
+    cycles(2);
+    wait_clear_done("after a BIST pulse in a commit");
+    reg_read(ADDR_PAIRS, pairs);
+    reg_read(ADDR_PAIR_CYCLES, data);
+    if (pairs == 0) begin
+      board.pairs--;
+      if (data != 0)
+        fail($sformatf("PAIR_CYCLES reads %h with no pair committed since CLEAR (BIST %0d cycles after the last sample)",
+                       data, offset));
+    end
+    else if (data[15:0] < pair_issue_cycles() || data[15:0] > pair_budget())
+      fail($sformatf("PAIR_CYCLES last %0d for a pair committed before BIST", data[15:0]));
+    check_counters($sformatf("after a BIST pulse %0d cycles after the last sample", offset));
+  end
+endtask
+
+// A pair into empty slots leaves the up frame in slot 0 and the down frame
+// in slot 1. Read through BIST, the up slot holds the up spectrum after pass
+// 3 and the down slot the words of pass 2, since the fused pass writes
+// nothing back, and bin k of the beam sits in accumulator bank k mod 4 at
+// {beam, k[7:2]}. Ends in BIST.
+task automatic pair_contents();
+  frame_t up_samples, down_samples;
+  bit [31:0] up_words[256], down_words[256];
+  spectrum_t up_power, down_power;
+  int overflows;
+  noise_frame(up_samples, STREAM_TEST);
+  noise_frame(down_samples, STREAM_TEST);
+  source.send_frame(1, 0, up_samples);
+  source.send_frame(1, 1, down_samples);
+  drain("pair for the BIST contents");
+  frame_words(up_samples, 4, up_words);
+  frame_words(down_samples, 3, down_words);
+  overflows = 0;
+  frame_power(up_samples, up_power, overflows);
+  frame_power(down_samples, down_power, overflows);
+
+  bist_en = 1;
+  board.bist_flush();
+  cycles(1);
+  for (int n = 0; n < 256; n++)
+    bist_read(working_bank(n), {2'd0, 6'(n >> 2)}, {32'd0, up_words[n]});
+  for (int n = 0; n < 256; n++)
+    bist_read(8 + working_bank(n), {2'd1, 6'(n >> 2)}, {32'd0, down_words[n]});
+  for (int k = 0; k < 256; k++)
+    bist_read(4 + k % 4, {2'd1, 6'(k >> 2)}, {12'd0, down_power[k], 12'd0, up_power[k]});
+  cycles(6);
+endtask
+
+// Every word of every macro written with its own value through one port and
+// read through the other, so each write must land at exactly its address. A
+// macro enabled with neither read nor write leaves bist_dout as it is.
+task automatic bist_march(ref bit [63:0] contents[8][256]);
+  bit [63:0] words[256];
+  for (int bank = 0; bank < 4; bank++) begin
+    for (int pass = 0; pass < 2; pass++) begin
+      int write_sel, read_sel;
+      write_sel = pass == 0 ? bank : bank + 8;
+      read_sel = pass == 0 ? bank + 8 : bank;
+      for (int addr = 0; addr < 256; addr++) begin
+        words[addr] = {32'd0, 24'(random32()), 8'(addr)};
+        bist_write(write_sel, addr, words[addr], '1);
+      end
+      for (int addr = 0; addr < 256; addr++)
+        bist_read(read_sel, addr, words[addr]);
+    end
+    contents[bank] = words;
+    for (int addr = 0; addr < 256; addr++) begin
+      words[addr] = {56'(random64()), 8'(addr)};
+      bist_write(4 + bank, addr, words[addr], '1);
+    end
+    for (int addr = 0; addr < 256; addr++)
+      bist_read(4 + bank, addr, words[addr]);
+    contents[4 + bank] = words;
+  end
+  cycles(6);
+  for (int sel = 0; sel < 12; sel++) begin
+    bist_sel = sel;
+    bist_men = 1;
+    bist_addr = random32();
+    cycles(1);
+    bist_idle();
+  end
+  cycles(4);
+  if (bist_dout !== bist_last_read)
+    fail($sformatf("bist_dout %h did not keep the last read data %h over accesses with neither read nor write",
+                   bist_dout, bist_last_read));
 endtask
 
 // RESETS
