@@ -25,6 +25,7 @@ FORCE:
 
 include tools/flow.mk
 include tools/pnr.mk
+include tools/handoff.mk
 include tools/sim.mk
 include tools/checks.mk
 
@@ -47,7 +48,8 @@ all: synth place eqcheck early bench
 # stops at its first failure.
 ci:
 	scripts/timed_steps.sh \
-	  "sign-off: lock, design, bench" "$(MAKE) signoff-function" -- \
+	  "sign-off: lock, design, bench, coverage, mutants" "$(MAKE) signoff-function" -- \
+	  "butterfly unit test" "$(MAKE) unit unit-fault" -- \
 	  "synthesis" "$(MAKE) synth" \
 	  "placement" "$(MAKE) place" \
 	  "placed checks" "$(MAKE) check-placed" \
