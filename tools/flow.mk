@@ -50,7 +50,7 @@ $(EQ_DIR)/passed: $(STAMPS)/eqcheck.sha
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 signoff-function:
-	signoff run -j 4 $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run -j 4 $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 signoff-early: $(PLACED_DEF)
 	signoff run -j 4 $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
