@@ -36,10 +36,11 @@ set_clock_gating -cells sg13g2_slgcp_1
 # DESIGN
 # Modules stay as groups for the count by unit. Logic is still optimised
 # across their borders, and the netlist is written flat. Bits of unpacked
-# arrays are named by first index and bit, as the sign-off's RTL reader
-# names them, so its register comparison finds every partner.
+# arrays keep their element names: named by bit, they suit the sign-off's
+# RTL comparison, but the equivalence checker then finds no register
+# relation within its budget.
 set_keep_hierarchy -all -across
-read_rtl -arrays bits -top spa {*}$rtl_files
+read_rtl -top spa {*}$rtl_files
 link_design spa
 read_sdc -read_dir /opt/signoff $sdc_file
 
