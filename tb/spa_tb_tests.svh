@@ -487,6 +487,12 @@ task automatic test_errors();
   send_down(2, 256, -1, 12);
   drain("bad samples");
 
+  // a down frame bad from its first sample while the job of its up frame runs
+  send_up(0);
+  source.pause(30);
+  send_down(0, 256, 0);
+  drain("down frame bad from its first sample");
+
   // samples stop after a complete up, and in the middle of one
   send_up(3);
   source.pause(1500);
@@ -981,7 +987,7 @@ task automatic bist_in_commit_tail();
     if (pairs == 0) begin
       board.pairs--;
       if (data != 0)
-        fail($sformatf("PAIR_CYCLES reads %h with no pair committed since CLEAR (BIST %0d cycles after the last sample)",
+        fail($sformatf("PAIR_CYCLES reads %h with no pair committed since CLEAR (BIST %0d cycles after the down frame)",
                        data, offset));
     end
     else if (data[15:0] < pair_issue_cycles() || data[15:0] > pair_budget())
@@ -1221,6 +1227,7 @@ task automatic test_resets();
   bit [1:0] resp;
   bit done;
   longint accept_cycle;
+  longint release_cycle;
   startup();
 
   // rst_n alone in mid-traffic with a readout running: register domain
@@ -1352,6 +1359,55 @@ task automatic test_resets();
   send_pair(2);
   source.pause(600);
   readout_all();
+
+  // Within 3 aclk cycles of the fall of rst_n, compute-domain registers
+  // give no ready, so a read presented then is taken only after the release.
+  rst_n = 0;
+  board.listening = 0;
+  board.reset_compute();
+  fork
+    begin
+      repeat (16)
+        @(posedge clk);
+      #(quarter);
+      rst_n = 1;
+      release_cycle = cycle;
+    end
+    begin
+      repeat (3)
+        @(posedge aclk);
+      #(quarter);
+      axi.read_timed(ADDR_STATUS, data, resp, done, accept_cycle);
+    end
+  join
+  if (done && accept_cycle <= release_cycle)
+    fail($sformatf("STATUS read presented 3 aclk cycles after rst_n fell was taken at cycle %0d, before the release at %0d",
+                   accept_cycle, release_cycle));
+  wait_clear_done("after a read in rst_n");
+  board.listening = 1;
+
+  // rst_n resets the compute copy of ENABLE, also while aresetn holds the
+  // register domain in reset, so a pair sent then is taken
+  reg_write(ADDR_CTRL, 0);
+  aresetn = 0;
+  cycles(10);
+  rst_n = 0;
+  board.listening = 0;
+  board.reset_compute();
+  repeat (16)
+    @(posedge clk);
+  #(quarter);
+  rst_n = 1;
+  cycles(10 + 256 + 10);
+  board.enabled = 1;
+  board.listening = 1;
+  send_pair(1);
+  source.pause(600);
+  aresetn = 1;
+  cycles(40);
+  expect_reg(ADDR_CTRL, 32'h1, '1, "CTRL after aresetn");
+  check_counters("after a pair sent with the register domain in reset");
+  readout(1);
 
   // each cycle of a command crossing between the clocks
   for (int offset = 0; offset < 16; offset++)
