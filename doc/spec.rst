@@ -561,10 +561,11 @@ arrival of ``clk``, so the paths between the clocks see little skew.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6dbfd29. Its synthesis has 38,683 cells and 5,943
-registers, 601,038 um2 of standard cells (687,541 um2 with scan flip-flops) and
-757,789 um2 of macros, and the outline above (starting utilization 46% at
-1.3:1). The per-unit table above comes from the first two-lane synthesis,
-before array bits were named for the comparison with the RTL (161 cells
-fewer). A later RTL change needs a reason from a report, a review or a
+The RTL is frozen at commit 6dbfd29. Its synthesis has 38,522 cells and 5,943
+registers, 598,800 um2 of standard cells and 757,789 um2 of macros, and the
+outline above (starting utilization 46% at 1.3:1). The outline figures come
+from a synthesis with the bits of unpacked arrays named by bit (38,683 cells,
+687,541 um2 with scan flip-flops); the flow now names them by element again,
+and its outline differs from the one above by less than 0.3%.
+A later RTL change needs a reason from a report, a review or a
 failing test, named in its commit message.

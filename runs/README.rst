@@ -71,3 +71,12 @@ Records of the decisive runs are beside this file.
      - 0
      - 46,777 / 763,496
      - ``route_limits_after_routing.rst``
+   * - signoff_01
+     - 0d109e2
+     - GDS and whole sign-off
+     - +0.067 / 0 (sign-off, slow)
+     - +0.051 fast (sign-off)
+     - none
+     - 0
+     - 38,675 synthesized / 770,880
+     - ``signoff_01.rst``
