@@ -318,8 +318,14 @@ Every BIST input is registered once in the block, and ``bist_dout`` is
 driven from a register. An access presented before rising edge N is done
 by the macro at edge N+1, and read data appear on ``bist_dout`` after edge
 N+3, where they stay until the next read completes. Accesses are taken
-only in cycles in which the registered ``bist_en`` is high, so the first
-access may be presented one cycle after ``bist_en`` rises.
+only in cycles in which the registered ``bist_en`` is high. ``bist_en``
+reaches the root clock gate through a register of its own, so the BIST unit
+registers it one edge later than the pin: if ``bist_en`` is first sampled
+high at edge N, the first access may be presented after edge N+1 and is
+taken at edge N+2. The stop of functional use and the ``BIST`` status bit
+follow the pin by the same two edges, for a pulse of one cycle too. An
+access is taken only in a cycle in which ``bist_en`` is sampled high and
+was high in the cycle before.
 
 Scan and test (south)
 ---------------------

@@ -28,22 +28,26 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The margins are whole sites and rows, so that rows and tracks both start on the die's grid.
-set utilization 0.46
-set aspect 1.3
+# The outline was frozen with the RTL and is set by number, so that a new
+# synthesis does not move it. Its derivation from the netlist (cell area with
+# scan twins plus macro area, over a starting utilization of 46% at 1.3:1)
+# is in the specification's floorplan section. The margins are whole sites
+# and rows, so that rows and tracks both start on the die's grid.
 set site_width 0.48
 set row_height 3.78
 set margin_x 10.08
 set margin_y 11.34
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($aspect * $core_height / $site_width) * $site_width}]
+set core_width 2024.64
+set core_height 1557.36
 set core_lx $margin_x
 set core_ly $margin_y
 set core_ux [expr {$core_lx + $core_width}]
 set core_uy [expr {$core_ly + $core_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, starting utilization %.2f %%" \
+  $die_width $die_height $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

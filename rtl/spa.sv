@@ -150,6 +150,7 @@ module spa
   // FRAME CONTROL
   logic       enable;
   logic       bist_active;
+  logic       bist_en_q;
   logic       accept_valid;
   logic [1:0] accept_slot;
   logic [7:0] accept_index;
@@ -363,6 +364,7 @@ module spa
     .clk         (gated_clk),
     .rst_n       (compute_late_n),
     .bist_en     (bist_en),
+    .bist_en_q   (bist_en_q),
     .bist_sel    (bist_sel),
     .bist_men    (bist_men),
     .bist_wen    (bist_wen),
@@ -592,8 +594,21 @@ module spa
   // gate stays open during the late reset, so every gated register also takes
   // its reset value on an edge. A reset held from power-up has no falling
   // edge, and a two-state simulation would leave those registers at 0.
+  // bist_en reaches the gate through a register on the free clock, so no
+  // input pin drives the enable directly and the pin keeps its whole budget.
+  // The gate then opens one edge after bist_en is first sampled high, and
+  // the BIST unit takes the registered copy on the edge after that, whether
+  // or not the gate was already open, so a pulse of one cycle is seen too.
+  always_ff @(posedge clk or negedge compute_early_n) begin
+    if (!compute_early_n) begin
+      bist_en_q <= 1'b0;
+    end else begin
+      bist_en_q <= bist_en;
+    end
+  end
+
   assign gate_enable = !compute_late_n || sample_wake || framer_busy || frame_busy || engine_wake || clear_busy
-                       || commit_busy || readout_busy || bist_en || bist_active || command_waiting;
+                       || commit_busy || readout_busy || bist_en_q || bist_active || command_waiting;
 
   // SCAN
   // the chains are stitched by the flow

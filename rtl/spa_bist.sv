@@ -4,6 +4,7 @@ module spa_bist (
   input  logic         rst_n,
 
   input  logic         bist_en,
+  input  logic         bist_en_q,
   input  logic [3:0]   bist_sel,
   input  logic         bist_men,
   input  logic         bist_wen,
@@ -35,9 +36,11 @@ module spa_bist (
   logic [63:0] read_word;
 
   // ACCESS DECODE
-  // An access is taken only while both the pin and its registered copy are
-  // high, so every macro still has BIST_EN set when the access reaches it.
-  assign taken = bist_en && bist_active && bist_men;
+  // bist_en_q is the pin's copy on the free clock, and bist_active follows
+  // it one gated edge later. An access is taken only while the pin, its copy
+  // and bist_active are all high, so every macro still has BIST_EN set when
+  // the access reaches it, even if the pin fell for a single cycle.
+  assign taken = bist_en && bist_en_q && bist_active && bist_men;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_decode
     assign select_decode[bank] = bist_sel[1:0] == 2'(bank);
@@ -52,7 +55,7 @@ module spa_bist (
       wm_b_men <= 4'd0;
       read_delay <= 3'd0;
     end else begin
-      bist_active <= bist_en;
+      bist_active <= bist_en_q;
       wm_a_men <= {4{taken && bist_sel[3:2] == 2'd0}} & select_decode;
       acc_men <= {4{taken && bist_sel[3:2] == 2'd1}} & select_decode;
       wm_b_men <= {4{taken && bist_sel[3:2] == 2'd2}} & select_decode;

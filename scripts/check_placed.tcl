@@ -219,7 +219,14 @@ foreach inst $macros {
 }
 set aspect [expr {$core_width / $core_height}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-verdict outline [expr {abs($aspect - 1.3) < 0.01}] [format "core %.2f x %.2f um, %.3f : 1" $core_width $core_height $aspect]
+# The frozen outline (the specification's floorplan section), compared in database units.
+set frozen_die [list 0 0 [expr {round(2044.80 * [$block getDbUnitsPerMicron])}] [expr {round(1580.04 * [$block getDbUnitsPerMicron])}]]
+set frozen_core [list [expr {round(10.08 * [$block getDbUnitsPerMicron])}] [expr {round(11.34 * [$block getDbUnitsPerMicron])}] \
+  [expr {round(2034.72 * [$block getDbUnitsPerMicron])}] [expr {round(1568.70 * [$block getDbUnitsPerMicron])}]]
+verdict outline [expr {$die eq $frozen_die && $core eq $frozen_core}] \
+  [format "die %.2f x %.2f um, core %.2f x %.2f um at (%.2f %.2f), %.3f : 1 (frozen: die 2044.80 x 1580.04, core 2024.64 x 1557.36 at (10.08 11.34))" \
+    [microns [lindex $die 2]] [microns [lindex $die 3]] $core_width $core_height \
+    [microns [lindex $core 0]] [microns [lindex $core 1]] $aspect]
 verdict utilization [expr {$utilization >= 45.5 && $utilization <= 65.0}] \
   [format "%.1f %% of the core (46 %% from synthesis, at most 65 %% after repair)" $utilization]
 

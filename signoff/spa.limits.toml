@@ -68,6 +68,13 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 # THROUGHPUT
+# Two butterfly lanes, as the sizing rule chose: one pair every 1,440 cycles or fewer.
 [[goal]]
 figure = "bench_pair_cycles"
-max = 720
+max = 1440
+
+# OUTLINE
+# Frozen at RTL freeze: die 2,044.80 x 1,580.04 um (1.3:1, 46% starting utilization).
+[[goal]]
+figure = "die_area_um2"
+max = 3231000

@@ -805,7 +805,7 @@ task automatic test_bist();
   bit [31:0] data;
   startup();
 
-  // a pair, then BIST with the first access one cycle later
+  // a pair, then BIST with the first access two cycles later
   bist_idle();
   pair_contents();
   bist_write(0, 7, 64'h0123_4567, '1);
@@ -872,13 +872,13 @@ task automatic test_bist();
 
   // BIST raised during the clear: the clear runs again whole
   bist_en = 1;
-  cycles(1);
+  cycles(2);
   for (int addr = 0; addr < 256; addr++)
     bist_write(5, addr, '1, '1);
   bist_en = 0;
   cycles(100);
   bist_en = 1;
-  cycles(1);
+  cycles(2);
   for (int addr = 0; addr < 256; addr++)
     bist_write(6, addr, '1, '1);
   bist_en = 0;
@@ -1019,7 +1019,7 @@ task automatic pair_contents();
 
   bist_en = 1;
   board.bist_flush();
-  cycles(1);
+  cycles(2);
   for (int n = 0; n < 256; n++)
     bist_read(working_bank(n), {2'd0, 6'(n >> 2)}, {32'd0, up_words[n]});
   for (int n = 0; n < 256; n++)
