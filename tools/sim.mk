@@ -1,6 +1,6 @@
 # TESTBENCH
-# bench runs every plusargs entry of design.json in Verilator, bench-poppy
-# does the same in Poppy, and bench-one RUN='+test=errors' runs one entry.
+# bench runs every plusargs entry of design.json in Verilator,
+# bench-four-state does the same in Poppy, and bench-one RUN='+test=errors' runs one entry.
 # A run passes when its last line (Verilator's closing report aside) is
 # BENCH PASS. Logs go to build/sim/<simulator>/<run>.log. POPPY_INIT sets
 # the start state of Poppy's registers, for example -initreg random:3.
@@ -52,7 +52,7 @@ bench: $(SIM_DIR)/verilator/spa_tb
 	  echo "$$line"; case "$$line" in FAIL*) failed=1;; esac; \
 	done; exit $$failed; }
 
-bench-poppy: $(SIM_DIR)/files.f
+bench-four-state: $(SIM_DIR)/files.f
 	@mkdir -p $(SIM_DIR)/poppy
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
 	{ failed=0; while read -r run; do \
@@ -63,4 +63,4 @@ bench-poppy: $(SIM_DIR)/files.f
 bench-one: $(SIM_DIR)/verilator/spa_tb
 	@$(call bench_run,verilator,$(RUN),$(SIM_DIR)/verilator/spa_tb)
 
-.PHONY: bench bench-poppy bench-one
+.PHONY: bench bench-four-state bench-one
