@@ -34,14 +34,14 @@ synth: $(SYNTH_NETLIST)
 
 place: $(PLACED_DEF) $(PLACED_NETLIST)
 
-eqcheck: $(BUILD)/eqcheck/passed
+equivalence: $(EQ_DIR)/passed
 
 early: signoff-early
 
 model:
 	python3 model/spa_model.py
 
-all: synth place eqcheck early bench
+all: synth place equivalence early bench
 
 # CI
 # Sign-off of the sources stands alone. The layout steps form a chain, which
@@ -53,13 +53,13 @@ ci:
 	  "synthesis" "$(MAKE) synth" \
 	  "placement" "$(MAKE) place" \
 	  "placed checks" "$(MAKE) check-placed" \
-	  "equivalence" "$(MAKE) eqcheck" \
+	  "equivalence" "$(MAKE) equivalence" \
 	  "sign-off: early" "$(MAKE) early"
 
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: all synth place eqcheck early bench model signoff ci clean FORCE
+.PHONY: all synth place equivalence early bench model signoff ci clean FORCE
 
 # UNIT TEST
 # The window keeps frames from the sample port away from the butterfly's
