@@ -26,17 +26,21 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/done ;
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it
-# runs in the real folder with its inputs one level below.
+# runs in the real folder with its inputs one level below. The reference
+# names the bits of unpacked arrays as synthesis does under read_rtl -arrays
+# bits. With element names on one side only, eqcheck pairs none of those
+# registers and ends without an answer.
 EQ_DIR := $(BUILD)/eqcheck
+REF_OPTIONS := --names slang
 STAMP_FILES_eqcheck = $(PLACED_NETLIST) $(SYNTH_DIR)/spa_hints design.json $(RTL_FILES) tools/eqcheck.yaml
-STAMP_TEXT_eqcheck = $(shell eqcheck --version) $(shell gatesyn --version)
+STAMP_TEXT_eqcheck = $(shell eqcheck --version) $(shell gatesyn --version) $(REF_OPTIONS)
 
 $(STAMPS)/eqcheck.sha: $(PLACED_NETLIST) $(SYNTH_DIR)/done
 
 $(EQ_DIR)/passed: $(STAMPS)/eqcheck.sha
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/inputs
-	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQ_DIR)/inputs/ref.v \
+	gatesyn ref --top $(TOP) $(REF_OPTIONS) $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQ_DIR)/inputs/ref.v \
 	  --findings $(EQ_DIR)/inputs/ref.findings $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
 	cp $(PLACED_NETLIST) $(EQ_DIR)/inputs/net.v
 	cp -r $(SYNTH_DIR)/spa_hints $(EQ_DIR)/inputs/hints
@@ -44,6 +48,23 @@ $(EQ_DIR)/passed: $(STAMPS)/eqcheck.sha
 	cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h 'Verdict' eqcheck.out; exit $$status
 	touch $@
+
+# BAD NETLIST
+# The first two-input AND of a copy of the placed netlist becomes an OR. Only
+# a difference (exit 1) passes here, and no answer (exit 2) fails.
+EQ_FAULT_DIR := $(BUILD)/eqcheck-fault
+
+equivalence-fault: $(EQ_DIR)/passed
+	rm -rf $(EQ_FAULT_DIR)
+	mkdir -p $(EQ_FAULT_DIR)/inputs
+	cp -r $(EQ_DIR)/inputs/ref.v $(EQ_DIR)/inputs/ref.v.boxes $(EQ_DIR)/inputs/hints $(EQ_FAULT_DIR)/inputs
+	sed '0,/sg13g2_and2_1 /s//sg13g2_or2_1 /' $(PLACED_NETLIST) > $(EQ_FAULT_DIR)/inputs/net.v
+	! cmp -s $(PLACED_NETLIST) $(EQ_FAULT_DIR)/inputs/net.v
+	cp $(EQ_DIR)/job.yaml $(EQ_FAULT_DIR)/job.yaml
+	cd "$$(realpath $(EQ_FAULT_DIR))" && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	  status=$$?; grep -h -E 'suspect|Verdict' eqcheck.out; test $$status -eq 1
+
+.PHONY: equivalence-fault
 
 # SIGN-OFF
 # Each partial run has a folder of its own.

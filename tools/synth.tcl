@@ -36,11 +36,12 @@ set_clock_gating -cells sg13g2_slgcp_1
 # DESIGN
 # Modules stay as groups for the count by unit. Logic is still optimised
 # across their borders, and the netlist is written flat. Bits of unpacked
-# arrays keep their element names: named by bit, they suit the sign-off's
-# RTL comparison, but the equivalence checker then finds no register
-# relation within its budget.
+# arrays are counted over the whole array (bank_beam[7]), as the sign-off's
+# RTL reader names them. The equivalence reference must be written with the
+# same names (gatesyn ref --names slang), because eqcheck pairs no array
+# register across the two styles.
 set_keep_hierarchy -all -across
-read_rtl -top spa {*}$rtl_files
+read_rtl -arrays bits -top spa {*}$rtl_files
 link_design spa
 read_sdc -read_dir /opt/signoff $sdc_file
 
