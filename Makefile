@@ -54,6 +54,7 @@ ci:
 	  "placement" "$(MAKE) place" \
 	  "placed checks" "$(MAKE) check-placed" \
 	  "equivalence" "$(MAKE) equivalence" \
+	  "equivalence, bad netlist" "$(MAKE) equivalence-fault" \
 	  "sign-off: early" "$(MAKE) early"
 
 clean:
