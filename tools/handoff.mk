@@ -5,11 +5,24 @@ HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 
-HANDOFF_LIBS_slow = $(SLOW_LIBS)
-HANDOFF_LIBS_typical = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
-  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
-HANDOFF_LIBS_fast = $(FAST_LIBS)
+# The views take the sign-off's parasitics and libraries, so that the parent times the block as
+# it was signed off. At the slow corner of 0d109e2, our own extraction with the flow platform's
+# rules read the worst setup 0.16 ns better and hold 0.03 ns worse than the sign-off, and the
+# kit's newer standard-cell Liberty, which the flow reads, another 0.08 ns of setup worse.
+# HANDOFF_SIGNOFF names a whole sign-off run of this same layout.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
+
+# handoff_libs,STANDARD CELL CORNER,MACRO CORNER
+handoff_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(2).lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(2).lib
+
+HANDOFF_LIBS_slow = $(call handoff_libs,slow_1p08V_125C,slow_1p08V_125C)
+HANDOFF_LIBS_typical = $(call handoff_libs,typ_1p20V_25C,typ_1p20V_25C)
+HANDOFF_LIBS_fast = $(call handoff_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+HANDOFF_RC_slow := slow_1p08V_125C
+HANDOFF_RC_typical := typ_1p20V_25C
+HANDOFF_RC_fast := fast_1p32V_m40C
 
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
@@ -20,8 +33,10 @@ HANDOFF_INPUTS := $(PNR_DIR)/final.odb flow/handoff.tcl tools/handoff.mk $(PNR_S
 define run_handoff
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "laypnr flow/handoff.tcl $(1)"
-	@$(ROUTE_ENV) TOP=$(TOP) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(1) $(2) \
-	  $(LAYPNR) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -30 $(HANDOFF_LOGS)/$(1).log; exit 1; }
+	@start=$$(date +%s); \
+	$(ROUTE_ENV) TOP=$(TOP) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(1) $(2) \
+	  $(LAYPNR) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -30 $(HANDOFF_LOGS)/$(1).log; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" >> $(HANDOFF_LOGS)/runtime.txt
 endef
 
 $(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/final.gds
@@ -33,7 +48,19 @@ $(HANDOFF_DIR)/$(TOP).v: $(PNR_DIR)/final.v
 	cp $< $@
 
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_INPUTS)
-	$(call run_handoff,lef)
+	$(call run_handoff,lef,HANDOFF_LIBS="$(HANDOFF_LIBS_slow)")
+
+# The sign-off run records the hash of the DEF that it judged. Its parasitics are taken only for
+# that same layout.
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_SIGNOFF)/report.json $(PNR_DIR)/final.def
+	@mkdir -p $(@D)
+	@hash=$$(sha256sum $(PNR_DIR)/final.def | cut -d ' ' -f 1); \
+	grep -q "\"$$hash\"" $(HANDOFF_SIGNOFF)/report.json \
+	  || { echo "$(HANDOFF_SIGNOFF) is a sign-off of another layout than $(PNR_DIR)/final.def"; exit 1; }
+	cp $(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_RC_$*).spef $@
+
+$(HANDOFF_SIGNOFF)/report.json:
+	@echo "no sign-off run in $(HANDOFF_SIGNOFF): run make signoff, or name one with HANDOFF_SIGNOFF"; exit 1
 
 # The timing views are written without input drivers, because the model would count the clock
 # port's driver into every arc.
@@ -41,13 +68,92 @@ $(HANDOFF_LOGS)/model.sdc: $(PNR_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_INPUTS) $(HANDOFF_LOGS)/model.sdc
-	$(call run_handoff,$*,HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SDC=$(HANDOFF_LOGS)/model.sdc)
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_INPUTS) $(HANDOFF_LOGS)/model.sdc
+	$(call run_handoff,$*,HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SPEF=$< HANDOFF_SDC=$(HANDOFF_LOGS)/model.sdc)
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF_INPUTS)
-	$(call run_handoff,$*,HANDOFF_SDC=$<)
+# Port budgets are resolved at the slow corner.
+$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_INPUTS)
+	$(call run_handoff,$*,HANDOFF_LIBS="$(HANDOFF_LIBS_slow)" HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_slow.spef HANDOFF_SDC=$<)
 
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
+	@$(MAKE) handoff-checks
 
-.PHONY: handoff
+# CHECKS OF THE VIEWS
+# Each check reads the views as the SoC team gets them, and writes its figures and one PASS or
+# FAIL line to $(HANDOFF_CHECK_DIR)/KEY.log. The SDC and Liberty checks time in fresh laypnr
+# sessions and compare with the figures of the sign-off run.
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/checks
+HANDOFF_LEF ?= $(HANDOFF_DIR)/$(TOP).lef
+HANDOFF_FUNC_SDC ?= $(HANDOFF_DIR)/$(TOP)_func.sdc
+HANDOFF_SLOW_LIB ?= $(HANDOFF_DIR)/$(TOP)_slow.lib
+HANDOFF_TIMING := $(LAYPNR) scripts/handoff_timing.tcl
+
+# handoff_corner,CORNER: the corner's name, its sign-off name, Liberty and SPEF
+handoff_corner = $(1) $(HANDOFF_RC_$(1)) "$(HANDOFF_LIBS_$(1))" $(HANDOFF_DIR)/$(TOP)_$(1).spef
+
+check-handoff-lef:
+	@$(RUN_CHECK) handoff_lef $(HANDOFF_CHECK_DIR)/handoff_lef.log python3 scripts/check_lef.py \
+	  --lef $(HANDOFF_LEF) --def $(PNR_DIR)/final.def --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --top $(TOP)
+
+check-handoff-sdc:
+	@$(RUN_CHECK) handoff_sdc $(HANDOFF_CHECK_DIR)/handoff_sdc.log python3 scripts/check_sdc.py \
+	  --sdc func $(HANDOFF_FUNC_SDC) --sdc shift $(HANDOFF_DIR)/$(TOP)_shift.sdc \
+	  $(foreach corner,$(HANDOFF_CORNERS),--corner $(call handoff_corner,$(corner))) \
+	  --netlist $(HANDOFF_DIR)/$(TOP).v --top $(TOP) --signoff-report $(HANDOFF_SIGNOFF)/report.json \
+	  --command "$(HANDOFF_TIMING)" --work $(HANDOFF_CHECK_DIR)/handoff_sdc
+
+check-handoff-liberty:
+	@$(RUN_CHECK) handoff_liberty $(HANDOFF_CHECK_DIR)/handoff_liberty.log python3 scripts/check_liberty.py \
+	  --corner slow $(HANDOFF_RC_slow) $(HANDOFF_SLOW_LIB) "$(HANDOFF_LIBS_slow)" $(HANDOFF_DIR)/$(TOP)_slow.spef \
+	  $(foreach corner,typical fast,--corner $(corner) $(HANDOFF_RC_$(corner)) $(HANDOFF_DIR)/$(TOP)_$(corner).lib \
+	    "$(HANDOFF_LIBS_$(corner))" $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+	  --sdc $(HANDOFF_DIR)/$(TOP)_func.sdc --netlist $(HANDOFF_DIR)/$(TOP).v --top $(TOP) \
+	  --signoff-report $(HANDOFF_SIGNOFF)/report.json \
+	  --command "$(HANDOFF_TIMING)" --work $(HANDOFF_CHECK_DIR)/handoff_liberty
+
+HANDOFF_CHECKS := check-handoff-lef check-handoff-sdc check-handoff-liberty
+
+handoff-checks:
+	@$(MAKE) -k $(HANDOFF_CHECKS)
+	@$(MAKE) handoff-faults
+
+# FAULTS
+# Each fault script spoils a copy of one view for one item of a check. That item, and no other,
+# must fail on the copy, with a figure rather than because the check could not run.
+HANDOFF_FAULT_DIR := $(HANDOFF_DIR)/faults
+
+# expect_item,ITEM,KEY,TARGET AND SETTINGS
+define expect_item
+	@$(MAKE) $(3) HANDOFF_CHECK_DIR=$(HANDOFF_FAULT_DIR)/$(1) > $(HANDOFF_FAULT_DIR)/$(1).make.log 2>&1; \
+	log=$(HANDOFF_FAULT_DIR)/$(1)/$(2).log; \
+	failed=$$(sed -n 's/^FAIL \([a-z0-9_]*\):.*/\1/p' $$log 2>/dev/null | grep -v '^$(2)$$' | sort -u | tr '\n' ' '); \
+	if grep -q '^FAIL $(2): cannot run' $$log 2>/dev/null || [ "$$failed" != "$(1) " ]; then \
+	  echo "fault $(1) missed: failed [$$failed] $$(grep -E '^(PASS|FAIL) $(2):' $$log 2>/dev/null | tail -1)" \
+	    | tee -a $(HANDOFF_FAULT_DIR)/missed; \
+	else \
+	  echo "fault $(1) caught: $$(grep '^FAIL $(1):' $$log | head -1 | cut -c 1-160)"; \
+	fi
+endef
+
+# handoff_fault,FAULT SCRIPT,VIEW,ITEM,KEY,TARGET,SETTING
+define handoff_fault
+	@python3 tests/faults/handoff_$(1).py $(2) $(HANDOFF_FAULT_DIR)/$(3)$(suffix $(2)) $(3) > /dev/null
+	$(call expect_item,$(3),$(4),$(5) $(6)=$(HANDOFF_FAULT_DIR)/$(3)$(suffix $(2)))
+endef
+
+handoff-faults:
+	@mkdir -p $(HANDOFF_FAULT_DIR)
+	@rm -f $(HANDOFF_FAULT_DIR)/missed
+	$(call handoff_fault,lef,$(HANDOFF_LEF),lef_size,handoff_lef,check-handoff-lef,HANDOFF_LEF)
+	$(call handoff_fault,lef,$(HANDOFF_LEF),lef_pins,handoff_lef,check-handoff-lef,HANDOFF_LEF)
+	$(call handoff_fault,lef,$(HANDOFF_LEF),lef_supply,handoff_lef,check-handoff-lef,HANDOFF_LEF)
+	$(call handoff_fault,lef,$(HANDOFF_LEF),lef_obstructions,handoff_lef,check-handoff-lef,HANDOFF_LEF)
+	$(call handoff_fault,lef,$(HANDOFF_LEF),lef_topmetal2,handoff_lef,check-handoff-lef,HANDOFF_LEF)
+	$(call handoff_fault,sdc,$(HANDOFF_FUNC_SDC),sdc_standalone,handoff_sdc,check-handoff-sdc,HANDOFF_FUNC_SDC)
+	$(call handoff_fault,sdc,$(HANDOFF_FUNC_SDC),sdc_slack,handoff_sdc,check-handoff-sdc,HANDOFF_FUNC_SDC)
+	$(call handoff_fault,liberty,$(HANDOFF_SLOW_LIB),liberty_budgets,handoff_liberty,check-handoff-liberty,HANDOFF_SLOW_LIB)
+	$(call handoff_fault,liberty,$(HANDOFF_SLOW_LIB),liberty_insertion,handoff_liberty,check-handoff-liberty,HANDOFF_SLOW_LIB)
+	@test ! -s $(HANDOFF_FAULT_DIR)/missed
+
+.PHONY: handoff handoff-checks handoff-faults $(HANDOFF_CHECKS)
