@@ -8,43 +8,143 @@ set ::clock_tree_built 1
 # LIBRARIES
 # A timing view reads its own corner's libraries alone. With several corners loaded, every view
 # would get the slow corner's clock-to-output and hide hold misses at the parent.
-if {$view in {slow typical fast}} {
-  foreach lib $::env(HANDOFF_LIBS) {
-    read_liberty $lib
-  }
-} else {
-  read_libraries
+foreach lib $::env(HANDOFF_LIBS) {
+  read_liberty $lib
 }
 read_db [file join $::env(PNR_DIR) final.odb]
-source $::env(RC_FILE)
-set_extraction_rules_file $::env(RCX_RULES)
+
+# Rectangles of the die that lie outside every hole, as {x1 y1 x2 y2} in database units. The
+# die is cut into bands at the holes' edges, and a free span is carried up while the bands
+# above leave it free.
+proc outside_holes {die holes} {
+  lassign $die die_x1 die_y1 die_x2 die_y2
+  set edges [list $die_y1 $die_y2]
+  foreach hole $holes {
+    lassign $hole x1 y1 x2 y2
+    lappend edges [expr {max($y1, $die_y1)}] [expr {min($y2, $die_y2)}]
+  }
+  set edges [lsort -integer -unique $edges]
+
+  set done {}
+  set growing [dict create]
+  foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+    set spans {}
+    foreach hole $holes {
+      lassign $hole x1 y1 x2 y2
+      if {$y1 < $high && $y2 > $low} {
+        lappend spans [list [expr {max($x1, $die_x1)}] [expr {min($x2, $die_x2)}]]
+      }
+    }
+    set free {}
+    set x $die_x1
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x1 x2
+      if {$x1 > $x} {
+        lappend free [list $x $x1]
+      }
+      set x [expr {max($x, $x2)}]
+    }
+    if {$x < $die_x2} {
+      lappend free [list $x $die_x2]
+    }
+
+    set next [dict create]
+    foreach span $free {
+      if {[dict exists $growing $span]} {
+        dict set next $span [dict get $growing $span]
+        dict unset growing $span
+      } else {
+        dict set next $span $low
+      }
+    }
+    dict for {span bottom} $growing {
+      lappend done [list [lindex $span 0] $bottom [lindex $span 1] $low]
+    }
+    set growing $next
+  }
+  dict for {span bottom} $growing {
+    lappend done [list [lindex $span 0] $bottom [lindex $span 1] $die_y2]
+  }
+  return $done
+}
 
 if {$view eq "lef"} {
   # LEF ABSTRACT
-  write_abstract_lef -bloat_occupied_layers [file join $out $top.lef]
+  set lef [file join $out $top.lef]
+  write_abstract_lef -bloat_occupied_layers $lef
 
-} elseif {$view in {func shift}} {
-  # CONSTRAINTS BY MODE
-  # Port budgets are resolved against this layout's clock arrivals at the slow corner, so the
-  # written file needs no helper script.
-  extract_parasitics -for_timing
-  read_sdc $::env(HANDOFF_SDC)
-  write_sdc -digits 4 [file join $out ${top}_$view.sdc]
+  # OBSTRUCTIONS
+  # The abstract blocks each occupied layer over the whole die, pins included, which would leave
+  # the parent no legal way onto a pin. Each layer is blocked again everywhere but a clearance
+  # round its own pins, the layer's spacing to a wire as wide as the die.
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set units [$block getDbUnitsPerMicron]
+  set die_box [$block getDieArea]
+  set die [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
+  set wide [expr {min([$die_box dx], [$die_box dy])}]
+
+  set text [read [set channel [open $lef]]]
+  close $channel
+  if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text section]} {
+    error "no obstruction section in $lef"
+  }
+  set layers {}
+  foreach {- name} [regexp -all -inline {LAYER (\S+) ;} [string range $text {*}$section]] {
+    if {$name ni $layers} {
+      lappend layers $name
+    }
+  }
+
+  set holes [dict create]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set clearance [$layer getSpacing $wide $wide]
+        dict lappend holes [$layer getName] [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+          [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+      }
+    }
+  }
+
+  set obstructions "\n  OBS\n"
+  foreach name $layers {
+    if {[$tech findLayer $name] eq "NULL"} {
+      error "obstruction on unknown layer $name"
+    }
+    append obstructions "    LAYER $name ;\n"
+    set layer_holes [expr {[dict exists $holes $name] ? [dict get $holes $name] : {}}]
+    foreach rect [outside_holes $die $layer_holes] {
+      append obstructions "     RECT [join [lmap value $rect {format %.3f [expr {double($value) / $units}]}]] ;\n"
+    }
+  }
+  append obstructions "  END\n"
+  set channel [open $lef w]
+  puts -nonewline $channel [string replace $text {*}$section $obstructions]
+  close $channel
+  puts "obstructions on [join $layers {, }]"
 
 } else {
   # PARASITICS
-  # The rules hold one model, so every corner's SPEF comes from the same extraction.
-  set spef [file join $out ${top}_$view.spef]
-  extract_parasitics
-  write_spef $spef
-  read_spef $spef
-
-  # TIMING VIEW
-  # The SPEF is read again after the constraints, because a load set after the parasitics is
-  # timed wrongly until then.
+  # The views take the sign-off's extraction of their corner, so that the parent times the block
+  # as it was signed off.
+  read_spef $::env(HANDOFF_SPEF)
   read_sdc $::env(HANDOFF_SDC)
-  set_propagated_clock [all_clocks]
-  read_spef $spef
-  report_checks -path_delay min_max -format end -digits 3
-  write_timing_model -library_name ${top}_$view -cell_name $top [file join $out ${top}_$view.lib]
+
+  if {$view in {func shift}} {
+    # CONSTRAINTS BY MODE
+    # Port budgets are resolved against this layout's clock arrivals at the slow corner, so the
+    # written file needs no helper script.
+    write_sdc -digits 4 [file join $out ${top}_$view.sdc]
+
+  } else {
+    # TIMING VIEW
+    # The SPEF is read again after the constraints, because a load set after the parasitics is
+    # timed wrongly until then.
+    set_propagated_clock [all_clocks]
+    read_spef $::env(HANDOFF_SPEF)
+    report_checks -path_delay min_max -format end -digits 3
+    write_timing_model -library_name ${top}_$view -cell_name $top [file join $out ${top}_$view.lib]
+  }
 }
