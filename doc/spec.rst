@@ -484,11 +484,15 @@ gives.
 Floorplan
 ---------
 
-The outline is computed from the synthesized netlist: the standard-cell area
-counted with scan flip-flops (687,541 um2 at two lanes) and the macro area
-(757,789 um2), divided by the starting utilization of 46%, gives a core of
-3.15 mm2. At 1.3:1 that is 2,024.64 x 1,557.36 um, in a die of 2,044.80 x
-1,580.04 um.
+The outline was derived from the synthesized netlist at the RTL freeze: the
+standard-cell area counted with scan flip-flops (687,541 um2 at two lanes)
+and the macro area (757,789 um2), divided by the starting utilization of 46%,
+gives a core of 3.15 mm2. At 1.3:1 that is 2,024.64 x 1,557.36 um (412 rows
+of 3.78 um, 4,218 sites of 0.48 um), in a die of 2,044.80 x 1,580.04 um
+(3,230,866 um2) with margins of 10.08 um east and west and 11.34 um north and
+south. The floorplan sets these numbers as they stand, so a new synthesis
+does not move the outline, and the placed check fails on any other die or
+core.
 
 .. list-table::
    :header-rows: 1
@@ -565,7 +569,11 @@ The RTL is frozen at commit 6dbfd29. Its synthesis has 38,522 cells and 5,943
 registers, 598,800 um2 of standard cells and 757,789 um2 of macros, and the
 outline above (starting utilization 46% at 1.3:1). The outline figures come
 from a synthesis with the bits of unpacked arrays named by bit (38,683 cells,
-687,541 um2 with scan flip-flops); the flow now names them by element again,
-and its outline differs from the one above by less than 0.3%.
+687,541 um2 with scan flip-flops).
 A later RTL change needs a reason from a report, a review or a
 failing test, named in its commit message.
+
+One change followed. Commit 9201947 registers ``bist_en`` ahead of the root
+clock gate, because the pin ran straight into the gate's enable with 67 ps of
+setup slack at the slow corner (review finding F1). It adds one register, and
+the first BIST access comes one cycle later.
