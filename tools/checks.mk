@@ -76,17 +76,26 @@ check-clock-tree:
 
 # IDLE POWER
 # The bench's idle and workload runs on the netlist give the activity, and
-# their windows come from the figures that they print.
+# their windows come from the figures that they print. Power is taken at the
+# typical corner with the flow platform's cell library, as the sign-off takes
+# it. After a whole sign-off run of the same layout its typical extraction is
+# read in, so both power figures rest on the same parasitics.
 POWER_SIM = $(call NETLIST_SIM,$(CHECK_DIR)/idle_power/files.f,spa_tb) --top power_dump +period_ns=$(SIM_PERIOD)
+POWER_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+POWER_SIGNOFF ?= $(if $(filter $(SIGNOFF_DIR)/checks,$(CHECK_DIR)),$(SIGNOFF_DIR)/full)
+POWER_SIGNOFF_ARGS = --spef $(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+  --signoff-report $(POWER_SIGNOFF)/report.json --layout-def $(CHECK_DEF)
 
 check-idle-power:
 	@mkdir -p $(CHECK_DIR)/idle_power
 	@printf '%s\n' -DFUNCTIONAL -Itb $(NETLIST_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) scripts/power_dump.sv \
 	  > $(CHECK_DIR)/idle_power/files.f
 	@$(RUN_CHECK) idle_power $(CHECK_DIR)/idle_power.log env $(CHECK_ENV) \
-	  CHECK_SDC=constraints/func.sdc CHECK_LIBS="$(CHECK_TYPICAL_LIBS)" CHECK_WORK=$(CHECK_DIR)/idle_power \
+	  CHECK_SDC=constraints/func.sdc CHECK_LIBS="$(POWER_LIBS)" CHECK_WORK=$(CHECK_DIR)/idle_power \
 	  python3 scripts/idle_power.py --work $(CHECK_DIR)/idle_power --corner typical --limit-pct 15 \
-	  --power "$(LAYPNR) scripts/power.tcl" \
+	  --power "$(LAYPNR) scripts/power.tcl" $(if $(POWER_SIGNOFF),$(POWER_SIGNOFF_ARGS)) \
 	  --run idle idle_from_ns idle_to_ns "$(POWER_SIM) +test=idle" \
 	  --run full load_from_ns load_to_ns "$(POWER_SIM) +test=workload"
 
