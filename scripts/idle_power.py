@@ -1,4 +1,5 @@
 import argparse
+import hashlib
 import json
 import os
 import pathlib
@@ -9,6 +10,7 @@ import sys
 
 SCOPE = "spa_tb/dut"
 LEAST_ANNOTATED = 0.95
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 
 
 class CannotRun(Exception):
@@ -62,34 +64,69 @@ def dump_step_ps(dump):
     return int(int(found.group(1)) * units[found.group(2)])
 
 
-def cell_power(name, dump, start, end, step_ps, command, work, timeout):
-    """Standard-cell power in watts over the window: every group but macros and pads."""
-    out = work / name
-    environment = dict(os.environ, POWER_SCOPE=SCOPE, POWER_VCD=str(dump), POWER_FROM=str(start),
-                       POWER_TO=str(end), POWER_OUT=str(out))
-    run(shlex.split(command), work / f"{name}.power.log", timeout, environment)
-    try:
-        groups = json.loads(pathlib.Path(f"{out}.json").read_text())
-        annotation = pathlib.Path(f"{out}.annotation").read_text()
-        total = groups["Total"]["total"]
-        excluded = groups["Macro"]["total"] + groups["Pad"]["total"]
-    except (OSError, ValueError, KeyError) as error:
-        raise CannotRun(f"unreadable power report of {name}: {error}")
+def annotated_share(name, text):
+    """Share of pins whose activity came from the dump, from the annotation report."""
     counts = {}
-    for line in annotation.splitlines():
+    for line in text.splitlines():
         words = line.split()
         if len(words) != 2 or not words[1].isdigit():
             raise CannotRun(f"unparsed line '{line}' in the annotation of {name}")
         counts[words[0]] = int(words[1])
+    if "unannotated" not in counts or len(counts) < 2:
+        raise CannotRun(f"the annotation report of {name} lacks the annotated or the unannotated count")
     annotated = sum(value for key, value in counts.items() if key != "unannotated")
-    share = annotated / max(1, annotated + counts.get("unannotated", 0))
+    return annotated / max(1, annotated + counts["unannotated"])
+
+
+def check_parasitics(name, log_text):
+    """A routed layout must leave no driver without parasitics."""
+    if "parasitics: estimated from placement" in log_text:
+        return "estimated from placement"
+    missing = re.search(r"^Found (\d+) unannotated drivers\.$", log_text, re.MULTILINE)
+    partial = re.search(r"^Found (\d+) partially unannotated drivers\.$", log_text, re.MULTILINE)
+    if not missing or not partial:
+        raise CannotRun(f"the power run of {name} reported no parasitic annotation")
+    if int(missing.group(1)) + int(partial.group(1)) != 0:
+        raise CannotRun(f"{missing.group(1)} drivers have no parasitics and {partial.group(1)} have them"
+                        f" in part in the power run of {name}")
+    source = re.search(r"^parasitics: read from (\S+)", log_text, re.MULTILINE)
+    return f"read from {source.group(1)}" if source else "extracted here"
+
+
+def power_groups(name, dump, start, end, step_ps, command, spef, work, timeout):
+    """Power in watts over the window by group: logic, clock network, macros and total."""
+    out = work / name
+    environment = dict(os.environ, POWER_SCOPE=SCOPE, POWER_VCD=str(dump), POWER_FROM=str(start),
+                       POWER_TO=str(end), POWER_OUT=str(out), POWER_SPEF=spef)
+    log = work / f"{name}.power.log"
+    run(shlex.split(command), log, timeout, environment)
+    try:
+        report = json.loads(pathlib.Path(f"{out}.json").read_text())
+        annotation = pathlib.Path(f"{out}.annotation").read_text()
+        totals = {group: report[group]["total"] for group in GROUPS}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CannotRun(f"unreadable power report of {name}: {error}")
+    parasitics = check_parasitics(name, log.read_text())
+    share = annotated_share(name, annotation)
     if share < LEAST_ANNOTATED:
         raise CannotRun(f"the {name} dump gives the activity of only {100 * share:.1f} % of the pins")
-    cells = total - excluded
-    print(f"idle_power {name}: {1e3 * cells:.3f} mW of standard cells ({1e3 * total:.3f} mW in all,"
-          f" macros and pads {1e3 * excluded:.3f} mW), {(end - start) * step_ps / 1e6:.1f} us,"
-          f" {100 * share:.1f} % of pins annotated")
-    return cells
+
+    figures = {
+        "logic": totals["Sequential"] + totals["Combinational"],
+        "clock": totals["Clock"],
+        "macros": totals["Macro"] + totals["Pad"],
+        "total": totals["Total"],
+    }
+    figures["cells"] = figures["logic"] + figures["clock"]
+    if abs(figures["cells"] + figures["macros"] - figures["total"]) > 1e-3 * max(figures["total"], 1e-9):
+        raise CannotRun(f"the groups of {name} do not add up to its total")
+    print(f"idle_power {name}: {(end - start) * step_ps / 1e6:.1f} us from {start * step_ps // 1000} ns,"
+          f" {100 * share:.1f} % of pins annotated, parasitics {parasitics}")
+    return figures
+
+
+def milliwatts(value):
+    return f"{1e3 * value:.3f}"
 
 
 def main():
@@ -98,6 +135,9 @@ def main():
                         metavar=("NAME", "START_FIGURE", "END_FIGURE", "COMMAND"))
     parser.add_argument("--power", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--spef", default="")
+    parser.add_argument("--signoff-report", default="")
+    parser.add_argument("--layout-def", default="")
     parser.add_argument("--corner", default="typical")
     parser.add_argument("--limit-pct", type=float, default=15.0)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -110,22 +150,51 @@ def main():
         print(f"FAIL idle_power: cannot run: wants the runs idle and full, got {names}")
         sys.exit(1)
 
+    # The sign-off's extraction is taken only with the report of a sign-off
+    # that judged this same layout, which records the hash of its DEF.
+    if options.spef:
+        try:
+            report = pathlib.Path(options.signoff_report).read_text()
+            layout = hashlib.sha256(pathlib.Path(options.layout_def).read_bytes()).hexdigest()
+        except OSError as error:
+            print(f"FAIL idle_power: cannot run: {error}")
+            sys.exit(1)
+        if f'"{layout}"' not in report:
+            print(f"FAIL idle_power: cannot run: {options.signoff_report} judged another layout"
+                  f" than {options.layout_def}")
+            sys.exit(1)
+        if not pathlib.Path(options.spef).is_file():
+            print(f"FAIL idle_power: cannot run: no parasitics file {options.spef}")
+            sys.exit(1)
+
     powers = {}
     try:
         for name, start_figure, end_figure, command in options.run:
             dump, start, end, step_ps = simulate(name, start_figure, end_figure, command, work, options.timeout)
-            powers[name] = cell_power(name, dump, start, end, step_ps, options.power, work, options.timeout)
+            powers[name] = power_groups(name, dump, start, end, step_ps, options.power, options.spef,
+                                        work, options.timeout)
             dump.unlink()
     except CannotRun as error:
         print(f"FAIL idle_power: cannot run: {error}")
         sys.exit(1)
 
-    if powers["full"] <= 0:
+    # FIGURES
+    # Macro power comes from the macros' own Liberty at one corner, so it is
+    # given as an estimate.
+    print(f"idle_power: power in mW at the {options.corner} corner")
+    print(f"idle_power: {'':30s} {'idle':>9s} {'full':>9s}")
+    rows = [("standard cells, logic", "logic"), ("standard cells, clock network", "clock"),
+            ("standard cells", "cells"), ("macros (estimate)", "macros"), ("total", "total")]
+    for label, key in rows:
+        print(f"idle_power: {label:30s} {milliwatts(powers['idle'][key]):>9s} {milliwatts(powers['full'][key]):>9s}")
+
+    full = powers["full"]["cells"]
+    if full <= 0:
         print("FAIL idle_power: cannot run: no full-load power")
         sys.exit(1)
-    ratio = 100 * powers["idle"] / powers["full"]
-    summary = (f"idle {1e3 * powers['idle']:.3f} mW is {ratio:.2f} % of full load"
-               f" {1e3 * powers['full']:.3f} mW at the {options.corner} corner (at most {options.limit_pct:g} %)")
+    ratio = 100 * powers["idle"]["cells"] / full
+    summary = (f"idle {milliwatts(powers['idle']['cells'])} mW is {ratio:.2f} % of full load {milliwatts(full)} mW"
+               f" in standard cells at the {options.corner} corner (at most {options.limit_pct:g} %)")
     passed = ratio <= options.limit_pct
     print(f"{'PASS' if passed else 'FAIL'} idle_power: {summary}")
     sys.exit(0 if passed else 1)

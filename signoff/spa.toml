@@ -92,6 +92,14 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 optional = true
 
+# POWER
+# The workload is measured over its sustained part, between the figures that
+# the bench prints, which is the full load of the idle power check as well.
+[power]
+workload = "test=workload"
+from_ns = "load_from_ns"
+to_ns = "load_to_ns"
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
