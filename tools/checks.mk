@@ -11,8 +11,9 @@ CHECK_DEF ?= $(CHECK_LAYOUT).def
 CHECK_GDS ?= $(CHECK_LAYOUT).gds
 CHECK_SYNTH ?= $(SYNTH_NETLIST)
 CHECK_CLOCK_SDC ?= constraints/func.sdc
-CHECK_KEYS := scan_flush reset_x clock_tree idle_power utilization topmetal2
-CHECK_TARGETS := check-scan-flush check-reset-x check-clock-tree check-idle-power check-utilization check-topmetal2
+CHECK_KEYS := scan_flush reset_x clock_tree idle_power utilization topmetal2 placed
+CHECK_TARGETS := check-scan-flush check-reset-x check-clock-tree check-idle-power check-utilization check-topmetal2 \
+  check-placed-layout
 RUN_CHECK := scripts/run_check.sh
 
 # Only the final layout must be routed. A placed one is timed on estimated wires.
@@ -108,6 +109,12 @@ check-utilization:
 check-topmetal2:
 	@$(RUN_CHECK) topmetal2 $(CHECK_DIR)/topmetal2.log python3 scripts/topmetal2.py \
 	  --gds $(CHECK_GDS) --layer-map $(PLATFORM_DIR)/sg13g2.map
+
+# PLACED LAYOUT
+# The floorplan, macro, supply, pin and scan checks of the placed database,
+# with each of their faults caught.
+check-placed-layout:
+	@$(RUN_CHECK) placed $(CHECK_DIR)/placed.log scripts/placed_check.sh $(MAKE) --no-print-directory check-placed
 
 checks:
 	@$(MAKE) -k $(CHECK_TARGETS)
