@@ -57,10 +57,17 @@ ci:
 	  "equivalence, bad netlist" "$(MAKE) equivalence-fault" \
 	  "sign-off: early" "$(MAKE) early"
 
+# RELEASE
+# One whole sign-off run with the release bars, which leave nothing open,
+# then the hand-off views from its extraction and their checks.
+release:
+	$(MAKE) signoff SIGNOFF_ARGS="--release"
+	$(MAKE) handoff
+
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: all synth place equivalence early bench model signoff ci clean FORCE
+.PHONY: all synth place equivalence early bench model signoff release ci clean FORCE
 
 # UNIT TEST
 # The window keeps frames from the sample port away from the butterfly's
