@@ -1,52 +1,430 @@
 Integration notes
 =================
 
-These notes are for the SoC team that places ``spa`` on the chip. Ports,
-registers and timing at the pins are in the interface specification.
+``spa`` is one flat hard block of 2,044.80 x 1,580.04 um on IHP SG13G2. It
+has two clocks from one source (``clk`` at 133 MHz and ``aclk`` at half that
+rate), two active-low resets, one supply pair (``VDD`` and ``VSS``) and eight
+SRAM macros inside. The SoC places it between the front end on its west side,
+the result and register masters on its east side and the memory test
+controller on its south side. Ports, registers and the outcome of every
+conflict are defined in the interface specification. These notes give what
+the SoC team needs beyond it.
 
-Clocks and resets
------------------
+The block is not signed off (see Open items). Figures that change with the
+layout come from the whole sign-off run of commit 0d109e2
+(``runs/signoff_01.rst``), from its sign-off report and the checks that ran
+with it, and from ``make handoff`` on that same layout. That layout predates
+commit 9201947, which adds the ``bist_en`` register. These figures will be
+replaced from the next whole run.
 
-- ``aclk`` must be ``clk`` divided by two from the same source, with its
-  rising edges on every second rising edge of ``clk``. The block times the two
-  as synchronous and has no data synchronizers between them.
-- Both clocks must run while either reset is asserted. ``rst_n`` must stay
-  low for at least 16 cycles of ``clk``, and ``aresetn`` for at least 8 cycles
-  of ``aclk``.
-- After ``rst_n`` is released the block clears its accumulator for 256
-  cycles. Poll ``STATUS.CLEAR_BUSY`` before the first readout.
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/``. It needs a whole
+sign-off run of the same layout first (``make signoff``, which leaves it in
+``build/signoff/full``), because the SPEF files are that run's extraction and
+the port budgets in the written SDC files are resolved against its clock
+arrivals. ``HANDOFF_SIGNOFF`` can name another run folder. The build stops if
+that run judged a different DEF than ``build/pnr/final.def``. A single view is
+built by naming its file (``make build/handoff/spa_slow.lib``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Source
+     - Contents
+   * - GDS
+     - ``spa.gds``
+     - ``make gds``, with the kit's cell and macro layouts merged in
+     - no metal fill
+   * - LEF abstract
+     - ``spa.lef``
+     - ``make route``
+     - pins, supply straps and obstructions
+   * - Netlist
+     - ``spa.v``
+     - ``make route``
+     - routed, scan chains stitched, fill cells left out
+   * - Liberty
+     - ``spa_slow.lib``, ``spa_typical.lib``, ``spa_fast.lib``
+     - routed netlist, its corner's libraries and SPEF
+     - functional mode (``scan_en`` and ``test_mode`` at 0), one file per
+       corner
+   * - SPEF
+     - ``spa_slow.spef``, ``spa_typical.spef``, ``spa_fast.spef``
+     - copied from the sign-off run
+     - one file per corner
+   * - SDC
+     - ``spa_func.sdc``, ``spa_shift.sdc``
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc``, timed on the
+       slow SPEF
+     - one file per mode, budgets resolved at the slow corner
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+-40 C). The macros' fast Liberty is the kit's -55 C view, the only fast one it
+has. Each Liberty model is written with the libraries of its corner alone.
+With several corners loaded, the fast model would carry slow clock-to-output
+arcs and hide hold misses at the parent. The models are written without input
+drivers, because the driver of the clock port would otherwise be counted into
+each arc. The written SDC files need no helper script and read alone with the
+netlist and a SPEF.
+
+After the views are written, ``make handoff`` runs ``make handoff-checks``.
+Each check reads the views as the SoC gets them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Items
+     - Passes when
+   * - ``check-handoff-lef``
+     - ``lef_size``, ``lef_pins``, ``lef_supply``, ``lef_obstructions``,
+       ``lef_topmetal2``
+     - the macro is a BLOCK of the die's size at the origin, every signal pin
+       sits on its floorplan edge and layer, the supply pins are exactly the
+       TopMetal1 straps, Metal1 to TopMetal1 are blocked except a
+       spacing round the pins, and nothing lies on TopMetal2 or TopVia2
+   * - ``check-handoff-sdc``
+     - ``sdc_standalone``, ``sdc_slack``
+     - each SDC holds only SDC commands with numeric delays, and the
+       functional SDC with the netlist and SPEF gives the sign-off's worst
+       setup slack at slow and worst hold slack at every corner within 10 ps
+   * - ``check-handoff-liberty``
+     - ``liberty_budgets``, ``liberty_insertion``
+     - each model, timed with propagated clocks, meets every port budget, and
+       its clock tree paths match the routed netlist's earliest and latest
+       register clock within 10 ps
+   * - ``handoff-faults``
+     - one spoiled copy per item above
+     - each copy fails its own item and no other
+
+On the 0d109e2 layout every item passed and all nine spoiled copies were
+caught. The functional SDC gave 0.065 ns of setup slack at slow against the
+sign-off's 0.067 ns, and 0.052 ns of hold slack at fast against 0.051 ns.
+
+Floorplan and pins
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - west
+     - ``smp_*``, ``clk``, ``rst_n``
+     - 32
+     - Metal3, Metal5
+   * - east
+     - ``res_*``, ``axi_*``, ``aclk``, ``aresetn``
+     - 167
+     - Metal3, Metal5
+   * - south, between the two southern accumulator banks (450 um)
+     - ``bist_*``, ``scan_*``, ``test_mode``
+     - 226
+     - Metal2, Metal4
+
+The block uses Metal1 to TopMetal1. The abstract blocks each of these layers
+over the whole die except a clearance round the pins, so the SoC can route
+across the block on TopMetal2 only.
+
+Supplies
+--------
+
+The block has one supply domain. The macros' periphery and array supplies
+are joined to ``VDD`` inside. The supply pins are vertical TopMetal1 straps,
+4 um wide, with ``VDD`` and ``VSS`` in turn every 30 um (33 ``VDD`` and
+34 ``VSS`` straps from y = 11.12 to 1,568.92 um). The SoC's grid on TopMetal2
+must connect to each strap that it crosses, because the drop below assumes
+all straps held at their supply. Nothing of the block is drawn on TopMetal2.
+
+The static drop inside the block was computed with ideal supplies at the
+straps, at 1.20 V with the workload's power at the typical corner
+(run signoff_01).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop in the block
+     - Left to the SoC of the 3% limit
+   * - ``VDD``
+     - 1.23 mV (0.103%)
+     - 2.897% (34.8 mV at 1.20 V)
+   * - ``VSS``
+     - 0.46 mV (0.039%)
+     - 2.961% (35.5 mV at 1.20 V)
+
+The drops of the two levels add, so the SoC's grid, from its supply to the
+straps, must stay within the last column.
+
+Clocks
+------
+
+``aclk`` is ``clk`` divided by two from the same source. Its rising edges must
+coincide with every second rising edge of ``clk`` at the block's pins. The
+block times the two clocks as synchronous, with no clock groups and no data
+synchronizers between them. The paths from one clock to the other inside the
+block assume that the edges arrive together. These paths do not appear in
+the Liberty models. The SoC therefore cannot time them, and must drive both
+pins from one tree with matched delay.
+
+The parent must read the Liberty models with propagated clocks
+(``set_propagated_clock``). A model's port arcs count from its clock pin, and
+its clock tree paths state the insertion. With ideal clocks the insertion is
+subtracted and the budgets read wrongly. On the 0d109e2 layout at slow,
+``bist_en`` read -1.009 ns and ``res_ready`` -0.153 ns that way, against
++0.156 ns and +1.019 ns with propagated clocks.
+
+The table gives the insertion from each clock pin to the register and macro
+clock pins of the 0d109e2 layout, without derates. The whole ranges are those
+that the Liberty models state and ``check-handoff-liberty`` compared with the
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` (ns)
+     - ``aclk`` (ns)
+   * - slow
+     - 1.142 to 2.106
+     - 1.802 to 1.807
+   * - typical
+     - 0.726 to 1.321
+     - 1.121 to 1.124
+   * - fast
+     - 0.483 to 0.869
+     - 0.761 to 0.764
+
+The specification limits the insertion to 2.7 ns at the slow corner, the
+insertion of the front end's sample registers. With the 5% late derate the
+clock tree check of run signoff_01 gives a latest arrival of 2.227 ns on
+``clk`` and 1.903 ns on ``aclk``, under the front end's 2.7 ns. The SoC
+balances the two with delay ahead of the ``clk`` pin. The macro clock pins are fed
+about 0.4 ns ahead of the registers, because the macros' input hold times are
+long. ``aclk`` has a delay chain at its pin that brings its registers to the
+mean arrival of ``clk``.
+
+Resets
+------
+
+Each reset is asserted asynchronously at its pin and released through a
+synchronizer in its domain. Both clocks must run while either reset is
+low. The resets may be asserted and released in any order. The interface
+specification gives each step in cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect alone
+     - First access after release
+   * - ``rst_n``
+     - 16 cycles of ``clk`` (120.3 ns)
+     - The sample port and result stream close at once. After 8 cycles the
+       compute registers are reset, and frames, readouts and counters are lost.
+       AXI accesses to the compute-domain registers get no ready, while
+       ``ID`` and ``CTRL`` still answer.
+     - The compute registers leave reset 10 cycles of ``clk`` after the rise,
+       and the 256-cycle accumulator clear starts. Samples before then are
+       ignored. An AXI access to a compute-domain register waits without
+       ready until 4 to 5 cycles of ``aclk`` after that.
+   * - ``aresetn``
+     - 8 cycles of ``aclk`` (120.3 ns)
+     - Every AXI ready drops at once and no response starts. After 4 cycles
+       the register domain is reset (``CTRL.ENABLE`` = 1). The compute
+       domain keeps running with its last ``ENABLE`` and takes no commands.
+     - The slave takes its first access at the 9th rising edge of ``aclk``
+       after the rise. An access presented earlier waits without ready.
+
+An access accepted before its domain's registers are reset completes, and a
+response or read data in flight at the reset are dropped.
+
+Port budgets
+------------
+
+The budgets assume an ``sg13g2_buf_4`` driver at each input and 20 fF on
+each output. Each budget is the external delay, counted from the mean register
+clock arrival inside the block, with a minimum of 0 ns. The written SDC files
+resolve this against a register clock pin near the mean arrival at the slow
+corner (1.829 ns for ``clk`` and 1.811 ns for ``aclk`` in run signoff_01).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+     - Worst slack left in the slow model (ns)
+   * - ``smp_*``
+     - ``clk``
+     - 3.0
+     - none
+     - 2.348 in
+   * - ``res_*``
+     - ``clk``
+     - 3.8
+     - 3.8
+     - 1.019 in (``res_ready``), 2.405 out
+   * - ``axi_*``
+     - ``aclk``
+     - 6.8
+     - 6.8
+     - 5.420 in, 7.133 out
+   * - ``bist_*``
+     - ``clk``
+     - 4.1
+     - 4.1
+     - 0.156 in (``bist_en``), 1.254 out
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (bits 0 to 5), ``aclk`` (bits 6 and 7)
+     - 4.1, shift 10.0
+     - 4.1, shift 10.0
+     - 1.657 in, 1.770 out
+
+The functional ports keep their budgets in the shift mode. The last column
+comes from ``check-handoff-liberty`` on the 0d109e2 layout, whose ``bist_en``
+still ran straight into the root clock gate. The 38 AXI inputs that the block
+never reads (address bits 1:0, ``axi_wstrb`` and write data bits 31:2) have no
+arc in the models.
+
+``rst_n`` and ``aresetn`` have no hold or removal check. Their paths to the
+reset synchronizers are bounded to 7.52 ns in the functional mode and to
+20 ns in the shift mode, where ``test_mode`` takes them straight to the
+registers.
 
 Operation
 ---------
 
-- Issue a readout of a beam during the gap after its dwell. It waits for
-  the beam's last complete pair and then sends 256 words. Hold ``res_ready``
-  high where possible: a stalled readout also holds back the next commit of
-  the same beam.
+- A readout of a beam is requested during the gap after its dwell. It waits
+  for the beam's last complete pair and then sends 256 words. A gap of 840
+  cycles of ``clk`` keeps the readout inside it with ``res_ready`` held high.
+  A stalled readout also holds back the next commit of the same beam.
 - Bits 31:12 of each power value are accumulated, as the requirements say. A
   tone below about 8 ADC steps of amplitude gives a power below 4096 and adds
   nothing to its bin, however many pairs are summed.
 - The block is built with two butterfly lanes, so the sample port takes
-  40 MS/s (one pair of frames every 1,702 cycles of ``clk``); the front end's
+  40 MS/s (one pair of frames every 1,702 cycles of ``clk``). The front end's
   80 MS/s needs the four-lane build. ``PAIR_CYCLES`` shows the engine's busy
   cycles per pair against the two-lane budget of 1,440.
+- ``scan_en`` and ``test_mode`` must be held low in functional use.
 
 Memory test
 -----------
 
-Raise ``bist_en`` only with no readout running; BIST stops functional use and
-frees every frame slot. When ``bist_en`` falls, the accumulator is cleared
-before the block takes commits or readouts again. The BIST latency is in the
-interface specification.
+The BIST pins run to the SoC's memory test controller on ``clk``. Raising
+``bist_en`` stops functional use, frees all frame slots and stops a running
+readout without ``res_last``. It should therefore be raised only with no
+readout running. Since commit 9201947 ``bist_en`` is registered once more
+ahead of the root clock gate, which moves the first access one cycle later.
 
-Physical
---------
+.. list-table::
+   :header-rows: 1
 
-- Pins: the sample port, ``clk`` and ``rst_n`` on the west edge; the result
-  stream, AXI, ``aclk`` and ``aresetn`` on the east edge; BIST, scan and
-  ``test_mode`` on the south edge between the two southern accumulator banks.
-- The block draws Metal1 to TopMetal1. Its supply pins are TopMetal1 straps,
-  and the SoC's TopMetal2 grid connects to them where the straps cross. Nothing
-  of the block is drawn on TopMetal2.
-- Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) are built by the
-  Makefile; their state is given in the README.
+   * - Event
+     - Cycle of ``clk``
+   * - ``bist_en`` first sampled high
+     - edge N
+   * - first access presented
+     - after edge N+1, taken at edge N+2
+   * - any access presented before edge M
+     - done by the macro at edge M+1
+   * - read data on ``bist_dout``
+     - after edge M+3, held until the next read completes
+
+An access is taken only in a cycle in which ``bist_en`` is sampled high and
+was high in the cycle before. ``bist_sel`` chooses the macro and port as the
+interface specification lists. When ``bist_en`` falls, the block clears the
+accumulator banks in 256 cycles (``STATUS.CLEAR_BUSY``) before it takes
+commits or readouts again.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop on one of 8 chains, each within one clock
+domain. The chain lengths of run signoff_01 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops
+   * - 0 to 5
+     - ``clk``
+     - 981, 981, 982, 981, 981, 982
+   * - 6 and 7
+     - ``aclk``
+     - 27, 28
+
+The tester shifts both clocks at 25 MHz (40 ns) with ``scan_en`` and
+``test_mode`` high. A full load takes 982 shift cycles (39.3 us). The
+tester drives ``scan_in`` and samples ``scan_out`` a quarter period from the
+edge. ``test_mode`` holds the clock gates open and takes ``rst_n`` and
+``aresetn`` straight to the registers, so both must be held high and still
+while shifting. No test patterns are generated here. The scan flush
+simulation of run signoff_01 shifted through all 8 chains and their 5,943
+flip-flops.
+
+Power
+-----
+
+The figures below are at the typical corner (1.20 V, 25 C), from the idle
+power check of run signoff_01. Activity comes from the testbench on the
+routed netlist without cell delays. The idle window runs from 2,998 to
+25,558 ns with samples stopped (22.6 us), and the full-load window from 2,682
+to 181,553 ns of the sustained workload (178.9 us).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Idle (mW)
+     - Full load (mW)
+   * - standard cells
+     - 0.541
+     - 37.502
+   * - of which clock network
+     - 0.331
+     - 12.986
+   * - macros
+     - 0.001
+     - 3.304
+   * - total
+     - 0.543
+     - 40.805
+   * - idle standard cells against full load (at most 15%)
+     - 1.44%
+     -
+
+The sign-off's power figure for the same workload and corner is
+52.06 mW (about 43 mA at 1.20 V), of which macros 3.27 mW and clock network
+12.70 mW. It uses the sign-off's extraction, while the idle power check
+extracts once at the nominal corner, and the two were not reconciled.
+
+Open items
+----------
+
+- No whole sign-off run has passed. Run signoff_01 failed on the mutant
+  check, which the testbench of commit f2b0f27 has answered in CI, and on the
+  pair-cycle goal, whose limit then stood at 720 cycles and is now 1,440.
+- The layout of commit 9201947 and later has been through no whole sign-off
+  run and no ``make handoff`` yet. All layout figures above are from the
+  earlier layout.
+- The Liberty views are functional only. No shift-mode model is written, and
+  no mode times the capture cycle with ``test_mode`` high and ``scan_en``
+  low. Both pins are constants in both modes, so their switching is not
+  timed.
+- No metal fill is drawn, and the sign-off did not check density. The DRC
+  deck treated the macros as black boxes.
+- The IR drop is static, with ideal supplies at the straps. No dynamic drop
+  was computed.
+- Power rests on activity without cell delays, which leaves glitch power
+  out, and on the typical corner alone.
