@@ -142,6 +142,10 @@ HOLD_MARGIN := 0.1
 # router's extraction, so slew and load limits keep a wider margin.
 LIMIT_MARGIN := 20
 
+# The ECO on the routed layout judges hold against extracted wires, where
+# sign-off read 13 ps less at the fast corner than the flow.
+ECO_HOLD_MARGIN := 0.02
+
 ROUTE_ENV := $(PNR_ENV) \
   FAST_LIBS="$(FAST_LIBS)" \
   RCX_RULES=$(RCX_RULES) \
@@ -149,7 +153,8 @@ ROUTE_ENV := $(PNR_ENV) \
   MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD) \
   SETUP_MARGIN=$(SETUP_MARGIN) \
   HOLD_MARGIN=$(HOLD_MARGIN) \
-  LIMIT_MARGIN=$(LIMIT_MARGIN)
+  LIMIT_MARGIN=$(LIMIT_MARGIN) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 ROUTE_SCRIPTS := $(PNR_SCRIPTS) flow/corners.tcl
 
 # run_route_stage,SCRIPT,LOG
@@ -190,8 +195,15 @@ $(STAMPS)/droute.sha: $(PNR_DIR)/groute.odb
 $(PNR_DIR)/droute.odb: $(STAMPS)/droute.sha
 	$(call run_route_stage,flow/droute.tcl,droute)
 
-STAMP_FILES_final = $(PNR_DIR)/droute.odb flow/finish.tcl $(ROUTE_SCRIPTS)
-$(STAMPS)/final.sha: $(PNR_DIR)/droute.odb
+STAMP_FILES_eco = $(PNR_DIR)/droute.odb flow/eco.tcl $(ROUTE_SCRIPTS)
+STAMP_TEXT_eco = $(SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(LIMIT_MARGIN)
+$(STAMPS)/eco.sha: $(PNR_DIR)/droute.odb
+$(PNR_DIR)/eco.odb: $(STAMPS)/eco.sha
+	$(call run_route_stage,flow/eco.tcl,eco)
+	@tail -n +3 $(PNR_DIR)/reports/eco_summary.rpt
+
+STAMP_FILES_final = $(PNR_DIR)/eco.odb flow/finish.tcl $(ROUTE_SCRIPTS)
+$(STAMPS)/final.sha: $(PNR_DIR)/eco.odb
 $(PNR_DIR)/final.odb: $(STAMPS)/final.sha
 	$(call run_route_stage,flow/finish.tcl,finish)
 	@cat $(PNR_DIR)/reports/final_summary.rpt
@@ -225,7 +237,8 @@ signoff-full: $(PNR_DIR)/final.gds
 stitch: $(PNR_DIR)/stitch.odb
 cts: $(PNR_DIR)/cts.odb
 groute: $(PNR_DIR)/groute.odb
+eco: $(PNR_DIR)/eco.odb
 route: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds
 
-.PHONY: final-picture stitch cts groute route gds
+.PHONY: final-picture stitch cts groute eco route gds
