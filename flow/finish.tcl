@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 set ::clock_tree_built 1
-open_stage droute
+open_stage eco
 set_propagated_clock [all_clocks]
 
 set reports [file join $::env(PNR_DIR) reports]
