@@ -63,4 +63,22 @@ bench-four-state: $(SIM_DIR)/files.f
 bench-one: $(SIM_DIR)/verilator/spa_tb
 	@$(call bench_run,verilator,$(RUN),$(SIM_DIR)/verilator/spa_tb)
 
-.PHONY: bench bench-four-state bench-one
+# SATURATION
+# The saturation run preloads bins inside the block's macro models, which a
+# netlist does not have, so it stays out of design.json and builds apart.
+$(SIM_DIR)/preload/spa_tb: $(SIM_DIR)/files.f $(RTL_FILES) $(BENCH_FILES) $(BENCH_INCLUDES) tb/models/sg13g2_slgcp_1.v
+	mkdir -p $(@D)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module spa_tb -DPRELOAD_BINS \
+	  -f $< -Mdir $(@D) -o spa_tb > $(@D)/build.log 2>&1 \
+	  || { tail -20 $(@D)/build.log; exit 1; }
+
+bench-saturation: $(SIM_DIR)/preload/spa_tb $(SIM_DIR)/files.f
+	@mkdir -p $(SIM_DIR)/poppy
+	@{ failed=0; \
+	  line=$$($(call bench_run,preload,+test=saturation,$(SIM_DIR)/preload/spa_tb)); \
+	  echo "$$line"; case "$$line" in FAIL*) failed=1;; esac; \
+	  line=$$($(call bench_run,poppy,+test=saturation,poppy sim -f $(SIM_DIR)/files.f -DPRELOAD_BINS --top spa_tb --seed $(SIM_SEED))); \
+	  echo "$$line"; case "$$line" in FAIL*) failed=1;; esac; \
+	  exit $$failed; }
+
+.PHONY: bench bench-four-state bench-one bench-saturation
