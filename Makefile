@@ -50,6 +50,7 @@ ci:
 	scripts/timed_steps.sh \
 	  "sign-off: lock, design, bench, coverage, mutants" "$(MAKE) signoff-function" -- \
 	  "butterfly unit test" "$(MAKE) unit unit-fault" -- \
+	  "saturation bench" "$(MAKE) bench-saturation" -- \
 	  "synthesis" "$(MAKE) synth" \
 	  "placement" "$(MAKE) place" \
 	  "placed checks" "$(MAKE) check-placed" \

@@ -73,7 +73,8 @@
       "+test=errors",
       "+test=races",
       "+test=resets",
-      "+test=resets_random +seed=1",
+      "+test=resets_random +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=resets_random +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=cases",
       "+test=axi",
       "+test=bist"

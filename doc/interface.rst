@@ -324,8 +324,9 @@ registers it one edge later than the pin: if ``bist_en`` is first sampled
 high at edge N, the first access may be presented after edge N+1 and is
 taken at edge N+2. The stop of functional use and the ``BIST`` status bit
 follow the pin by the same two edges, for a pulse of one cycle too. An
-access is taken only in a cycle in which ``bist_en`` is sampled high and
-was high in the cycle before.
+access is taken only at an edge that samples ``bist_en`` high and that
+sampled it high at the two edges before, so a one-cycle low glitch also
+drops the accesses presented in the two cycles after it.
 
 Scan and test (south)
 ---------------------

@@ -268,10 +268,24 @@ module spa_accum
 
   // ASSERTIONS
 `ifndef SYNTHESIS
+  // RESET SEEN
+  // Registers start random in simulation, so the checks start one edge after
+  // the first edge that samples the reset asserted, once every register holds
+  // its reset value. Both flags start at 0 whatever the start state.
+  bit reset_sampled = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_sampled;
+    if (rst_n === 1'b0) begin
+      reset_sampled <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    a_readout_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_readout_free: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       (readout_read[b] || readout_write[b]) |-> bank_free[b]);
-    a_readout_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_readout_single: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       !(readout_read[b] && readout_write[b]));
   end
 `endif

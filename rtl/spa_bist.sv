@@ -101,11 +101,25 @@ module spa_bist (
   end
 
 `ifndef SYNTHESIS
+  // RESET SEEN
+  // Registers start random in simulation, so the checks start one edge after
+  // the first edge that samples the reset asserted, once every register holds
+  // its reset value. Both flags start at 0 whatever the start state.
+  bit reset_sampled = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_sampled;
+    if (rst_n === 1'b0) begin
+      reset_sampled <= 1'b1;
+    end
+  end
+
   // BUS CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
                    $onehot0({wm_a_men, wm_b_men, acc_men}))
     else $error("more than one macro selected on the BIST bus");
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
                    |{wm_a_men, wm_b_men, acc_men} |-> bist_active)
     else $error("BIST access without the macros in BIST");
 `endif

@@ -367,29 +367,45 @@ module spa_frame_ctrl (
   assign busy = accept_valid || frame_drop || pair_drop || pair_commit || (drop_pending != 2'd0) || job_valid;
 
   // ASSERTIONS
-  a_take_needs_job: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // RESET SEEN
+  // Registers start random in simulation, so the checks start one edge after
+  // the first edge that samples the reset asserted, once every register holds
+  // its reset value. Both flags start at 0 whatever the start state.
+  bit reset_sampled = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_sampled;
+    if (rst_n === 1'b0) begin
+      reset_sampled <= 1'b1;
+    end
+  end
+
+  a_take_needs_job: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     job_take |-> job_valid);
-  a_done_runs: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush)
+  a_done_runs: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || flush)
     job_done |-> state[job_done_slot] == RUNNING);
-  a_written_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush)
+  a_written_order: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || flush)
     frame_written |-> state[frame_written_slot] inside {WRITING, FILLING, FREE});
-  a_current_filling: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_current_filling: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     current_active |-> state[current_slot] == FILLING);
-  a_single_pair_drop: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_single_pair_drop: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(current_active && waiting_up));
-  a_waiting_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_waiting_held: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     waiting_up |-> state[waiting_slot] != FREE);
-  a_new_slot_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_new_slot_free: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     take_frame |-> (state[new_slot] == FREE || release_first[new_slot] || (job_done && job_done_slot == new_slot)
                     || (job_done && down[job_done_slot] && partner[job_done_slot] == new_slot)));
-  a_drop_backlog: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_drop_backlog: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     drop_pending <= 2'd1);
-  a_queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_queue_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     queue_count <= 3'd4);
 
   for (genvar s = 0; s < 4; s++) begin : g_partner_check
-    a_partner_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_partner_kept: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       (down[s] && state[s] inside {FILLING, WRITING, QUEUED, RUNNING}) |-> state[partner[s]] != FREE);
   end
+`endif
 
 endmodule

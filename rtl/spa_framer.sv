@@ -185,11 +185,27 @@ module spa_framer (
   assign busy = accept_valid || window_valid || group_ready || !fifo_empty || frame_written;
 
   // ASSERTIONS
-  a_fifo_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // RESET SEEN
+  // Registers start random in simulation, so the checks start one edge after
+  // the first edge that samples the reset asserted, once every register holds
+  // its reset value. Both flags start at 0 whatever the start state.
+  bit reset_sampled = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_sampled;
+    if (rst_n === 1'b0) begin
+      reset_sampled <= 1'b1;
+    end
+  end
+
+  a_fifo_no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (push && fifo_full) |-> pop);
-  a_fifo_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_fifo_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     fifo_count <= 4'(DEPTH));
-  a_full_gets_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush)
+  a_full_gets_port: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || flush)
     fifo_full |-> group_valid);
+`endif
 
 endmodule

@@ -460,6 +460,20 @@ module spa_pass_seq
 
   // ASSERTIONS
 `ifndef SYNTHESIS
+  // RESET SEEN
+  // Registers start random in simulation, so the checks start one edge after
+  // the first edge that samples the reset asserted, once every register holds
+  // its reset value. Both flags start at 0 whatever the start state.
+  bit reset_sampled = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_sampled;
+    if (rst_n === 1'b0) begin
+      reset_sampled <= 1'b1;
+    end
+  end
+
   // every engine read finds the last engine write to its word done
   logic read_hazard;
 
@@ -475,10 +489,12 @@ module spa_pass_seq
     end
   end
 
-  a_read_after_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !read_hazard);
-  a_port_b_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(engine_write && up_read));
-  a_fused_cadence: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || flush)
-    (active && fused && fused_running && issue_gap) |=> issue);
+  a_read_after_write: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !read_hazard);
+  a_port_b_single: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(engine_write && up_read));
+  // A one-cycle flush has fallen again by the edge that clears the pass, so
+  // the check also skips the cycle that samples it high.
+  a_fused_cadence: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || flush)
+    (active && fused && fused_running && issue_gap && !flush) |=> (issue || flush));
 `endif
 
 endmodule

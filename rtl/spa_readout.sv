@@ -230,9 +230,23 @@ module spa_readout (
 
   // ASSERTIONS
 `ifndef SYNTHESIS
-  a_credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_count <= 3'(CREDITS));
-  a_fifo_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fifo_push |-> fifo_count < 3'(FIFO_DEPTH));
-  a_stream_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || stream_rst_n !== 1'b1)
+  // RESET SEEN
+  // Registers start random in simulation, so the checks start one edge after
+  // the first edge that samples the reset asserted, once every register holds
+  // its reset value. Both flags start at 0 whatever the start state.
+  bit reset_sampled = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_sampled;
+    if (rst_n === 1'b0) begin
+      reset_sampled <= 1'b1;
+    end
+  end
+
+  a_credit_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) credit_count <= 3'(CREDITS));
+  a_fifo_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) fifo_push |-> fifo_count < 3'(FIFO_DEPTH));
+  a_stream_hold: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || stream_rst_n !== 1'b1)
     (res_valid && !res_ready) |=> (res_valid && $stable(res_data) && $stable(res_last)));
 `endif
 

@@ -187,35 +187,49 @@ module spa_regs (
   assign axi_arready = read_ready;
 
 `ifndef SYNTHESIS
+  // RESET SEEN
+  // Registers start random in simulation, so the checks start one edge after
+  // the first edge that samples the reset asserted, once every register holds
+  // its reset value. Both flags start at 0 whatever the start state.
+  bit reset_sampled = 1'b0;
+  bit reset_seen = 1'b0;
+
+  always @(posedge aclk) begin
+    reset_seen <= reset_sampled;
+    if (early_n === 1'b0) begin
+      reset_sampled <= 1'b1;
+    end
+  end
+
   // PROTOCOL CHECKS
   // Master side: a valid is held with its payload until it is taken.
-  assert property (@(posedge aclk) disable iff (!early_n)
+  assert property (@(posedge aclk) disable iff (!reset_seen || !early_n)
                    axi_awvalid && !axi_awready |=> axi_awvalid && $stable(axi_awaddr))
     else $error("awvalid dropped or awaddr changed before awready");
-  assert property (@(posedge aclk) disable iff (!early_n)
+  assert property (@(posedge aclk) disable iff (!reset_seen || !early_n)
                    axi_wvalid && !axi_wready |=> axi_wvalid && $stable(axi_wdata))
     else $error("wvalid dropped or wdata changed before wready");
-  assert property (@(posedge aclk) disable iff (!early_n)
+  assert property (@(posedge aclk) disable iff (!reset_seen || !early_n)
                    axi_arvalid && !axi_arready |=> axi_arvalid && $stable(axi_araddr))
     else $error("arvalid dropped or araddr changed before arready");
 
   // Slave side: a response is held until taken and comes in the cycle after acceptance.
-  assert property (@(posedge aclk) disable iff (!early_n)
+  assert property (@(posedge aclk) disable iff (!reset_seen || !early_n)
                    axi_bvalid && !axi_bready |=> axi_bvalid && $stable(axi_bresp))
     else $error("bvalid or bresp changed before bready");
-  assert property (@(posedge aclk) disable iff (!early_n)
+  assert property (@(posedge aclk) disable iff (!reset_seen || !early_n)
                    axi_rvalid && !axi_rready |=> axi_rvalid && $stable({axi_rdata, axi_rresp}))
     else $error("rvalid or rdata changed before rready");
-  assert property (@(posedge aclk) disable iff (!early_n)
+  assert property (@(posedge aclk) disable iff (!reset_seen || !early_n)
                    write_accept |=> axi_bvalid && !write_ready)
     else $error("write response missing after acceptance");
-  assert property (@(posedge aclk) disable iff (!early_n)
+  assert property (@(posedge aclk) disable iff (!reset_seen || !early_n)
                    read_accept |=> axi_rvalid && !read_ready)
     else $error("read data missing after acceptance");
-  assert property (@(posedge aclk) disable iff (!early_n)
+  assert property (@(posedge aclk) disable iff (!reset_seen || !early_n)
                    write_ready |-> !axi_bvalid)
     else $error("write ready while a response waits");
-  assert property (@(posedge aclk) disable iff (!early_n)
+  assert property (@(posedge aclk) disable iff (!reset_seen || !early_n)
                    read_ready |-> !axi_rvalid)
     else $error("read ready while read data wait");
 `endif

@@ -399,6 +399,9 @@ module spa_tb;
       "cases":    test_cases();
       "axi":      test_axi();
       "bist":     test_bist();
+`ifdef PRELOAD_BINS
+      "saturation": test_saturation();
+`endif
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -412,5 +415,8 @@ module spa_tb;
   end
 
   `include "spa_tb_tests.svh"
+`ifdef PRELOAD_BINS
+  `include "spa_tb_saturation.svh"
+`endif
 
 endmodule

@@ -765,6 +765,17 @@ task automatic bist_write(input int sel, input int addr, input bit [63:0] data, 
   bist_idle();
 endtask
 
+task automatic bist_stage(input int sel, input int addr, input bit [63:0] data);
+  bist_sel = sel;
+  bist_men = 0;
+  bist_wen = 1;
+  bist_ren = 0;
+  bist_addr = addr;
+  bist_din = data;
+  bist_bm = '1;
+  cycles(1);
+endtask
+
 task automatic bist_read(input int sel, input int addr, input bit [63:0] expected);
   bist_sel = sel;
   bist_men = 1;
@@ -842,6 +853,7 @@ task automatic test_bist();
   end
   cycles(6);
   bist_march(contents);
+  bist_edges(contents);
 
   // select 12 to 15 reaches no macro, and bist_dout keeps the last read
   for (int sel = 12; sel < 16; sel++)
@@ -941,24 +953,32 @@ task automatic test_bist();
     fail("result words of a cancelled readout");
   readout_all();
 
-  // A bad sample presented with the rise of bist_en falls in BIST, so the
-  // down frame and its waiting up are freed without being counted.
-  send_up(0);
-  fork
-    send_down(0, 256, 100);
-    begin
-      wait (source.presented == 100);
-      bist_en = 1;
-      board.listening = 0;
-      board.bist_flush();
-    end
-  join
-  cycles(4);
-  bist_en = 0;
-  cycles(2);
-  wait_clear_done("after BIST rose on a bad sample");
-  board.listening = 1;
-  check_counters("after BIST rose on a bad sample");
+  // Functional use stops one edge after bist_en is first sampled high. A bad
+  // sample presented with the rise still drops the down frame and frees its
+  // up. One presented a cycle later falls in BIST, which frees both without
+  // counting them.
+  source.set_rate(1, 1);
+  for (int lead = 0; lead < 2; lead++) begin
+    send_up(0);
+    fork
+      send_down(0, 256, 100);
+      begin
+        wait (source.presented == 100 - lead);
+        bist_en = 1;
+        if (lead == 0)
+          cycles(1);
+        board.listening = 0;
+        board.bist_flush();
+      end
+    join
+    cycles(4);
+    bist_en = 0;
+    cycles(2);
+    wait_clear_done("after BIST rose near a bad sample");
+    board.listening = 1;
+    check_counters($sformatf("after BIST rose %0d cycles before a bad sample", lead));
+  end
+  source.set_rate(sample_rate(), 10000);
   bist_in_commit_tail();
   expect_quiet("after BIST");
 endtask
@@ -1067,6 +1087,70 @@ task automatic bist_march(ref bit [63:0] contents[8][256]);
   if (bist_dout !== bist_last_read)
     fail($sformatf("bist_dout %h did not keep the last read data %h over accesses with neither read nor write",
                    bist_dout, bist_last_read));
+endtask
+
+// An access is taken at edge N only if bist_en was sampled high at N, N-1
+// and N-2, so the first access after a rise, and after a one-cycle low
+// glitch, is the one presented after the second edge. A one-cycle high pulse
+// takes no access but still stops functional use and restarts the clear,
+// with the root gate closed. Probes go to working bank 0, which no clear
+// touches, and are read back at the end. Starts and ends in BIST, with every
+// accumulator word cleared.
+task automatic bist_edges(ref bit [63:0] contents[8][256]);
+  bit [63:0] probes[9];
+  bit        landed[9];
+  bit [31:0] data;
+  landed = '{0, 0, 1, 0, 0, 0, 1, 0, 0};
+  foreach (probes[p])
+    probes[p] = ~contents[0][16 + p] & 64'hFFFF_FFFF;
+
+  // fall, then rise. The bus registers load only while the pin is high, so
+  // each access presented with the pin low is staged a cycle ahead with the
+  // memory enable low, and would land if it were taken.
+  bist_stage(0, 16, probes[0]);
+  bist_en = 0;
+  bist_write(0, 16, probes[0], '1);
+  cycles(20);
+  bist_en = 1;
+  cycles(1);
+  bist_write(0, 17, probes[1], '1);
+  bist_write(0, 18, probes[2], '1);
+
+  // low for one cycle
+  cycles(4);
+  bist_stage(0, 19, probes[3]);
+  bist_en = 0;
+  bist_write(0, 19, probes[3], '1);
+  bist_en = 1;
+  bist_write(0, 20, probes[4], '1);
+  bist_write(0, 21, probes[5], '1);
+  bist_write(0, 22, probes[6], '1);
+
+  // high for one cycle, after the clear has ended
+  cycles(4);
+  bist_en = 0;
+  cycles(2);
+  wait_clear_done("before a one-cycle BIST pulse");
+  cycles(10);
+  bist_en = 1;
+  bist_write(0, 23, probes[7], '1);
+  bist_en = 0;
+  bist_write(0, 24, probes[8], '1);
+  reg_read(ADDR_STATUS, data);
+  if (!data[STATUS_CLEAR_BUSY])
+    fail($sformatf("STATUS %h after a one-cycle BIST pulse, expected CLEAR_BUSY set", data));
+
+  bist_en = 1;
+  cycles(2);
+  for (int bank = 4; bank < 8; bank++)
+    for (int addr = 0; addr < 256; addr++)
+      contents[bank][addr] = 0;
+  foreach (probes[p]) begin
+    if (landed[p])
+      contents[0][16 + p] = probes[p];
+    bist_read(0, 16 + p, contents[0][16 + p]);
+  end
+  cycles(6);
 endtask
 
 // RESETS
