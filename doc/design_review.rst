@@ -137,3 +137,88 @@ Second review
      - As R3: the other domain stops taking the signals before the late
        reset changes them.
      - ``test=resets``
+
+Review of the landed design
+---------------------------
+
+The first whole layout and its sign-off run were read against the
+requirements. Each finding below has its failing case, the fix and the test
+or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The ``bist_en`` pin ran straight into the enable of the root clock
+       gate, the worst setup path at the slow corner with 67 ps. Any wiring
+       the SoC adds to its 4.1 ns budget would have taken that away.
+     - serious
+     - ``bist_en`` reaches the gate through a register on the free clock,
+       and the BIST unit takes that copy, so the first access comes one
+       cycle later (interface specification, BIST port). Worst setup slack
+       at the slow corner rose to the figure in the README.
+     - ``test=bist``: accesses one cycle early and on time after a rise,
+       with the fall, around a one-cycle low glitch and a one-cycle high
+       pulse (which must restart the clear), and a bad sample presented with
+       the rise and one cycle after it; whole sign-off, slack
+   * - F2
+     - The own idle check's full load (37.5 mW) and the sign-off's power
+       figure (52.06 mW, macros 3.27 mW) were not reconciled.
+     - minor
+     - Both now read the same netlist, the sign-off's typical extraction,
+       the same libraries and the same sustained window of the workload.
+       What remains is the flip-flops' state-dependent internal power,
+       which the sign-off's power tool counts with the default table on
+       top (``runs/power_basis.rst``). Both figures are given.
+     - own idle power check in every whole run
+   * - F3
+     - From random registers, the RTL checks fired at the first clock edge,
+       before the late reset had acted (``a_queue_bound`` at 4 ns), so the
+       random-start run began from zeros.
+     - moderate
+     - Each module's checks start one edge after the first edge that
+       samples its reset asserted, through a simulation-only flag that
+       starts at 0. The random-start runs start from random registers.
+     - ``test=resets_random`` with seeds 1 and 2, from random registers,
+       resets at their minimum length
+   * - F4
+     - No port can bring a bin near full scale in a short run, and both the
+       reset clear and the BIST clear wipe the banks, so saturation and
+       ``ACC_SATURATED`` were never checked at the ports.
+     - moderate
+     - The saturation bench preloads bins in the macro models after the
+       clear. A sum landing exactly on 0xFFFFFFFF does not saturate; larger
+       sums read 0xFFFFFFFF and set the flag until CLEAR.
+     - ``make bench-saturation`` (``test=saturation``), two-state and
+       four-state, in CI. It stays out of the sign-off's runs because it
+       reaches inside the block.
+   * - F5
+     - The mutant draw of seed 1 caught 24 of 30 over all modules, under
+       the bar of 26.
+     - minor
+     - Every survivor of the default draw and of seeds 1 to 3 was worked
+       through. One was a real gap: a bad sample reaching frame control in
+       the first cycle of a BIST flush was counted by a mutant that ignores
+       the flush, and ``test=bist`` now presents a bad sample with the rise
+       of ``bist_en`` and one cycle after it. The other survivors change
+       nothing at the ports: saturation that no windowed frame reaches, bit
+       7 of ``PAIR_CYCLES`` (never set at two lanes), root gate enables held
+       open (idle power only), unused macro reads, and registers that the
+       late reset, a flush or the next job settles before use. The bench may
+       not reach inside the block, so the root gate's enable is checked only
+       through the idle power check. Seed 1 still catches 24 of 30.
+     - ``test=bist``; the mutant check on the default draw in CI and in the
+       whole sign-off; the own idle power check
+   * - F6
+     - The make targets for equivalence and the four-state bench named
+       their tools.
+     - minor
+     - ``make equivalence`` and ``make bench-four-state``, with the
+       recipes in the tool includes.
+     - CI runs ``make equivalence``

@@ -80,3 +80,30 @@ Records of the decisive runs are beside this file.
      - 0
      - 38,675 synthesized / 770,880
      - ``signoff_01.rst``
+   * - equivalence_01
+     - 7ca3b76
+     - placement, equivalence, RTL comparison
+     - +0.692 / 0
+     - not run
+     - not run
+     - not run
+     - 38,773 synthesized
+     - ``equivalence_01_array_names.rst``
+   * - power_basis
+     - 0d109e2 layout, 3bcbfcb scripts
+     - own power check and sign-off power on one basis
+     - not run
+     - not run
+     - not run
+     - not run
+     - as signoff_01
+     - ``power_basis.rst``
+   * - eco_first
+     - 7271266
+     - post-route ECO on the head and on a spoiled copy
+     - +0.715 / 0 head; spoiled copy -0.196 before, +0.172 after
+     - +0.068 fast head; spoiled copy -0.375 before, +0.049 after
+     - none
+     - 0 markers
+     - 48,017
+     - ``eco_first.rst``
