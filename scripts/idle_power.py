@@ -86,11 +86,21 @@ def check_parasitics(name, log_text):
     partial = re.search(r"^Found (\d+) partially unannotated drivers\.$", log_text, re.MULTILINE)
     if not missing or not partial:
         raise CannotRun(f"the power run of {name} reported no parasitic annotation")
-    if int(missing.group(1)) + int(partial.group(1)) != 0:
-        raise CannotRun(f"{missing.group(1)} drivers have no parasitics and {partial.group(1)} have them"
+    listed = re.search(r"^Found \d+ unannotated drivers\.\n((?: \S+\n)*)", log_text, re.MULTILINE)
+    without = set(listed.group(1).split()) if listed else set()
+    if len(without) != int(missing.group(1)):
+        raise CannotRun(f"the power run of {name} lists {len(without)} of {missing.group(1)} drivers"
+                        f" without parasitics")
+    unloaded = set(re.findall(r"^unloaded driver: (\S+)$", log_text, re.MULTILINE))
+    if without - unloaded or int(partial.group(1)) != 0:
+        raise CannotRun(f"{len(without - unloaded)} loaded drivers have no parasitics"
+                        f" ({' '.join(sorted(without - unloaded)[:3])}) and {partial.group(1)} have them"
                         f" in part in the power run of {name}")
     source = re.search(r"^parasitics: read from (\S+)", log_text, re.MULTILINE)
-    return f"read from {source.group(1)}" if source else "extracted here"
+    text = f"read from {source.group(1)}" if source else "extracted here"
+    if without:
+        text += f", {len(without)} drivers without load or wire ({' '.join(sorted(without))})"
+    return text
 
 
 def power_groups(name, dump, start, end, step_ps, command, spef, work, timeout):

@@ -9,7 +9,20 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
   puts "parasitics: read from $::env(POWER_SPEF)"
 }
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
+
+# UNLOADED DRIVERS
+# A driver whose net has no load has no wire, so it has no parasitics either.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal]} {
+    set iterm [lindex $iterms 0]
+    puts "unloaded driver: [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
 
 # ACTIVITY
 # The window is given in the dump's own time steps.
