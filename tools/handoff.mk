@@ -13,9 +13,11 @@ HANDOFF_MODES := func shift
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
 
 # handoff_libs,STANDARD CELL CORNER,MACRO CORNER
+# The sign-off takes a macro's Liberty from the flow platform where it has one,
+# as for the accumulator macro, and from the kit otherwise.
 handoff_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(2).lib \
-  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(2).lib
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(2).lib
 
 HANDOFF_LIBS_slow = $(call handoff_libs,slow_1p08V_125C,slow_1p08V_125C)
 HANDOFF_LIBS_typical = $(call handoff_libs,typ_1p20V_25C,typ_1p20V_25C)
@@ -87,7 +89,11 @@ HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/checks
 HANDOFF_LEF ?= $(HANDOFF_DIR)/$(TOP).lef
 HANDOFF_FUNC_SDC ?= $(HANDOFF_DIR)/$(TOP)_func.sdc
 HANDOFF_SLOW_LIB ?= $(HANDOFF_DIR)/$(TOP)_slow.lib
-HANDOFF_TIMING := $(LAYPNR) scripts/handoff_timing.tcl
+# The checks time the views in OpenSTA, the engine that the sign-off and most
+# parents use. laypnr read a macro output's slew as 0.116 ns where OpenSTA
+# reads 0.091 ns on the same SPEF, which left its worst setup slack 11 ps
+# under the sign-off's on the layout of fc8169b.
+HANDOFF_TIMING := sta -no_splash -exit scripts/handoff_timing.tcl
 
 # handoff_corner,CORNER: the corner's name, its sign-off name, Liberty and SPEF
 handoff_corner = $(1) $(HANDOFF_RC_$(1)) "$(HANDOFF_LIBS_$(1))" $(HANDOFF_DIR)/$(TOP)_$(1).spef
