@@ -64,7 +64,8 @@ foreach clock [all_clocks] {
     continue
   }
   set port [lindex [get_property $clock sources] 0]
-  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  # OpenSTA finds a port's net by its name, not through the port.
+  set loads [get_pins -of_objects [get_nets [get_full_name $port]] -filter "direction == input"]
   set at_loads [tcl::mathfunc::min {*}[lmap load $loads {get_property $load arrival_max_rise}]]
   puts [format "TIMING ARRIVAL %s %.4f %.4f %.4f %.4f %.4f %.4f" $name {*}[dict get $derated $name] \
     {*}[dict get $nominal $name] $at_loads [get_property $port slew_max]]

@@ -23,9 +23,18 @@ if item == "lef_size":
 
 elif item == "lef_pins":
     # A SAMPLE PIN AND A RESULT PIN SWAP PLACES
-    # Both are on Metal3, so every hole in the obstructions keeps a pin.
+    # The result pin is taken on the sample pin's layer, so every hole in the
+    # obstructions keeps a pin of its layer.
     west = pin_block("smp_valid").group(0)
-    east = pin_block("res_valid").group(0)
+    layer = re.search(r"LAYER (\S+) ;", west).group(1)
+    east = None
+    for name in re.findall(r"\n  PIN (res_\S+)\n", text):
+        block = pin_block(name).group(0)
+        if re.search(r"LAYER (\S+) ;", block).group(1) == layer:
+            east = block
+            break
+    if east is None:
+        sys.exit(f"no result pin on {layer} in {source}")
     west_rect, east_rect = first_rect(west), first_rect(east)
     spoiled = text.replace(west, west.replace(west_rect, east_rect)).replace(east, east.replace(east_rect, west_rect))
 
