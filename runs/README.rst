@@ -107,3 +107,12 @@ Records of the decisive runs are beside this file.
      - 0 markers
      - 48,017
      - ``eco_first.rst``
+   * - signoff_02
+     - fc8169b
+     - GDS and whole sign-off from a clean clone
+     - +0.611 / 0 (sign-off, slow)
+     - +0.067 fast (sign-off)
+     - none
+     - 0
+     - 38,765 synthesized / 778,405
+     - ``signoff_02.rst``

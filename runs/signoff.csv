@@ -4,16 +4,16 @@ spa,bench_idle_to_ns,25558
 spa,bench_load_from_ns,2682
 spa,bench_load_to_ns,181553
 spa,bench_pair_cycles,1090
-spa,cell_area_um2,770882
+spa,cell_area_um2,778405
 spa,core_area_um2,3.15309e+06
 spa,die_area_um2,3.23087e+06
-spa,excepted_endpoints,1970
+spa,excepted_endpoints,1972
 spa,exceptions,8
-spa,hold_slack_ns,0.051357
+spa,hold_slack_ns,0.067306
 spa,max_delays_ns,27.52
 spa,period_ns,7.52
-spa,power_mw,52.0562
-spa,setup_slack_ns,0.066876
-spa,synth_cells,38675
-spa,timed_endpoints,29698
-spa,wire_length_um,4.03813e+06
+spa,power_mw,55.5313
+spa,setup_slack_ns,0.611069
+spa,synth_cells,38765
+spa,timed_endpoints,29716
+spa,wire_length_um,4.01817e+06
