@@ -10,12 +10,10 @@ controller on its south side. Ports, registers and the outcome of every
 conflict are defined in the interface specification. These notes give what
 the SoC team needs beyond it.
 
-The block is not signed off (see Open items). Figures that change with the
-layout come from the whole sign-off run of commit 0d109e2
-(``runs/signoff_01.rst``), from its sign-off report and the checks that ran
-with it, and from ``make handoff`` on that same layout. That layout predates
-commit 9201947, which adds the ``bist_en`` register. These figures will be
-replaced from the next whole run.
+The block is signed off. Figures that change with the layout come from the
+whole sign-off run of commit fc8169b (``runs/signoff_02.rst``), from its
+sign-off report and the own checks that ran with it, and from ``make
+handoff`` on that same layout.
 
 Views
 -----
@@ -101,9 +99,9 @@ Each check reads the views as the SoC gets them.
      - one spoiled copy per item above
      - each copy fails its own item and no other
 
-On the 0d109e2 layout every item passed and all nine spoiled copies were
-caught. The functional SDC gave 0.065 ns of setup slack at slow against the
-sign-off's 0.067 ns, and 0.052 ns of hold slack at fast against 0.051 ns.
+On the layout of run signoff_02 every item passed and all nine spoiled
+copies were caught. The functional SDC gave 0.6111 ns of setup slack at slow
+and 0.0673 ns of hold slack at fast, equal to the sign-off's to 0.1 ps.
 
 Floorplan and pins
 ------------------
@@ -144,7 +142,7 @@ all straps held at their supply. Nothing of the block is drawn on TopMetal2.
 
 The static drop inside the block was computed with ideal supplies at the
 straps, at 1.20 V with the workload's power at the typical corner
-(run signoff_01).
+(run signoff_02).
 
 .. list-table::
    :header-rows: 1
@@ -153,11 +151,11 @@ straps, at 1.20 V with the workload's power at the typical corner
      - Worst drop in the block
      - Left to the SoC of the 3% limit
    * - ``VDD``
-     - 1.23 mV (0.103%)
-     - 2.897% (34.8 mV at 1.20 V)
+     - 0.80 mV (0.067%)
+     - 2.933% (35.2 mV at 1.20 V)
    * - ``VSS``
-     - 0.46 mV (0.039%)
-     - 2.961% (35.5 mV at 1.20 V)
+     - 0.55 mV (0.046%)
+     - 2.954% (35.5 mV at 1.20 V)
 
 The drops of the two levels add, so the SoC's grid, from its supply to the
 straps, must stay within the last column.
@@ -176,12 +174,12 @@ pins from one tree with matched delay.
 The parent must read the Liberty models with propagated clocks
 (``set_propagated_clock``). A model's port arcs count from its clock pin, and
 its clock tree paths state the insertion. With ideal clocks the insertion is
-subtracted and the budgets read wrongly. On the 0d109e2 layout at slow,
-``bist_en`` read -1.009 ns and ``res_ready`` -0.153 ns that way, against
-+0.156 ns and +1.019 ns with propagated clocks.
+subtracted and the budgets read wrongly. On the layout of commit 0d109e2 at
+slow, ``bist_en`` read -1.009 ns and ``res_ready`` -0.153 ns that way,
+against +0.156 ns and +1.019 ns with propagated clocks.
 
 The table gives the insertion from each clock pin to the register and macro
-clock pins of the 0d109e2 layout, without derates. The whole ranges are those
+clock pins of the layout of run signoff_02, without derates. The whole ranges are those
 that the Liberty models state and ``check-handoff-liberty`` compared with the
 netlist.
 
@@ -192,19 +190,19 @@ netlist.
      - ``clk`` (ns)
      - ``aclk`` (ns)
    * - slow
-     - 1.142 to 2.106
-     - 1.802 to 1.807
+     - 1.025 to 1.735
+     - 1.512 to 1.521
    * - typical
-     - 0.726 to 1.321
-     - 1.121 to 1.124
+     - 0.655 to 1.122
+     - 0.936 to 0.949
    * - fast
-     - 0.483 to 0.869
-     - 0.761 to 0.764
+     - 0.445 to 0.771
+     - 0.628 to 0.640
 
 The specification limits the insertion to 2.7 ns at the slow corner, the
 insertion of the front end's sample registers. With the 5% late derate the
-clock tree check of run signoff_01 gives a latest arrival of 2.227 ns on
-``clk`` and 1.903 ns on ``aclk``, under the front end's 2.7 ns. The SoC
+clock tree check of run signoff_02 gives a latest arrival of 1.735 ns on
+``clk`` and 1.616 ns on ``aclk``, under the front end's 2.7 ns. The SoC
 balances the two with delay ahead of the ``clk`` pin. The macro clock pins are fed
 about 0.4 ns ahead of the registers, because the macros' input hold times are
 long. ``aclk`` has a delay chain at its pin that brings its registers to the
@@ -253,7 +251,8 @@ The budgets assume an ``sg13g2_buf_4`` driver at each input and 20 fF on
 each output. Each budget is the external delay, counted from the mean register
 clock arrival inside the block, with a minimum of 0 ns. The written SDC files
 resolve this against a register clock pin near the mean arrival at the slow
-corner (1.829 ns for ``clk`` and 1.811 ns for ``aclk`` in run signoff_01).
+corner (mean arrivals of 1.572 ns for ``clk`` and 1.523 ns for ``aclk`` in
+run signoff_02).
 
 .. list-table::
    :header-rows: 1
@@ -267,31 +266,31 @@ corner (1.829 ns for ``clk`` and 1.811 ns for ``aclk`` in run signoff_01).
      - ``clk``
      - 3.0
      - none
-     - 2.348 in
+     - 3.071 in
    * - ``res_*``
      - ``clk``
      - 3.8
      - 3.8
-     - 1.019 in (``res_ready``), 2.405 out
+     - 1.093 in (``res_ready``), 2.437 out
    * - ``axi_*``
      - ``aclk``
      - 6.8
      - 6.8
-     - 5.420 in, 7.133 out
+     - 5.509 in, 6.177 out
    * - ``bist_*``
      - ``clk``
      - 4.1
      - 4.1
-     - 0.156 in (``bist_en``), 1.254 out
+     - 0.893 in (``bist_sel[2]``), 1.186 out
    * - ``scan_in``, ``scan_out``
      - ``clk`` (bits 0 to 5), ``aclk`` (bits 6 and 7)
      - 4.1, shift 10.0
      - 4.1, shift 10.0
-     - 1.657 in, 1.770 out
+     - 1.635 in, 1.429 out
 
 The functional ports keep their budgets in the shift mode. The last column
-comes from ``check-handoff-liberty`` on the 0d109e2 layout, whose ``bist_en``
-still ran straight into the root clock gate. The 38 AXI inputs that the block
+comes from ``check-handoff-liberty`` on the layout of run signoff_02. The 38
+AXI inputs that the block
 never reads (address bits 1:0, ``axi_wstrb`` and write data bits 31:2) have no
 arc in the models.
 
@@ -322,8 +321,8 @@ Memory test
 The BIST pins run to the SoC's memory test controller on ``clk``. Raising
 ``bist_en`` stops functional use, frees all frame slots and stops a running
 readout without ``res_last``. It should therefore be raised only with no
-readout running. Since commit 9201947 ``bist_en`` is registered once more
-ahead of the root clock gate, which moves the first access one cycle later.
+readout running. ``bist_en`` is registered once ahead of the root clock
+gate, so the first access comes two cycles after the rise.
 
 .. list-table::
    :header-rows: 1
@@ -339,8 +338,8 @@ ahead of the root clock gate, which moves the first access one cycle later.
    * - read data on ``bist_dout``
      - after edge M+3, held until the next read completes
 
-An access is taken only in a cycle in which ``bist_en`` is sampled high and
-was high in the cycle before. ``bist_sel`` chooses the macro and port as the
+An access is taken only at an edge that samples ``bist_en`` high and that
+sampled it high at the two edges before. ``bist_sel`` chooses the macro and port as the
 interface specification lists. When ``bist_en`` falls, the block clears the
 accumulator banks in 256 cycles (``STATUS.CLEAR_BUSY``) before it takes
 commits or readouts again.
@@ -349,7 +348,7 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop on one of 8 chains, each within one clock
-domain. The chain lengths of run signoff_01 are:
+domain. The chain lengths of run signoff_02 are:
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +358,7 @@ domain. The chain lengths of run signoff_01 are:
      - Flip-flops
    * - 0 to 5
      - ``clk``
-     - 981, 981, 982, 981, 981, 982
+     - 981, 982, 981, 982, 981, 982
    * - 6 and 7
      - ``aclk``
      - 27, 28
@@ -370,14 +369,16 @@ tester drives ``scan_in`` and samples ``scan_out`` a quarter period from the
 edge. ``test_mode`` holds the clock gates open and takes ``rst_n`` and
 ``aresetn`` straight to the registers, so both must be held high and still
 while shifting. No test patterns are generated here. The scan flush
-simulation of run signoff_01 shifted through all 8 chains and their 5,943
+simulation of run signoff_02 shifted through all 8 chains and their 5,944
 flip-flops.
 
 Power
 -----
 
 The figures below are at the typical corner (1.20 V, 25 C), from the idle
-power check of run signoff_01. Activity comes from the testbench on the
+power check of run signoff_02 (run again on its build after commit b859cf8).
+It reads the sign-off's typical extraction of the same layout and the same
+libraries as the sign-off. Activity comes from the testbench on the
 routed netlist without cell delays. The idle window runs from 2,998 to
 25,558 ns with samples stopped (22.6 us), and the full-load window from 2,682
 to 181,553 ns of the sustained workload (178.9 us).
@@ -389,35 +390,31 @@ to 181,553 ns of the sustained workload (178.9 us).
      - Idle (mW)
      - Full load (mW)
    * - standard cells
-     - 0.541
-     - 37.502
+     - 0.486
+     - 40.361
    * - of which clock network
-     - 0.331
-     - 12.986
-   * - macros
+     - 0.321
+     - 15.744
+   * - macros (estimate, from the macros' Liberty tables alone)
      - 0.001
-     - 3.304
+     - 3.299
    * - total
-     - 0.543
-     - 40.805
+     - 0.487
+     - 43.660
    * - idle standard cells against full load (at most 15%)
-     - 1.44%
+     - 1.20%
      -
 
-The sign-off's power figure for the same workload and corner is
-52.06 mW (about 43 mA at 1.20 V), of which macros 3.27 mW and clock network
-12.70 mW. It uses the sign-off's extraction, while the idle power check
-extracts once at the nominal corner, and the two were not reconciled.
+The sign-off's power figure for the same window, corner and extraction is
+55.53 mW (about 46 mA at 1.20 V), of which macros 3.30 mW and clock network
+15.74 mW. Its tool adds the flip-flops' default internal-power table on top
+of their state-dependent tables, which Liberty applies only where no state
+matches, and that accounts for the difference (``runs/power_basis.rst``). A
+supply budget should take the sign-off's higher figure.
 
 Open items
 ----------
 
-- No whole sign-off run has passed. Run signoff_01 failed on the mutant
-  check, which the testbench of commit f2b0f27 has answered in CI, and on the
-  pair-cycle goal, whose limit then stood at 720 cycles and is now 1,440.
-- The layout of commit 9201947 and later has been through no whole sign-off
-  run and no ``make handoff`` yet. All layout figures above are from the
-  earlier layout.
 - The Liberty views are functional only. No shift-mode model is written, and
   no mode times the capture cycle with ``test_mode`` high and ``scan_en``
   low. Both pins are constants in both modes, so their switching is not
