@@ -10,10 +10,11 @@ controller on its south side. Ports, registers and the outcome of every
 conflict are defined in the interface specification. These notes give what
 the SoC team needs beyond it.
 
-The block is signed off. Figures that change with the layout come from the
-whole sign-off run of commit fc8169b (``runs/signoff_02.rst``), from its
-sign-off report and the own checks that ran with it, and from ``make
-handoff`` on that same layout.
+The block is signed off at release 1.0 (commit af3ceb8). Figures that change
+with the layout come from the whole sign-off run of commit fc8169b
+(``runs/signoff_02.rst``), from its sign-off report and the own checks that
+ran with it, and from ``make handoff`` on that same layout. The release run
+rebuilt the same layout and gave the same figures (``runs/release_1_0.rst``).
 
 Views
 -----

@@ -116,3 +116,12 @@ Records of the decisive runs are beside this file.
      - 0
      - 38,765 synthesized / 778,405
      - ``signoff_02.rst``
+   * - release_1_0
+     - af3ceb8
+     - GDS, whole sign-off with the release bars, hand-off views
+     - +0.611 / 0 (sign-off, slow)
+     - +0.067 fast (sign-off)
+     - none
+     - 0
+     - 38,765 synthesized / 778,405
+     - ``release_1_0.rst``
