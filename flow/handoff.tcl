@@ -7,11 +7,21 @@ set ::clock_tree_built 1
 
 # LIBRARIES
 # A timing view reads its own corner's libraries alone. With several corners loaded, every view
-# would get the slow corner's clock-to-output and hide hold misses at the parent.
+# would get the slow corner's clock-to-output and hide hold misses at the parent. This holds for
+# every Liberty view, of either mode and at every corner, so the session stops if it has more than
+# one scene, a library that it was not given, or one cell in two libraries.
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
-read_db [file join $::env(PNR_DIR) final.odb]
+set loaded [lsort [lmap lib [get_libs *] {file normalize [get_property $lib filename]}]]
+set given [lsort [lmap lib $::env(HANDOFF_LIBS) {file normalize $lib}]]
+set cells [lmap cell [get_lib_cells */*] {get_name $cell}]
+set repeated [expr {[llength $cells] - [llength [lsort -unique $cells]]}]
+if {[llength [sta::scenes]] != 1 || $loaded ne $given || $repeated > 0} {
+  error "view $::env(HANDOFF_VIEW) must be written with one corner loaded, but has [llength [sta::scenes]]\
+    scenes, $repeated cells in two libraries, and reads [join $loaded {, }]"
+}
+read_db [file join $::env(HANDOFF_LAYOUT_DIR) final.odb]
 
 # Rectangles of the die that lie outside every hole, as {x1 y1 x2 y2} in database units. The
 # die is cut into bands at the holes' edges, and a free span is carried up while the bands
@@ -120,8 +130,18 @@ if {$view eq "lef"} {
     }
   }
   append obstructions "  END\n"
+  set text [string replace $text {*}$section $obstructions]
+
+  # RELEASE
+  # The release is named in a comment below the writer's line, the only line in which two
+  # releases of one frozen outline may differ. Release 1.0 carries none.
+  set revision $::env(HANDOFF_REVISION)
+  if {$revision ne ""} {
+    set at [expr {[string match "#*" $text] ? [string first "\n" $text] + 1 : 0}]
+    set text "[string range $text 0 [expr {$at - 1}]]# $revision\n[string range $text $at end]"
+  }
   set channel [open $lef w]
-  puts -nonewline $channel [string replace $text {*}$section $obstructions]
+  puts -nonewline $channel $text
   close $channel
   puts "obstructions on [join $layers {, }]"
 
