@@ -154,10 +154,10 @@ def main():
                 if set(tables) != {"min", "max"}:
                     missing = " and ".join(sorted({"min", "max"} - set(tables)))
                     insertion_faults.append(f"{name} {port} states no {missing} insertion")
-                    print(f"handoff_liberty {name} {port}: no {missing} clock tree path in the model")
+                    print(f"{options.key} {name} {port}: no {missing} clock tree path in the model")
                     continue
                 shortest, longest = interpolate(tables["min"], slew), interpolate(tables["max"], slew)
-                print(f"handoff_liberty {name} {port}: insertion {shortest:.3f} to {longest:.3f} ns in the model,"
+                print(f"{options.key} {name} {port}: insertion {shortest:.3f} to {longest:.3f} ns in the model,"
                       f" {earliest:.3f} to {latest:.3f} ns in the netlist without derates"
                       f" ({derated_early - at_port:.3f} to {derated_late - at_port:.3f} ns with them)")
                 for side, stated, measured in (("min", shortest, earliest), ("max", longest, latest)):
@@ -176,6 +176,10 @@ def main():
                 value = delay + figures[key] if direction == "input" else delay - figures[key]
                 constraints.append(f"set_{direction}_delay {value:.4f} -clock [get_clocks {{{clock}}}] -max"
                                    f" [get_ports {{{port}}}]")
+            used = [f"{clock} {figures[f'clock_arrival_{clock}_{options.mode}_{signoff_corner}_ns']:.3f} ns"
+                    for clock in sorted({clock for direction, clock, delay in budgets.values()})]
+            print(f"{options.key} {name}: budgets count from the sign-off's {options.mode} clock arrivals"
+                  f" at {signoff_corner}, {', '.join(used)}")
             sdc = work / f"{name}_model.sdc"
             sdc.write_text("\n".join(constraints) + "\n")
             result = session(options.command, {"CHECK_LIBS": f"{libraries} {model}", "CHECK_NETLIST": str(work / "model_top.v"),
@@ -199,9 +203,9 @@ def main():
                 arc = "setup" if direction == "input" else "clock-to-output"
                 if group["timed"] == 0:
                     budget_misses.append(f"{name} {interface} {direction}s have no {arc} arc")
-                    print(f"handoff_liberty {name} {interface} {direction}s: budget {group['delay']:g} ns, no {arc} arc")
+                    print(f"{options.key} {name} {interface} {direction}s: budget {group['delay']:g} ns, no {arc} arc")
                     continue
-                print(f"handoff_liberty {name} {interface} {direction}s: budget {group['delay']:g} ns,"
+                print(f"{options.key} {name} {interface} {direction}s: budget {group['delay']:g} ns,"
                       f" worst {arc} slack {group['worst']:.3f} ns at {group['port']}"
                       f" ({group['timed']} timed, {group['open']} without an arc)")
                 if group["worst"] < 0:
@@ -210,15 +214,17 @@ def main():
         print(f"FAIL {options.key}: cannot run: {error}")
         sys.exit(1)
 
-    print(f"{'FAIL' if budget_misses else 'PASS'} liberty_budgets: {len(budget_misses)} misses {budget_misses[:4]}")
-    print(f"{'FAIL' if insertion_faults else 'PASS'} liberty_insertion: within"
+    # The functional items keep their names, and those of another mode carry it.
+    items = "liberty" if options.mode == "func" else f"liberty_{options.mode}"
+    print(f"{'FAIL' if budget_misses else 'PASS'} {items}_budgets: {len(budget_misses)} misses {budget_misses[:4]}")
+    print(f"{'FAIL' if insertion_faults else 'PASS'} {items}_insertion: within"
           f" {1000 * options.insertion_tolerance_ns:g} ps, {len(insertion_faults)} faults {insertion_faults[:4]}")
-    failed = [item for item, faults in (("liberty_budgets", budget_misses), ("liberty_insertion", insertion_faults))
+    failed = [item for item, faults in ((f"{items}_budgets", budget_misses), (f"{items}_insertion", insertion_faults))
               if faults]
     if failed:
         print(f"FAIL {options.key}: {', '.join(failed)}")
         sys.exit(1)
-    print(f"PASS {options.key}: every corner's model meets the port budgets and states the clock insertion")
+    print(f"PASS {options.key}: every corner's {options.mode} model meets the port budgets and states the clock insertion")
 
 
 if __name__ == "__main__":

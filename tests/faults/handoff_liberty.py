@@ -12,17 +12,24 @@ def pin_block(name):
     return match.group(0)
 
 
-def later(match):
-    return re.sub(r"-?[0-9.]+(?:e-?[0-9]+)?", lambda number: f"{float(number.group(0)) + 5.0:g}", match.group(0))
+def more_setup(name, nanoseconds):
+    def later(match):
+        return re.sub(r"-?[0-9.]+(?:e-?[0-9]+)?", lambda number: f"{float(number.group(0)) + nanoseconds:g}",
+                      match.group(0))
+    pin = pin_block(name)
+    groups = re.split(r"(?=\n\s*timing\(\)\s*\{)", pin)
+    spoiled_groups = [re.sub(r"values\(.*?\);", later, group, flags=re.S) if "setup_rising" in group else group
+                      for group in groups]
+    return text.replace(pin, "".join(spoiled_groups))
 
 
 if item == "liberty_budgets":
     # SAMPLE VALID NEEDS 5 NS MORE SETUP
-    pin = pin_block("smp_valid")
-    groups = re.split(r"(?=\n\s*timing\(\)\s*\{)", pin)
-    spoiled_groups = [re.sub(r"values\(.*?\);", later, group, flags=re.S) if "setup_rising" in group else group
-                      for group in groups]
-    spoiled = text.replace(pin, "".join(spoiled_groups))
+    spoiled = more_setup("smp_valid", 5.0)
+
+elif item == "liberty_shift_budgets":
+    # SCAN INPUT 4 NEEDS 30 NS MORE SETUP IN THE SHIFT VIEW
+    spoiled = more_setup("scan_in[4]", 30.0)
 
 elif item == "liberty_insertion":
     # THE LATEST CLOCK TREE PATH OF CLK DROPPED
