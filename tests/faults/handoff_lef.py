@@ -56,6 +56,13 @@ elif item == "lef_topmetal2":
     # A SMALL TOPMETAL2 OBSTRUCTION
     spoiled = text.replace("\n  OBS\n", "\n  OBS\n    LAYER TopMetal2 ;\n     RECT 100.000 100.000 110.000 110.000 ;\n", 1)
 
+elif item == "lef_frozen":
+    # ONE SAMPLE PIN RECTANGLE HALF A MICRON NORTH
+    pin = pin_block("smp_valid").group(0)
+    rect = first_rect(pin)
+    x1, y1, x2, y2 = (float(value) for value in rect.split()[1:5])
+    spoiled = text.replace(pin, pin.replace(rect, f"RECT {x1:.3f} {y1 + 0.5:.3f} {x2:.3f} {y2 + 0.5:.3f} ;", 1))
+
 else:
     sys.exit(f"no fault for {item}")
 
