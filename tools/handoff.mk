@@ -1,16 +1,32 @@
 # HAND-OFF VIEWS
-# Each view is written by a laypnr session of its own from the routed database.
-HANDOFF_DIR := $(BUILD)/handoff
+# Each view is written by a laypnr session of its own from a routed database.
+#
+# RELEASES
+# Release 1.1 is a functional ECO on the routed database of 1.0, and make handoff builds its views.
+# HANDOFF_LAYOUT_DIR holds its final.odb, .def, .v and .gds, and HANDOFF_SIGNOFF is a whole sign-off
+# run of that same layout. make handoff-1.0 builds the 1.0 views as they were released.
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_LAYOUT_DIR ?= $(BUILD)/eco1/pnr
+HANDOFF_SIGNOFF ?= $(BUILD)/eco1/signoff/full
+HANDOFF_DIR ?= $(BUILD)/eco1/handoff
+
+# The pins and outline are frozen at 1.0, so a later LEF must equal the 1.0 one but for the line
+# that names its release.
+HANDOFF_FROZEN_LEF ?= $(BUILD)/handoff/$(TOP).lef
+HANDOFF_REVISION := $(if $(HANDOFF_RELEASE),$(TOP) release $(HANDOFF_RELEASE))
+
+RELEASE_1_0 := HANDOFF_RELEASE= HANDOFF_LAYOUT_DIR=$(PNR_DIR) HANDOFF_SIGNOFF=$(BUILD)/signoff/full \
+  HANDOFF_DIR=$(BUILD)/handoff HANDOFF_FROZEN_LEF=
+
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
+HANDOFF_SHIFT_CORNERS := slow fast
 
 # The views take the sign-off's parasitics and libraries, so that the parent times the block as
 # it was signed off. At the slow corner of 0d109e2, our own extraction with the flow platform's
 # rules read the worst setup 0.16 ns better and hold 0.03 ns worse than the sign-off, and the
 # kit's newer standard-cell Liberty, which the flow reads, another 0.08 ns of setup worse.
-# HANDOFF_SIGNOFF names a whole sign-off run of this same layout.
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
 
 # handoff_libs,STANDARD CELL CORNER,MACRO CORNER
 # The sign-off takes a macro's Liberty from the flow platform where it has one,
@@ -28,24 +44,26 @@ HANDOFF_RC_fast := fast_1p32V_m40C
 
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+  $(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF_DIR)/$(TOP)_shift_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
-HANDOFF_INPUTS := $(PNR_DIR)/final.odb flow/handoff.tcl tools/handoff.mk $(PNR_SCRIPTS)
+HANDOFF_INPUTS := $(HANDOFF_LAYOUT_DIR)/final.odb flow/handoff.tcl tools/handoff.mk $(PNR_SCRIPTS)
 
 # run_handoff,VIEW,SETTINGS
 define run_handoff
 	@mkdir -p $(HANDOFF_LOGS)
 	@echo "laypnr flow/handoff.tcl $(1)"
 	@start=$$(date +%s); \
-	$(ROUTE_ENV) TOP=$(TOP) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$(1) $(2) \
+	$(ROUTE_ENV) TOP=$(TOP) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LAYOUT_DIR=$(HANDOFF_LAYOUT_DIR) \
+	  HANDOFF_REVISION="$(HANDOFF_REVISION)" HANDOFF_VIEW=$(1) $(2) \
 	  $(LAYPNR) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -30 $(HANDOFF_LOGS)/$(1).log; exit 1; }; \
 	echo "$(1): $$(( $$(date +%s) - start )) s" >> $(HANDOFF_LOGS)/runtime.txt
 endef
 
-$(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/final.gds
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).v: $(PNR_DIR)/final.v
+$(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_LAYOUT_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -54,24 +72,37 @@ $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_INPUTS)
 
 # The sign-off run records the hash of the DEF that it judged. Its parasitics are taken only for
 # that same layout.
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_SIGNOFF)/report.json $(PNR_DIR)/final.def
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_LAYOUT_DIR)/final.def
 	@mkdir -p $(@D)
-	@hash=$$(sha256sum $(PNR_DIR)/final.def | cut -d ' ' -f 1); \
+	@hash=$$(sha256sum $(HANDOFF_LAYOUT_DIR)/final.def | cut -d ' ' -f 1); \
 	grep -q "\"$$hash\"" $(HANDOFF_SIGNOFF)/report.json \
-	  || { echo "$(HANDOFF_SIGNOFF) is a sign-off of another layout than $(PNR_DIR)/final.def"; exit 1; }
+	  || { echo "$(HANDOFF_SIGNOFF) is a sign-off of another layout than $(HANDOFF_LAYOUT_DIR)/final.def"; exit 1; }
 	cp $(HANDOFF_SIGNOFF)/parasitics/$(HANDOFF_RC_$*).spef $@
 
 $(HANDOFF_SIGNOFF)/report.json:
 	@echo "no sign-off run in $(HANDOFF_SIGNOFF): run make signoff, or name one with HANDOFF_SIGNOFF"; exit 1
 
+# Only the 1.0 layout is built here.
+ifneq ($(HANDOFF_LAYOUT_DIR),$(PNR_DIR))
+$(addprefix $(HANDOFF_LAYOUT_DIR)/final.,odb def v gds):
+	@echo "no routed layout in $(HANDOFF_LAYOUT_DIR): build it, or name one with HANDOFF_LAYOUT_DIR"; exit 1
+endif
+
 # The timing views are written without input drivers, because the model would count the clock
 # port's driver into every arc.
-$(HANDOFF_LOGS)/model.sdc: $(PNR_SDC)
+$(HANDOFF_LOGS)/model_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_INPUTS) $(HANDOFF_LOGS)/model.sdc
-	$(call run_handoff,$*,HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SPEF=$< HANDOFF_SDC=$(HANDOFF_LOGS)/model.sdc)
+# Each corner's view is written in a session of its own, with that corner's libraries alone, as
+# the closing notes of the sign-off ask. flow/handoff.tcl stops where more is loaded.
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_INPUTS) $(HANDOFF_LOGS)/model_func.sdc
+	$(call run_handoff,$*,HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SPEF=$< HANDOFF_SDC=$(HANDOFF_LOGS)/model_func.sdc)
+
+# SHIFT MODE
+# Library spa_shift_CORNER, cell spa, so that the parent binds the same instance in either mode.
+$(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_INPUTS) $(HANDOFF_LOGS)/model_shift.sdc
+	$(call run_handoff,shift_$*,HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SPEF=$< HANDOFF_SDC=$(HANDOFF_LOGS)/model_shift.sdc)
 
 # Port budgets are resolved at the slow corner.
 $(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_INPUTS)
@@ -81,14 +112,18 @@ handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 	@$(MAKE) handoff-checks
 
+handoff-1.0:
+	@$(MAKE) handoff $(RELEASE_1_0)
+
 # CHECKS OF THE VIEWS
 # Each check reads the views as the SoC team gets them, and writes its figures and one PASS or
-# FAIL line to $(HANDOFF_CHECK_DIR)/KEY.log. The SDC and Liberty checks time in fresh laypnr
+# FAIL line to $(HANDOFF_CHECK_DIR)/KEY.log. The SDC and Liberty checks time in fresh OpenSTA
 # sessions and compare with the figures of the sign-off run.
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/checks
 HANDOFF_LEF ?= $(HANDOFF_DIR)/$(TOP).lef
 HANDOFF_FUNC_SDC ?= $(HANDOFF_DIR)/$(TOP)_func.sdc
 HANDOFF_SLOW_LIB ?= $(HANDOFF_DIR)/$(TOP)_slow.lib
+HANDOFF_SHIFT_SLOW_LIB ?= $(HANDOFF_DIR)/$(TOP)_shift_slow.lib
 # The checks time the views in OpenSTA, the engine that the sign-off and most
 # parents use. laypnr read a macro output's slew as 0.116 ns where OpenSTA
 # reads 0.091 ns on the same SPEF, which left its worst setup slack 11 ps
@@ -109,6 +144,10 @@ check-handoff-sdc:
 	  --netlist $(HANDOFF_DIR)/$(TOP).v --top $(TOP) --signoff-report $(HANDOFF_SIGNOFF)/report.json \
 	  --command "$(HANDOFF_TIMING)" --work $(HANDOFF_CHECK_DIR)/handoff_sdc
 
+check-handoff-lef-frozen:
+	@$(RUN_CHECK) handoff_lef_frozen $(HANDOFF_CHECK_DIR)/handoff_lef_frozen.log python3 scripts/compare_lef.py \
+	  --reference $(HANDOFF_FROZEN_LEF) --lef $(HANDOFF_LEF) --drop '^# $(TOP) release '
+
 check-handoff-liberty:
 	@$(RUN_CHECK) handoff_liberty $(HANDOFF_CHECK_DIR)/handoff_liberty.log python3 scripts/check_liberty.py \
 	  --corner slow $(HANDOFF_RC_slow) $(HANDOFF_SLOW_LIB) "$(HANDOFF_LIBS_slow)" $(HANDOFF_DIR)/$(TOP)_slow.spef \
@@ -118,7 +157,17 @@ check-handoff-liberty:
 	  --signoff-report $(HANDOFF_SIGNOFF)/report.json \
 	  --command "$(HANDOFF_TIMING)" --work $(HANDOFF_CHECK_DIR)/handoff_liberty
 
-HANDOFF_CHECKS := check-handoff-lef check-handoff-sdc check-handoff-liberty
+# The shift views are held to the sign-off's shift-mode clock arrivals.
+check-handoff-liberty-shift:
+	@$(RUN_CHECK) handoff_liberty_shift $(HANDOFF_CHECK_DIR)/handoff_liberty_shift.log python3 scripts/check_liberty.py \
+	  --corner slow $(HANDOFF_RC_slow) $(HANDOFF_SHIFT_SLOW_LIB) "$(HANDOFF_LIBS_slow)" $(HANDOFF_DIR)/$(TOP)_slow.spef \
+	  --corner fast $(HANDOFF_RC_fast) $(HANDOFF_DIR)/$(TOP)_shift_fast.lib "$(HANDOFF_LIBS_fast)" $(HANDOFF_DIR)/$(TOP)_fast.spef \
+	  --sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc --mode shift --netlist $(HANDOFF_DIR)/$(TOP).v --top $(TOP) \
+	  --signoff-report $(HANDOFF_SIGNOFF)/report.json \
+	  --command "$(HANDOFF_TIMING)" --work $(HANDOFF_CHECK_DIR)/handoff_liberty_shift --key handoff_liberty_shift
+
+HANDOFF_CHECKS := check-handoff-lef check-handoff-sdc check-handoff-liberty check-handoff-liberty-shift \
+  $(if $(HANDOFF_FROZEN_LEF),check-handoff-lef-frozen)
 
 handoff-checks:
 	@$(MAKE) -k $(HANDOFF_CHECKS)
@@ -148,6 +197,22 @@ define handoff_fault
 	$(call expect_item,$(3),$(4),$(5) $(6)=$(HANDOFF_FAULT_DIR)/$(3)$(suffix $(2)))
 endef
 
+# A timing view's session given two corners' libraries must stop before it writes anything.
+# expect_session_stop,NAME,VIEW,LIBRARIES,MESSAGE
+define expect_session_stop
+	@rm -rf $(HANDOFF_FAULT_DIR)/$(1)
+	@mkdir -p $(HANDOFF_FAULT_DIR)/$(1)
+	@if $(ROUTE_ENV) TOP=$(TOP) HANDOFF_DIR=$(HANDOFF_FAULT_DIR)/$(1) HANDOFF_LAYOUT_DIR=$(HANDOFF_LAYOUT_DIR) \
+	  HANDOFF_REVISION= HANDOFF_VIEW=$(2) HANDOFF_LIBS="$(3)" HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_fast.spef \
+	  HANDOFF_SDC=$(HANDOFF_LOGS)/model_shift.sdc $(LAYPNR) flow/handoff.tcl > $(HANDOFF_FAULT_DIR)/$(1).log 2>&1; then \
+	  echo "fault $(1) missed: the session wrote $$(ls $(HANDOFF_FAULT_DIR)/$(1))" | tee -a $(HANDOFF_FAULT_DIR)/missed; \
+	elif grep -q '$(4)' $(HANDOFF_FAULT_DIR)/$(1).log && [ -z "$$(ls $(HANDOFF_FAULT_DIR)/$(1))" ]; then \
+	  echo "fault $(1) caught: $$(grep -m 1 '$(4)' $(HANDOFF_FAULT_DIR)/$(1).log | cut -c 1-160)"; \
+	else \
+	  echo "fault $(1) missed: $$(tail -1 $(HANDOFF_FAULT_DIR)/$(1).log)" | tee -a $(HANDOFF_FAULT_DIR)/missed; \
+	fi
+endef
+
 handoff-faults:
 	@mkdir -p $(HANDOFF_FAULT_DIR)
 	@rm -f $(HANDOFF_FAULT_DIR)/missed
@@ -160,6 +225,11 @@ handoff-faults:
 	$(call handoff_fault,sdc,$(HANDOFF_FUNC_SDC),sdc_slack,handoff_sdc,check-handoff-sdc,HANDOFF_FUNC_SDC)
 	$(call handoff_fault,liberty,$(HANDOFF_SLOW_LIB),liberty_budgets,handoff_liberty,check-handoff-liberty,HANDOFF_SLOW_LIB)
 	$(call handoff_fault,liberty,$(HANDOFF_SLOW_LIB),liberty_insertion,handoff_liberty,check-handoff-liberty,HANDOFF_SLOW_LIB)
+	$(call handoff_fault,liberty,$(HANDOFF_SHIFT_SLOW_LIB),liberty_shift_budgets,handoff_liberty_shift,check-handoff-liberty-shift,HANDOFF_SHIFT_SLOW_LIB)
+ifneq ($(HANDOFF_FROZEN_LEF),)
+	$(call handoff_fault,lef,$(HANDOFF_LEF),lef_frozen,handoff_lef_frozen,check-handoff-lef-frozen,HANDOFF_LEF)
+endif
+	$(call expect_session_stop,liberty_two_corners,shift_fast,$(HANDOFF_LIBS_fast) $(HANDOFF_LIBS_slow),one corner loaded)
 	@test ! -s $(HANDOFF_FAULT_DIR)/missed
 
-.PHONY: handoff handoff-checks handoff-faults $(HANDOFF_CHECKS)
+.PHONY: handoff handoff-1.0 handoff-checks handoff-faults $(HANDOFF_CHECKS) check-handoff-lef-frozen
