@@ -11,6 +11,10 @@ CHECK_DEF ?= $(CHECK_LAYOUT).def
 CHECK_GDS ?= $(CHECK_LAYOUT).gds
 CHECK_SYNTH ?= $(SYNTH_NETLIST)
 CHECK_CLOCK_SDC ?= constraints/func.sdc
+CHECK_RTL_FILES ?= $(RTL_FILES)
+CHECK_BENCH_FILES ?= $(BENCH_FILES)
+CHECK_BENCH_INCLUDE ?= tb
+CHECK_PLACED_TARGET ?= check-placed
 CHECK_KEYS := scan_flush reset_x clock_tree idle_power utilization topmetal2 placed
 CHECK_TARGETS := check-scan-flush check-reset-x check-clock-tree check-idle-power check-utilization check-topmetal2 \
   check-placed-layout
@@ -55,7 +59,7 @@ check-scan-flush:
 # The RTL runs with the bench's clock gate model, the netlist with the kit's.
 check-reset-x:
 	@mkdir -p $(CHECK_DIR)/reset_x
-	@printf '%s\n' -DFUNCTIONAL $(SIM_MODELS) $(RTL_FILES) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x/rtl.f
+	@printf '%s\n' -DFUNCTIONAL $(SIM_MODELS) $(CHECK_RTL_FILES) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x/rtl.f
 	@printf '%s\n' -DFUNCTIONAL $(NETLIST_MODELS) $(CHECK_NETLIST) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x/netlist.f
 	@$(RUN_CHECK) reset_x $(CHECK_DIR)/reset_x.log python3 scripts/reset_x.py --logs $(CHECK_DIR)/reset_x \
 	  --run rtl "poppy sim -f $(CHECK_DIR)/reset_x/rtl.f --top reset_x_tb --seed $(SIM_SEED)" \
@@ -91,7 +95,7 @@ POWER_SIGNOFF_ARGS = --spef $(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
 
 check-idle-power:
 	@mkdir -p $(CHECK_DIR)/idle_power
-	@printf '%s\n' -DFUNCTIONAL -Itb $(NETLIST_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) scripts/power_dump.sv \
+	@printf '%s\n' -DFUNCTIONAL -I$(CHECK_BENCH_INCLUDE) $(NETLIST_MODELS) $(CHECK_NETLIST) $(CHECK_BENCH_FILES) scripts/power_dump.sv \
 	  > $(CHECK_DIR)/idle_power/files.f
 	@$(RUN_CHECK) idle_power $(CHECK_DIR)/idle_power.log env $(CHECK_ENV) \
 	  CHECK_SDC=constraints/func.sdc CHECK_LIBS="$(POWER_LIBS)" CHECK_WORK=$(CHECK_DIR)/idle_power \
@@ -112,9 +116,25 @@ check-topmetal2:
 
 # PLACED LAYOUT
 # The floorplan, macro, supply, pin and scan checks of the placed database,
-# with each of their faults caught.
+# with each of their faults caught. An ECO has no placed database of its own,
+# so its routed one is checked, with the chains stitched.
 check-placed-layout:
-	@$(RUN_CHECK) placed $(CHECK_DIR)/placed.log scripts/placed_check.sh $(MAKE) --no-print-directory check-placed
+	@$(RUN_CHECK) placed $(CHECK_DIR)/placed.log scripts/placed_check.sh $(MAKE) --no-print-directory $(CHECK_PLACED_TARGET)
+
+check-routed-layout:
+	$(PNR_ENV) CHECK_STAGE=routed CHECK_INPUT=$(CHECK_LAYOUT).odb $(LAYPNR) scripts/check_placed.tcl
+	@mkdir -p $(CHECK_DIR)/faults
+	@$(PNR_ENV) CHECK_INPUT=$(CHECK_LAYOUT).odb FAULT_DEF=$(CHECK_DIR)/faults/scan_chains_routed.def \
+	  $(LAYPNR) tests/faults/routed/scan_chains.tcl > $(CHECK_DIR)/faults/scan_chains_routed.make.log 2>&1 \
+	  || { cat $(CHECK_DIR)/faults/scan_chains_routed.make.log; exit 1; }
+	@$(PNR_ENV) CHECK_STAGE=routed CHECK_INPUT=$(CHECK_DIR)/faults/scan_chains_routed.def $(LAYPNR) scripts/check_placed.tcl \
+	  > $(CHECK_DIR)/faults/scan_chains_routed.log 2>&1; \
+	failed=$$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(CHECK_DIR)/faults/scan_chains_routed.log | sort -u | tr '\n' ' '); \
+	if [ "$$failed" = "scan_chains " ]; then \
+	  echo "fault scan_chains caught: $$(grep '^FAIL scan_chains' $(CHECK_DIR)/faults/scan_chains_routed.log)"; \
+	else \
+	  echo "fault scan_chains: failed checks [$$failed], wanted [scan_chains]"; exit 1; \
+	fi
 
 checks:
 	@$(MAKE) -k $(CHECK_TARGETS)
@@ -159,15 +179,30 @@ checks-faults:
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_ARGS ?=
 
-signoff:
-	@mkdir -p $(SIGNOFF_DIR)
-	-@{ $(MAKE) synth $(FINAL_LAYOUT).def $(FINAL_LAYOUT).v $(FINAL_LAYOUT).gds && echo "BUILD PASS"; } \
-	  > $(SIGNOFF_DIR)/build.log 2>&1; tail -5 $(SIGNOFF_DIR)/build.log
-	-signoff run -j 4 $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/full \
-	  > $(SIGNOFF_DIR)/full.log 2>&1; grep -E '^(FAIL|SIGNOFF)' $(SIGNOFF_DIR)/full.log
-	-@$(MAKE) checks CHECK_LAYOUT=$(FINAL_LAYOUT) CHECK_DIR=$(SIGNOFF_DIR)/checks
-	@python3 scripts/signoff_summary.py --name $(TOP) --build-log $(SIGNOFF_DIR)/build.log \
-	  --report $(SIGNOFF_DIR)/full/report.json --checks $(SIGNOFF_DIR)/checks --keys $(CHECK_KEYS) \
-	  --pending signoff/pending --summary $(SIGNOFF_DIR)/summary.txt
+# signoff_level,NAME,CONFIGURATION,LAYOUT,FOLDER,BUILD TARGETS,CHECK SETTINGS
+define signoff_level
+	@mkdir -p $(4)
+	-@{ $(MAKE) $(5) && echo "BUILD PASS"; } > $(4)/build.log 2>&1; tail -5 $(4)/build.log
+	-signoff run -j 4 $(2) -D layout=$(3) $(SIGNOFF_ARGS) --out $(4)/full \
+	  > $(4)/full.log 2>&1; grep -E '^(FAIL|SIGNOFF)' $(4)/full.log
+	-@$(MAKE) checks CHECK_LAYOUT=$(3) CHECK_DIR=$(4)/checks $(6)
+	@python3 scripts/signoff_summary.py --name $(1) --build-log $(4)/build.log \
+	  --report $(4)/full/report.json --checks $(4)/checks --keys $(CHECK_KEYS) \
+	  --pending signoff/pending --summary $(4)/summary.txt
+endef
 
-.PHONY: checks checks-faults signoff $(CHECK_TARGETS)
+# Release 1.0 is judged first, because the ECO starts from its routed
+# database and its sign-off extraction. Each level prints its own verdict,
+# and the target fails if either is not signed off.
+signoff:
+	@$(MAKE) -k signoff-1.0 signoff-eco1
+
+signoff-1.0:
+	$(call signoff_level,$(TOP),$(SIGNOFF_CONFIG),$(FINAL_LAYOUT),$(SIGNOFF_DIR),\
+	  synth $(FINAL_LAYOUT).def $(FINAL_LAYOUT).v $(FINAL_LAYOUT).gds,)
+
+signoff-eco1:
+	$(call signoff_level,$(TOP)-eco1,$(ECO_SIGNOFF_CONFIG),$(ECO_LAYOUT),$(ECO_SIGNOFF_DIR),\
+	  eco-synth $(ECO_LAYOUT).def $(ECO_LAYOUT).v $(ECO_LAYOUT).gds,$(ECO_CHECK_SETTINGS))
+
+.PHONY: checks checks-faults signoff signoff-1.0 signoff-eco1 check-routed-layout $(CHECK_TARGETS)
