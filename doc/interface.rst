@@ -125,10 +125,11 @@ is accepted in the cycle in which ``axi_awready`` and ``axi_wready`` are
 high together, which happens only when both ``axi_awvalid`` and
 ``axi_wvalid`` are high and no write response is waiting. ``axi_bvalid``
 rises in the next cycle. A read is accepted when ``axi_arvalid`` and
-``axi_arready`` are high, and ``axi_rvalid`` rises in the next cycle. Address
-bits 1:0 are ignored. ``axi_wstrb`` is ignored: every write is a full word.
-An address outside the register map gives the response SLVERR (2'b10) and
-reads 0. Every other access gives OKAY (2'b00).
+``axi_arready`` are high, and ``axi_rvalid`` rises in the next cycle.
+Address bits 1:0 are ignored. ``axi_wstrb`` is ignored: every write is a full
+word. An address outside the register map gives the response SLVERR (2'b10)
+and reads 0, and so does a write to ``READOUT`` that is not taken. Every
+other access gives OKAY (2'b00).
 
 A register write takes effect in the compute domain before its write
 response is given, so a read accepted after the response sees the effect.
@@ -153,8 +154,9 @@ on a write and read as stated.
      - ``ID``
      - aclk
      - RO
-     - 0x5350_4101
-     - block identifier
+     - 0x5350_4102
+     - block identifier. Bits 7:0 are the revision: 0x02 in release 1.1,
+       0x01 in release 1.0.
    * - 0x04
      - ``CTRL``
      - aclk
@@ -166,8 +168,9 @@ on a write and read as stated.
      - clk
      - CMD
      - 0
-     - write: bits 1:0 ``BEAM``, request a readout of that beam. Read: bits
-       1:0 the beam of the last accepted request.
+     - write: bits 1:0 ``BEAM``, request a readout of that beam; the
+       response is OKAY if the request is taken and SLVERR if it is
+       ignored. Read: bits 1:0 the beam of the last taken request.
    * - 0x0C
      - ``STATUS``
      - clk
@@ -357,9 +360,12 @@ Readout
 -------
 
 A write to ``READOUT`` requests a readout of beam ``BEAM``. The request is
-taken only when no readout is pending or running, the compute domain is
-out of reset and ``bist_en`` is low. Otherwise the write completes with
-OKAY and is ignored. A taken request is pending until both of these hold:
+taken only when no readout is pending or running, the compute registers
+are out of reset and ``bist_en`` is low. A taken request answers OKAY. Any
+other request is ignored and answers SLVERR, so the driver learns at once
+that the beam was not read out (release 1.0 answered OKAY to both). The
+exact rule follows under Readout request and response. A taken request is
+pending until both of these hold:
 
 - the accumulator clear is finished;
 - frame control holds no complete pair of that beam, that is no down
@@ -385,6 +391,63 @@ nothing, since the next beam's first commit comes at least 1,702 cycles after
 its first sample. The reference model gives 550 and 810 cycles for these two
 figures, and the testbench measured up to 12 cycles more on the RTL.
 
+Readout request and response
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register domain decides on a ``READOUT`` write at the edge of ``aclk``
+that accepts it (edge N), from the compute domain's state just before that
+edge. It answers in the next cycle, as for every write, and sends a taken
+request to the compute domain, which takes it at the next edge of ``clk``.
+Only a taken request can make a readout pending, so nothing that happens
+between edge N and that edge of ``clk`` changes the outcome. The request is
+taken, and answers OKAY, when all of these hold just before edge N:
+
+- no readout is pending or running (``RO_PENDING`` and ``RO_ACTIVE`` are 0);
+- ``bist_en`` was sampled low at the edge of ``clk`` before edge N;
+- the compute registers are out of reset, and the compute domain has seen
+  the register domain up.
+
+Otherwise the request is ignored and answers SLVERR. A taken request sets
+``RO_PENDING`` at the next edge of ``clk``, and ``READOUT`` then reads its
+beam. An ignored one changes no state: no readout starts and ``READOUT``
+keeps the beam of the last taken request. The third condition never
+refuses a write in practice, because a ``READOUT`` write gets no ready
+while the compute registers are in reset. The outcomes where the two
+domains meet are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write accepted at aclk edge N
+     - Response and outcome
+   * - while a readout is pending
+     - SLVERR, ignored, also at the edge at which the pending readout starts
+   * - while a readout runs
+     - SLVERR, ignored, also when its last word is taken at edge N. OKAY
+       and taken when the readout ended at an edge of ``clk`` before N
+   * - ``bist_en`` rises
+     - SLVERR if ``bist_en`` was sampled high at the edge of ``clk`` before
+       N. OKAY and taken if it was first sampled high at edge N or later;
+       BIST then cancels the request at the next edge, as it cancels any
+       pending readout
+   * - ``bist_en`` falls
+     - SLVERR while ``bist_en`` was sampled high at the edge of ``clk``
+       before N. OKAY and taken once it was sampled low there; the readout
+       starts after the accumulator clear that follows BIST
+   * - ``rst_n`` falls
+     - OKAY and taken, also for the writes that are accepted in the three
+       cycles of ``aclk`` after the fall. The compute registers are reset
+       8 cycles of ``clk`` after the fall, which clears the request.
+       Later writes get no ready until the compute domain is up again
+   * - ``aresetn`` falls
+     - the write response is dropped, as for every write in flight at this
+       reset. The request is still taken if the conditions above hold
+   * - both resets fall
+     - as for ``aresetn``, and the compute reset then clears the request
+   * - first access after either reset, or both, ends
+     - OKAY and taken, with the readout pending until the accumulator clear
+       that follows a compute reset is finished
+
 Where requests meet
 -------------------
 
@@ -406,7 +469,11 @@ Where requests meet
      - the stream holds its word; the readout pauses, and so does the
        commit of a later pair of that beam
    * - two readout requests
-     - the second is ignored while the first is pending or running
+     - the second is ignored, and answers SLVERR, while the first is
+       pending or running
+   * - ``READOUT`` write and the end of a readout, the start of a pending
+       one, an edge of ``bist_en`` or a reset
+     - see Readout request and response
    * - ``CLEAR`` and a counter increment in the same cycle of ``clk``
      - the clear wins and the increment is counted after it (the counter
        reads 1)
@@ -442,8 +509,9 @@ run during a reset.
      - Compute domain (``clk``)
      - Register domain (``aclk``)
    * - ``rst_n`` falls
-     - at once: ``res_valid`` low, samples ignored. After 8 cycles of
-       ``clk``: all compute registers reset, readout and frames lost,
+     - at once: ``res_valid`` low, samples ignored. Commands from the
+       register domain and ``bist_en`` still act until, after 8 cycles of
+       ``clk``, all compute registers are reset: readout and frames lost,
        counters 0.
      - within 3 cycles of ``aclk``: accesses to compute-domain registers
        get no ready; ``ID`` and ``CTRL`` still answer
@@ -468,8 +536,11 @@ run during a reset.
 
 An access accepted before its domain's registers are reset completes
 normally, and a response or read data in flight at the reset are dropped.
-A readout request accepted just before ``rst_n`` falls may start; the
-reset then stops it.
+A readout request taken before the compute registers are reset may start;
+the reset then stops it. The compute copy of ``ENABLE`` takes ``CTRL``
+again at the third edge of ``clk`` after the compute registers leave reset,
+so a frame that starts at one of those three edges sees its reset value, 1
+(release 1.0 took ``CTRL`` at the first edge).
 
 Minimum lengths: ``rst_n`` must stay low for at least 16 cycles of
 ``clk`` (120.3 ns), and ``aresetn`` for at least 8 cycles of ``aclk``
