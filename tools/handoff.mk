@@ -82,12 +82,6 @@ $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_LAYOUT_DI
 $(HANDOFF_SIGNOFF)/report.json:
 	@echo "no sign-off run in $(HANDOFF_SIGNOFF): run make signoff, or name one with HANDOFF_SIGNOFF"; exit 1
 
-# Only the 1.0 layout is built here.
-ifneq ($(HANDOFF_LAYOUT_DIR),$(PNR_DIR))
-$(addprefix $(HANDOFF_LAYOUT_DIR)/final.,odb def v gds):
-	@echo "no routed layout in $(HANDOFF_LAYOUT_DIR): build it, or name one with HANDOFF_LAYOUT_DIR"; exit 1
-endif
-
 # The timing views are written without input drivers, because the model would count the clock
 # port's driver into every arc.
 $(HANDOFF_LOGS)/model_%.sdc: constraints/%.sdc
