@@ -225,11 +225,15 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
 	  -rd layouts="$(GDS_LAYOUTS)" > $(PNR_LOGS)/gds.log 2>&1 || { tail -20 $(PNR_LOGS)/gds.log; exit 1; }
 	@tail -1 $(PNR_LOGS)/gds.log
 
-final-picture: $(PNR_DIR)/final.def
-	$(PNR_ENV) QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1200 PICTURE_DEF=$(PNR_DIR)/final.def \
-	  PICTURE_PNG=$(PNR_DIR)/reports/final_layout.png \
+# The README shows the current release, the 1.1 ECO layout.
+PICTURE_LAYOUT ?= $(ECO_LAYOUT)
+
+final-picture: $(PICTURE_LAYOUT).def
+	@mkdir -p $(PNR_LOGS)
+	$(PNR_ENV) QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1200 PICTURE_DEF=$(PICTURE_LAYOUT).def \
+	  PICTURE_PNG=$(PICTURE_LAYOUT)_layout.png \
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(PNR_LOGS)/final_picture.log 2>&1
-	convert $(PNR_DIR)/reports/final_layout.png -resize 480x -colors 64 PNG8:doc/layout.png
+	convert $(PICTURE_LAYOUT)_layout.png -resize 480x -colors 64 PNG8:doc/layout.png
 
 # The full sign-off reads the routed DEF and the GDS.
 signoff-full: $(PNR_DIR)/final.gds
