@@ -275,6 +275,20 @@ def main():
             if direction(directions, master, input_pin) == "input":
                 pending.append(input_net)
 
+    # INPUT BUFFERS
+    # Every input port of the layout reaches its logic through one buffer, so
+    # a cone that starts at a port takes the buffer's output, as the 1.0 logic
+    # does, and the port keeps its single load.
+    for net, (kind, owner, pin) in list(leaves.items()):
+        if kind != "port":
+            continue
+        buffers = [cell for cell, cell_pin in layout_loads.get(owner, ())
+                   if cell is not None and cell_pin == "A" and BUFFER_CELL.match(layout_cells[cell][0])
+                   and not layout_cells[cell][0].startswith("sg13g2_inv")]
+        if len(buffers) != 1:
+            fail(f"input port {owner} has {len(buffers)} buffers in the layout, not one")
+        leaves[net] = ("input", buffers[0], "X")
+
     # RESET NETS
     # A register whose reset changed joins the layout net that the registers
     # sharing its new reset net already use. That net is taken from the
