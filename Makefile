@@ -79,9 +79,8 @@ ci:
 	scripts/timed_steps.sh \
 	  "ECO sources" "$(MAKE) eco-source" \
 	  "sign-off: lock, design, bench, coverage, mutants, 1.0 and ECO" "$(MAKE) -j 2 signoff-function eco-signoff-function" -- \
-	  "ECO bench on the 1.0 RTL" "$(MAKE) eco-bench-fault" -- \
+	  "saturation bench, ECO bench on the 1.0 RTL" "$(MAKE) -j 2 bench-saturation eco-bench-fault" -- \
 	  "butterfly unit test" "$(MAKE) unit unit-fault" -- \
-	  "saturation bench" "$(MAKE) bench-saturation" -- \
 	  "synthesis" "$(MAKE) synth" \
 	  "placement" "$(MAKE) place" \
 	  "placed checks" "$(MAKE) check-placed" \
