@@ -11,9 +11,14 @@ CHECK_DEF ?= $(CHECK_LAYOUT).def
 CHECK_GDS ?= $(CHECK_LAYOUT).gds
 CHECK_SYNTH ?= $(SYNTH_NETLIST)
 CHECK_CLOCK_SDC ?= constraints/func.sdc
-CHECK_RTL_FILES ?= $(RTL_FILES)
-CHECK_BENCH_FILES ?= $(BENCH_FILES)
-CHECK_BENCH_INCLUDE ?= tb
+# CHECK_DESIGN names the design description of patched sources, whose
+# files the simulations take. It is read when the checks start, once the
+# patched copy exists.
+CHECK_DESIGN ?=
+design_files = $(shell python3 -c 'import json; d = json.load(open("$(CHECK_DESIGN)")); print(*$(1))')
+CHECK_RTL_FILES := $(if $(CHECK_DESIGN),$(call design_files,d["files"]),$(RTL_FILES))
+CHECK_BENCH_FILES := $(if $(CHECK_DESIGN),$(call design_files,d["bench"]["files"]),$(BENCH_FILES))
+CHECK_BENCH_INCLUDE := $(if $(CHECK_DESIGN),$(call design_files,d["bench"]["inc"]),tb)
 CHECK_PLACED_TARGET ?= check-placed
 CHECK_KEYS := scan_flush reset_x clock_tree idle_power utilization topmetal2 placed
 CHECK_TARGETS := check-scan-flush check-reset-x check-clock-tree check-idle-power check-utilization check-topmetal2 \
