@@ -39,15 +39,13 @@ $(ECO_DESIGN): $(STAMPS)/eco_source.sha
 eco-source: $(ECO_DESIGN)
 
 # The ECO's layout, sign-off and own checks. The checks read the patched
-# sources, which exist once eco-source has run.
+# sources through their design description.
 ECO_LAYOUT := $(ECO_DIR)/pnr/final
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco1.toml
 ECO_SIGNOFF_DIR := $(ECO_DIR)/signoff
 eco_design_list = $(shell python3 -c 'import json; d = json.load(open("$(ECO_DESIGN)")); print(*$(1))')
 ECO_CHECK_SETTINGS = CHECK_SYNTH=$(ECO_DIR)/synth/$(TOP).v \
-  CHECK_RTL_FILES="$(call eco_design_list,d["files"])" \
-  CHECK_BENCH_FILES="$(call eco_design_list,d["bench"]["files"])" \
-  CHECK_BENCH_INCLUDE=$(ECO_SOURCE)/tb \
+  CHECK_DESIGN=$(ECO_DESIGN) \
   CHECK_PLACED_TARGET=check-routed-layout \
   POWER_SIGNOFF=$(ECO_SIGNOFF_DIR)/full
 
