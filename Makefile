@@ -76,7 +76,7 @@ all: synth place equivalence early bench
 ci:
 	scripts/timed_steps.sh \
 	  "ECO sources" "$(MAKE) eco-source" \
-	  "sign-off: lock, design, bench, coverage, mutants, 1.0 and ECO" "$(MAKE) -j 2 signoff-function eco-signoff-function" -- \
+	  "sign-off of the sources, 1.0 and ECO" "$(MAKE) -j 2 signoff-function eco-signoff-function" -- \
 	  "saturation bench, ECO bench on the 1.0 RTL" "$(MAKE) -j 2 bench-saturation eco-bench-fault" -- \
 	  "butterfly unit test" "$(MAKE) unit unit-fault" -- \
 	  "synthesis" "$(MAKE) synth" \
@@ -106,9 +106,10 @@ eco-bench-fault: $(ECO_DESIGN)
 .PHONY: eco-bench-fault
 
 # ECO SOURCES
-# The ECO's own sign-off of its sources, as CI runs it.
+# The ECO's own sign-off of its sources, as CI runs it. Its coverage is
+# measured in the whole sign-off run of make signoff, which keeps CI shorter.
 eco-signoff-function: $(ECO_DESIGN)
-	signoff run -j 4 $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO_SIGNOFF_DIR)/function
+	signoff run -j 4 $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(ECO_SIGNOFF_DIR)/function
 
 .PHONY: eco-signoff-function
 
