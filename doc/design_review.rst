@@ -222,3 +222,73 @@ or run that covers it.
      - ``make equivalence`` and ``make bench-four-state``, with the
        recipes in the tool includes.
      - CI runs ``make equivalence``
+
+Review of the 1.1 change
+------------------------
+
+The first version of the 1.1 READOUT response and its text in the
+interface specification were reviewed in the same way, by working every
+boundary of the rule through the RTL edge by edge and by a directed test
+with a checker on every READOUT write. No run gave a response that
+disagreed with what the compute domain did. The findings were these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The specification let the response wait for the compute domain's
+       edge (``axi_bvalid`` two cycles after acceptance) and answered SLVERR
+       when ``rst_n`` fell before that edge. The RTL answers in the next
+       cycle from the state before the accepting edge, and a write accepted
+       up to three cycles after the fall was answered OKAY and taken.
+     - serious
+     - The specification now decides at the accepting edge, and every write
+       accepted around a fall of ``rst_n`` is taken and then cleared by the
+       compute reset.
+     - ``test=readout_response``: the fall of ``rst_n`` 0 to 15 half cycles
+       after a write, and writes 1 to 5 cycles after the fall
+   * - V2
+     - A readout whose last word was taken at the accepting edge was still
+       running just before it, so the write was ignored, where the
+       specification said taken.
+     - minor
+     - The outcome row now takes a readout that ended before the accepting
+       edge.
+     - ``test=readout_response``: the last word taken 3 edges before to 3
+       after the accepting edge
+   * - V3
+     - The first version let requests through the compute domain's early
+       reset. With both resets falling, the register domain's late reset
+       returned ``readout_toggle`` to 0 during it, and that counted as a
+       request while a readout ran (assertion ``a_request_taken``).
+     - serious
+     - The early reset no longer clears ``aclk_up_sync`` and ``bist_en_q``;
+       they are reset with the compute registers, and requests take the
+       plain command condition.
+     - ``a_request_taken`` in every run; ``test=readout_response``, both
+       resets; ``test=resets``, ``test=resets_random``
+   * - V4
+     - ``readout_free`` depended on registers that the early reset clears
+       at once, so it could change between edges of ``clk`` while the
+       response and the toggle registers sampled it apart, and the two could
+       disagree.
+     - serious
+     - As V3: every term of ``readout_free`` now changes on edges of
+       ``clk`` alone, and the path is timed as synchronous.
+     - the ECO's sign-off timing; the review's directed test saw no change
+       between edges after the fix
+   * - V5
+     - Mutants that drop the command condition from ``readout_free``, or
+       the first-cycle term from it, change nothing at the ports: both terms
+       hold whenever a ``READOUT`` write can be accepted, because the write
+       gets no ready until the compute domain is up.
+     - minor
+     - None. The terms keep the rule's third condition in the logic; the
+       survivors are listed as known weaknesses.
+     - reasoning only

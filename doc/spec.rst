@@ -444,6 +444,14 @@ other's commands and configuration, and resynchronizes its toggle copies on
 the other's release without acting on them. The interface specification gives
 what each port does and the minimum length of each reset.
 
+Release 1.1 decides a ``READOUT`` write in the register domain, from the
+compute domain's state just before the accepting edge, and sends only taken
+requests. So that every term of that decision changes on an edge of ``clk``,
+the compute domain's synchronizer of the register domain's state and its
+registered copy of ``bist_en`` are reset with the late reset in 1.1, not the
+early one. Commands and ``bist_en`` then act until the compute registers are
+reset.
+
 A root clock gate (``spa_clock_gate`` on sg13g2_slgcp_1) sits beside the
 ``clk`` pin. It stops the compute datapath, macros included, when the engine,
 framer, accumulator, readout and BIST bus are idle, the write FIFO is empty,
