@@ -30,8 +30,8 @@ spa-eco1,exceptions,8
 spa-eco1,hold_slack_ns,0.067306
 spa-eco1,max_delays_ns,27.52
 spa-eco1,period_ns,7.52
-spa-eco1,power_mw,55.5308
+spa-eco1,power_mw,55.5309
 spa-eco1,setup_slack_ns,0.611071
 spa-eco1,synth_cells,38676
 spa-eco1,timed_endpoints,29716
-spa-eco1,wire_length_um,4.02192e+06
+spa-eco1,wire_length_um,4.02161e+06
