@@ -10,22 +10,93 @@ controller on its south side. Ports, registers and the outcome of every
 conflict are defined in the interface specification. These notes give what
 the SoC team needs beyond it.
 
-The block is signed off at release 1.0 (commit af3ceb8). Figures that change
-with the layout come from the whole sign-off run of commit fc8169b
-(``runs/signoff_02.rst``), from its sign-off report and the own checks that
-ran with it, and from ``make handoff`` on that same layout. The release run
-rebuilt the same layout and gave the same figures (``runs/release_1_0.rst``).
+The current release is 1.1 (commit 05a3fde), a functional ECO on the
+routed layout of release 1.0 (commit af3ceb8). Figures that change with the
+layout come from the release run of 1.1 (``runs/release_1_1.rst``), from its
+sign-off reports, the own checks that ran with it and ``make handoff``.
+Release 1.0 is still built from the same checkout, and its figures are those
+of ``runs/release_1_0.rst``. Sections below that quote run signoff_02 give
+figures of the 1.0 layout; the ECO left pins, clock tree and chains as they
+were, and its clock arrivals differ from them by 2 ps at most.
+
+Release 1.1
+-----------
+
+What changed for the SoC:
+
+- A ``READOUT`` write that the compute domain does not take answers SLVERR
+  (2'b10) and is ignored; a taken one answers OKAY. The response comes in
+  the cycle after acceptance, as before, and agrees with what the compute
+  domain does at every boundary (interface specification, Readout request
+  and response). A driver that gets SLVERR knows at once that its beam was
+  not read out, and can write again once ``RO_PENDING`` and ``RO_ACTIVE``
+  are 0.
+- ``ID`` reads 0x5350_4102. Bits 7:0 are the revision (0x01 in 1.0).
+- While ``rst_n`` is low, commands from the register domain and ``bist_en``
+  still act until the compute registers are reset, 8 cycles of ``clk``
+  later. The compute copy of ``ENABLE`` follows ``CTRL`` again from the
+  third edge of ``clk`` after that reset ends.
+- The hand-off adds shift-mode Liberty models at the slow and fast corners
+  (``spa_shift_slow.lib``, ``spa_shift_fast.lib``), so the SoC can time scan
+  shift at the top.
+
+What did not change: the pins and their order, the outline, the supplies and
+straps, the clocks and their tree, the port budgets, the reset lengths, the
+scan chains (8 chains of 981, 982, 981, 982, 981, 982, 27 and 28 flops) and
+the test pins. The LEF of 1.1 equals that of 1.0 line by line except for
+the comment that names the release (``make handoff``, item ``lef_frozen``).
+No cell of 1.0 moved: the ECO added 61 cells, removed 23 and
+rerouted 176 nets (``runs/eco_1_1.rst``).
+
+Libraries of the sign-off. The sign-off stands on the flow platform's
+standard-cell Liberty (``$FLOW_HOME/platforms/ihp-sg13g2/lib``) and its view
+of the 256x64 accumulator macro, with the kit's view of the 256x32 working
+macro. The 1.0 flow read the kit's newer standard-cell Liberty, which read
+up to 77 ps more pessimistic; the 1.1 ECO and the hand-off views time with
+the sign-off's set. The next full-flow release will read the sign-off's set
+in every stage.
+
+For the next full-flow release. The worst setup paths of 1.0 and 1.1 end at
+the read-data capture registers of the accumulator macros, behind a read
+data net with 1.24 ns of slew at the slow corner. The 1.0 placement is kept
+in 1.1. The next full-flow release should either place those capture
+registers at the macro pins (a region or a placement bound per bank), or
+register the macro read data at the bank, which adds a cycle to the read
+loop and needs the readout and commit timing of the specification
+reworked.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/``. It needs a whole
-sign-off run of the same layout first (``make signoff``, which leaves it in
-``build/signoff/full``), because the SPEF files are that run's extraction and
-the port budgets in the written SDC files are resolved against its clock
-arrivals. ``HANDOFF_SIGNOFF`` can name another run folder. The build stops if
-that run judged a different DEF than ``build/pnr/final.def``. A single view is
-built by naming its file (``make build/handoff/spa_slow.lib``).
+``make handoff-1.0`` writes the views of release 1.0 into ``build/handoff/``.
+It needs a whole sign-off run of the same layout first (``make signoff``,
+which leaves it in ``build/signoff/full``), because the SPEF files are that
+run's extraction and the port budgets in the written SDC files are resolved
+against its clock arrivals. The build stops if that run judged a different
+DEF than the layout's ``final.def``. A single view is built by naming its
+file, with the settings of its release from the table below.
+
+``make handoff`` writes the views of release 1.1, the functional ECO on the
+1.0 routed database. Three settings choose the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Release 1.1 (``make handoff``)
+     - Release 1.0 (``make handoff-1.0``)
+   * - ``HANDOFF_LAYOUT_DIR``, with ``final.odb``, ``.def``, ``.v``, ``.gds``
+     - ``build/eco1/pnr``
+     - ``build/pnr``
+   * - ``HANDOFF_SIGNOFF``, a whole sign-off run of that layout
+     - ``build/eco1/signoff/full``
+     - ``build/signoff/full``
+   * - ``HANDOFF_DIR``, where the views go
+     - ``build/eco1/handoff``
+     - ``build/handoff``
+   * - ``HANDOFF_RELEASE``, named in the LEF
+     - ``1.1``
+     - empty
 
 .. list-table::
    :header-rows: 1
@@ -51,6 +122,10 @@ built by naming its file (``make build/handoff/spa_slow.lib``).
      - routed netlist, its corner's libraries and SPEF
      - functional mode (``scan_en`` and ``test_mode`` at 0), one file per
        corner
+   * - Liberty, shift
+     - ``spa_shift_slow.lib``, ``spa_shift_fast.lib``
+     - routed netlist, its corner's libraries and SPEF
+     - shift mode (``scan_en`` and ``test_mode`` at 1), one file per corner
    * - SPEF
      - ``spa_slow.spef``, ``spa_typical.spef``, ``spa_fast.spef``
      - copied from the sign-off run
@@ -63,12 +138,29 @@ built by naming its file (``make build/handoff/spa_slow.lib``).
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 -40 C). The macros' fast Liberty is the kit's -55 C view, the only fast one it
-has. Each Liberty model is written with the libraries of its corner alone.
-With several corners loaded, the fast model would carry slow clock-to-output
-arcs and hide hold misses at the parent. The models are written without input
+has. Each Liberty model, of either mode, is written in a session of its own
+with the libraries of its corner alone, and that session stops if it finds a
+second scene, a library it was not given or a cell in two libraries. With
+several corners loaded, the fast model would carry slow clock-to-output arcs
+and hide hold misses at the parent. The models are written without input
 drivers, because the driver of the clock port would otherwise be counted into
 each arc. The written SDC files need no helper script and read alone with the
 netlist and a SPEF.
+
+Each model's library is named after its mode and corner (``spa_slow``,
+``spa_shift_slow``), and its cell is ``spa`` in both modes, so the parent's
+instance binds to the model of whichever mode it times. The two libraries of
+one corner read together into one OpenSTA session, which warns that a few
+timing groups of the reset pins differ between them. The shift models are written from
+``constraints/shift.sdc``, with both clocks at 40 ns and the port budgets of
+the port budget table below.
+
+The LEF of release 1.1 carries the comment ``# spa release 1.1`` as its second
+line, below the writer's own. Release 1.0 carries none. The pins and outline
+are frozen, so the LEF of a later release must equal that of 1.0 in every
+other line. The comparison reads ``build/handoff/spa.lef``, so
+``make handoff-1.0`` runs before ``make handoff``, or ``HANDOFF_FROZEN_LEF``
+names the released file.
 
 After the views are written, ``make handoff`` runs ``make handoff-checks``.
 Each check reads the views as the SoC gets them.
@@ -93,16 +185,42 @@ Each check reads the views as the SoC gets them.
        setup slack at slow and worst hold slack at every corner within 10 ps
    * - ``check-handoff-liberty``
      - ``liberty_budgets``, ``liberty_insertion``
-     - each model, timed with propagated clocks, meets every port budget, and
-       its clock tree paths match the routed netlist's earliest and latest
-       register clock within 10 ps
+     - each functional model, timed with propagated clocks, meets every port
+       budget counted from the sign-off's functional clock arrival at its
+       corner, and its clock tree paths match the routed netlist's earliest
+       and latest register clock within 10 ps
+   * - ``check-handoff-liberty-shift``
+     - ``liberty_shift_budgets``, ``liberty_shift_insertion``
+     - the same for the shift models at slow and fast, against the
+       sign-off's shift-mode clock arrivals and the netlist timed with the
+       shift SDC
+   * - ``check-handoff-lef-frozen`` (release 1.1 only)
+     - ``lef_frozen``
+     - the LEF equals the 1.0 LEF line by line once each file's
+       ``# spa release`` line is dropped
    * - ``handoff-faults``
-     - one spoiled copy per item above
-     - each copy fails its own item and no other
+     - one spoiled copy per item above, except ``liberty_shift_insertion``,
+       and a shift view's session given the slow and fast libraries together
+     - each copy fails its own item and no other, and the session stops
+       before it writes a view
 
 On the layout of run signoff_02 every item passed and all nine spoiled
 copies were caught. The functional SDC gave 0.6111 ns of setup slack at slow
 and 0.0673 ns of hold slack at fast, equal to the sign-off's to 0.1 ps.
+
+The shift models and the release selection were checked on the 1.0 layout of
+the release run, before the ECO layout existed. ``make handoff-1.0`` gave the
+1.0 views byte for byte as released, every item passed and all eleven faults
+were caught. ``make handoff``, pointed at the same layout and sign-off run,
+gave views equal to those of 1.0 but for the release line of the LEF, and
+``lef_frozen`` passed and caught its fault. The shift models met every budget
+with at least 28.0 ns of slack at slow (``scan_out[3]``) and stated the
+insertion within about 1 ps of the netlist at both corners.
+
+In a fresh checkout ``flow/gds.py`` is newer than the released GDS, so make
+streams the GDS again. KLayout writes the date into the library and every
+cell, and ``spa.gds`` then differs from the released file in those dates
+alone. The run above kept the released GDS.
 
 Floorplan and pins
 ------------------
@@ -377,7 +495,8 @@ Power
 -----
 
 The figures below are at the typical corner (1.20 V, 25 C), from the idle
-power check of run signoff_02 (run again on its build after commit b859cf8).
+power check of the release 1.1 run on the ECO layout. Release 1.0 gave the
+same figures to within 1 uW.
 It reads the sign-off's typical extraction of the same layout and the same
 libraries as the sign-off. Activity comes from the testbench on the
 routed netlist without cell delays. The idle window runs from 2,998 to
@@ -392,7 +511,7 @@ to 181,553 ns of the sustained workload (178.9 us).
      - Full load (mW)
    * - standard cells
      - 0.486
-     - 40.361
+     - 40.360
    * - of which clock network
      - 0.321
      - 15.744
@@ -401,7 +520,7 @@ to 181,553 ns of the sustained workload (178.9 us).
      - 3.299
    * - total
      - 0.487
-     - 43.660
+     - 43.659
    * - idle standard cells against full load (at most 15%)
      - 1.20%
      -
@@ -416,10 +535,9 @@ supply budget should take the sign-off's higher figure.
 Open items
 ----------
 
-- The Liberty views are functional only. No shift-mode model is written, and
-  no mode times the capture cycle with ``test_mode`` high and ``scan_en``
-  low. Both pins are constants in both modes, so their switching is not
-  timed.
+- The shift-mode models cover the slow and fast corners only. No mode times
+  the capture cycle with ``test_mode`` high and ``scan_en`` low. Both pins
+  are constants in both modes, so their switching is not timed.
 - No metal fill is drawn, and the sign-off did not check density. The DRC
   deck treated the macros as black boxes.
 - The IR drop is static, with ideal supplies at the straps. No dynamic drop

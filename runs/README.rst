@@ -125,3 +125,22 @@ Records of the decisive runs are beside this file.
      - 0
      - 38,765 synthesized / 778,405
      - ``release_1_0.rst``
+   * - eco_1_1
+     - 3a81e50, ea51573
+     - functional ECO on the 1.0 routed database, sign-off
+     - +0.611 / 0 (sign-off, slow)
+     - +0.067 fast (sign-off)
+     - none
+     - 0
+     - 61 added, 23 removed / 778,708
+     - ``eco_1_1.rst``
+   * - release_1_1
+     - 05a3fde
+     - 1.0 and ECO layouts, whole sign-off of both with the release bars,
+       hand-off views of both
+     - +0.611 / 0 (sign-off, slow)
+     - +0.067 fast (sign-off)
+     - none
+     - 0
+     - 38,676 synthesized / 778,708
+     - ``release_1_1.rst``
