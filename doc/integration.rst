@@ -57,9 +57,12 @@ the sign-off's set. The next full-flow release will read the sign-off's set
 in every stage.
 
 For the next full-flow release. The worst setup paths of 1.0 and 1.1 end at
-the read-data capture registers of the accumulator macros, behind a read
-data net with 1.24 ns of slew at the slow corner. The 1.0 placement is kept
-in 1.1. The next full-flow release should either place those capture
+the read-data capture registers of the accumulator macros. In the release
+run's slow setup report the worst (+0.611 ns) runs from
+``g_acc[3].u_acc_ram.u_macro`` pin ``A_DOUT[1]`` through a repair buffer
+(``max_cap11624``, sg13g2_buf_1) that drives 197 fF with 1.24 ns of slew to
+``g_acc[3].u_acc_ram.q[1]``: the capture register sits far from its macro.
+The 1.0 placement is kept in 1.1. The next full-flow release should either place those capture
 registers at the macro pins (a region or a placement bound per bank), or
 register the macro read data at the bank, which adds a cycle to the read
 loop and needs the readout and commit timing of the specification
