@@ -77,7 +77,8 @@
       "+test=resets_random +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=cases",
       "+test=axi",
-      "+test=bist"
+      "+test=bist",
+      "+test=readout_response"
     ]
   },
   "spec": "doc/spec.rst",

@@ -94,7 +94,7 @@ module spa
 
   spa_sync u_register_up_sync (
     .clk   (clk),
-    .rst_n (compute_early_n),
+    .rst_n (compute_late_n),
     .d     (register_up),
     .q     (aclk_up_sync)
   );
@@ -479,6 +479,8 @@ module spa
   logic       readout_request;
   logic [1:0] readout_request_beam;
   logic       readout_busy;
+  logic       command_acting;
+  logic       readout_free;
 
   spa_readout u_readout (
     .clk             (gated_clk),
@@ -503,6 +505,15 @@ module spa
     .beam            (readout_beam),
     .busy            (readout_busy)
   );
+
+  // READOUT REQUEST
+  // A request sent at an edge of aclk is taken at the next edge of clk, and
+  // nothing but a request can make a readout pending, so the state before
+  // the edge decides. bist_en_q becomes the readout's flush at that edge.
+  // Every term changes only on an edge of clk, which is why bist_en_q and
+  // aclk_up_sync are reset late: an early reset would clear them between
+  // edges while the register domain samples the result.
+  assign readout_free = command_acting && !readout_pending && !readout_active && !bist_en_q;
 
   // REGISTER FILE
   logic        ctrl_enable;
@@ -537,6 +548,7 @@ module spa
     .bf_overflow          (bf_overflow),
     .acc_saturated        (acc_saturated),
     .enable               (enable),
+    .acting               (command_acting),
     .readout_request      (readout_request),
     .readout_request_beam (readout_request_beam),
     .command_waiting      (command_waiting),
@@ -559,6 +571,7 @@ module spa
     .early_n           (register_early_n),
     .late_n            (register_late_n),
     .compute_up_sync   (compute_up_sync),
+    .readout_free      (readout_free),
     .axi_awvalid       (axi_awvalid),
     .axi_awready       (axi_awready),
     .axi_awaddr        (axi_awaddr),
@@ -599,8 +612,8 @@ module spa
   // The gate then opens one edge after bist_en is first sampled high, and
   // the BIST unit takes the registered copy on the edge after that, whether
   // or not the gate was already open, so a pulse of one cycle is seen too.
-  always_ff @(posedge clk or negedge compute_early_n) begin
-    if (!compute_early_n) begin
+  always_ff @(posedge clk or negedge compute_late_n) begin
+    if (!compute_late_n) begin
       bist_en_q <= 1'b0;
     end else begin
       bist_en_q <= bist_en;

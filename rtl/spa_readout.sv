@@ -244,6 +244,9 @@ module spa_readout (
     end
   end
 
+  a_request_taken: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    request |-> !pending && !active && !flush)
+    else $error("a readout request that the register domain answered OKAY was not taken");
   a_credit_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) credit_count <= 3'(CREDITS));
   a_fifo_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) fifo_push |-> fifo_count < 3'(FIFO_DEPTH));
   a_stream_hold: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || stream_rst_n !== 1'b1)

@@ -4,6 +4,7 @@ module spa_regs (
   input  logic        early_n,
   input  logic        late_n,
   input  logic        compute_up_sync,
+  input  logic        readout_free,
 
   input  logic        axi_awvalid,
   output logic        axi_awready,
@@ -38,7 +39,7 @@ module spa_regs (
 );
 
   // REGISTER MAP
-  localparam logic [31:0] ID_VALUE = 32'h5350_4101;
+  localparam logic [31:0] ID_VALUE = 32'h5350_4102;
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
 
@@ -64,6 +65,7 @@ module spa_regs (
   logic        write_ready;
   logic        read_ready;
   logic        write_accept;
+  logic        write_refused;
   logic        read_accept;
   logic [31:0] read_value;
 
@@ -91,6 +93,11 @@ module spa_regs (
   // write is accepted in the cycle after address and data arrive together.
   assign write_accept = write_ready && axi_awvalid && axi_wvalid;
 
+  // A READOUT write is taken only if the compute domain can take it at the
+  // next edge of clk, and answers SLVERR otherwise. readout_free is that
+  // domain's view of the edge, so the response and the outcome agree.
+  assign write_refused = !write_mapped || (write_index == READOUT && !readout_free);
+
   always_ff @(posedge aclk or negedge early_n) begin
     if (!early_n) begin
       write_ready <= 1'b0;
@@ -106,7 +113,7 @@ module spa_regs (
 
       if (write_accept) begin
         axi_bvalid <= 1'b1;
-        axi_bresp <= write_mapped ? OKAY : SLVERR;
+        axi_bresp <= write_refused ? SLVERR : OKAY;
       end else if (axi_bready) begin
         axi_bvalid <= 1'b0;
       end
@@ -129,7 +136,7 @@ module spa_regs (
           ctrl_enable <= axi_wdata[0];
         end
         READOUT: begin
-          readout_toggle <= !readout_toggle;
+          readout_toggle <= readout_toggle ^ readout_free;
           readout_beam <= axi_wdata[1:0];
         end
         CLEAR: begin

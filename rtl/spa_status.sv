@@ -19,6 +19,7 @@ module spa_status (
   input  logic        acc_saturated,
 
   output logic        enable,
+  output logic        acting,
   output logic        readout_request,
   output logic [1:0]  readout_request_beam,
   output logic        command_waiting,
@@ -36,7 +37,6 @@ module spa_status (
   logic        readout_copy;
   logic        clear_copy;
   logic        first_cycle;
-  logic        acting;
   logic        readout_differs;
   logic        clear_differs;
   logic        enable_differs;

@@ -399,6 +399,7 @@ module spa_tb;
       "cases":    test_cases();
       "axi":      test_axi();
       "bist":     test_bist();
+      "readout_response": test_readout_response();
 `ifdef PRELOAD_BINS
       "saturation": test_saturation();
 `endif

@@ -136,6 +136,18 @@ module spa_tb_axi (
     accept_cycle = result.accept_cycle;
   endtask
 
+  // done is 0 where aresetn dropped the response
+  task automatic write_traced(input bit [7:0] addr, input bit [31:0] data, input bit immediate,
+                              output bit [1:0] resp, output bit done, output bit accepted,
+                              output longint accept_cycle);
+    result_t result;
+    submit_write('{addr, data, 0, 0, 4'hF, immediate}, result);
+    resp = result.resp;
+    done = result.done;
+    accepted = result.accepted;
+    accept_cycle = result.accept_cycle;
+  endtask
+
   task automatic read(input bit [7:0] addr, output bit [31:0] data, output bit [1:0] resp, output bit done,
                       input bit immediate = 0);
     result_t result;

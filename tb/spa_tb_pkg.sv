@@ -13,7 +13,7 @@ package spa_tb_pkg;
   localparam bit [7:0] ADDR_FRAME_DROPS = 8'h1C;
   localparam bit [7:0] ADDR_PAIR_DROPS  = 8'h20;
   localparam bit [7:0] ADDR_OVERFLOWS   = 8'h24;
-  localparam bit [31:0] ID_VALUE        = 32'h5350_4101;
+  localparam bit [31:0] ID_VALUE        = 32'h5350_4102;
 
   localparam int STATUS_CLEAR_BUSY   = 0;
   localparam int STATUS_RO_PENDING   = 1;

@@ -24,6 +24,7 @@ module spa_tb_sink (
   int index = 0;                         // bin of the next word
   longint taken = 0;
   longint first_offer;                   // cycle in which bin 0 was first offered
+  longint last_edge = -1;                // clk edge that took the last word with res_last
   bit stray_reported = 0;
 
   // previous sample point
@@ -80,6 +81,8 @@ module spa_tb_sink (
 
     if (res_valid && res_ready) begin
       taken++;
+      if (res_last)
+        last_edge = cycle + 1;
       if (hold && release_words > 0)
         release_words--;
       if (accept_all) begin
