@@ -11,15 +11,6 @@ CHECK_DEF ?= $(CHECK_LAYOUT).def
 CHECK_GDS ?= $(CHECK_LAYOUT).gds
 CHECK_SYNTH ?= $(SYNTH_NETLIST)
 CHECK_CLOCK_SDC ?= constraints/func.sdc
-# CHECK_DESIGN names the design description of patched sources, whose
-# files the simulations take. It is read when the checks start, once the
-# patched copy exists.
-CHECK_DESIGN ?=
-design_files = $(shell python3 -c 'import json; d = json.load(open("$(CHECK_DESIGN)")); print(*$(1))')
-CHECK_RTL_FILES := $(if $(CHECK_DESIGN),$(call design_files,d["files"]),$(RTL_FILES))
-CHECK_BENCH_FILES := $(if $(CHECK_DESIGN),$(call design_files,d["bench"]["files"]),$(BENCH_FILES))
-CHECK_BENCH_INCLUDE := $(if $(CHECK_DESIGN),$(call design_files,d["bench"]["inc"]),tb)
-CHECK_PLACED_TARGET ?= check-placed
 CHECK_KEYS := scan_flush reset_x clock_tree idle_power utilization topmetal2 placed
 CHECK_TARGETS := check-scan-flush check-reset-x check-clock-tree check-idle-power check-utilization check-topmetal2 \
   check-placed-layout
@@ -32,15 +23,6 @@ CHECK_ENV := $(PNR_ENV) \
   CHECK_DEF=$(CHECK_DEF) \
   CHECK_ROUTED=$(CHECK_ROUTED) \
   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
-
-# CORNERS
-# Standard cells, then both macros. The kit has the macros' fast corner at
-# -55 C only.
-corner_libs = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib \
-  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(2).lib \
-  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(2).lib
-CHECK_TYPICAL_LIBS := $(call corner_libs,typ_1p20V_25C,typ_1p20V_25C)
-CHECK_FAST_LIBS := $(call corner_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 
 # NETLIST SIMULATION
 # The kit's cell models with zero delay, and the kit's macro models.
@@ -64,7 +46,7 @@ check-scan-flush:
 # The RTL runs with the bench's clock gate model, the netlist with the kit's.
 check-reset-x:
 	@mkdir -p $(CHECK_DIR)/reset_x
-	@printf '%s\n' -DFUNCTIONAL $(SIM_MODELS) $(CHECK_RTL_FILES) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x/rtl.f
+	@printf '%s\n' -DFUNCTIONAL $(SIM_MODELS) $(RTL_FILES) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x/rtl.f
 	@printf '%s\n' -DFUNCTIONAL $(NETLIST_MODELS) $(CHECK_NETLIST) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x/netlist.f
 	@$(RUN_CHECK) reset_x $(CHECK_DIR)/reset_x.log python3 scripts/reset_x.py --logs $(CHECK_DIR)/reset_x \
 	  --run rtl "poppy sim -f $(CHECK_DIR)/reset_x/rtl.f --top reset_x_tb --seed $(SIM_SEED)" \
@@ -80,7 +62,7 @@ check-clock-tree:
 	@mkdir -p $(CHECK_DIR)/clock_tree
 	@$(RUN_CHECK) clock_tree $(CHECK_DIR)/clock_tree.log env $(CHECK_ENV) python3 scripts/clock_tree.py \
 	  --mode func $(CHECK_CLOCK_SDC) $(CHECK_OTHER_MODES) \
-	  --corner slow "$(SLOW_LIBS)" --corner typical "$(CHECK_TYPICAL_LIBS)" --corner fast "$(CHECK_FAST_LIBS)" \
+	  --corner slow "$(SLOW_LIBS)" --corner typical "$(TYPICAL_LIBS)" --corner fast "$(FAST_LIBS)" \
 	  --insertion-corner slow --insertion-ns 2.7 \
 	  --command "$(LAYPNR) scripts/clock_tree.tcl" --work $(CHECK_DIR)/clock_tree
 
@@ -91,19 +73,16 @@ check-clock-tree:
 # it. After a whole sign-off run of the same layout its typical extraction is
 # read in, so both power figures rest on the same parasitics.
 POWER_SIM = $(call NETLIST_SIM,$(CHECK_DIR)/idle_power/files.f,spa_tb) --top power_dump +period_ns=$(SIM_PERIOD)
-POWER_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
-  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
 POWER_SIGNOFF ?= $(if $(filter $(SIGNOFF_DIR)/checks,$(CHECK_DIR)),$(SIGNOFF_DIR)/full)
 POWER_SIGNOFF_ARGS = --spef $(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
   --signoff-report $(POWER_SIGNOFF)/report.json --layout-def $(CHECK_DEF)
 
 check-idle-power:
 	@mkdir -p $(CHECK_DIR)/idle_power
-	@printf '%s\n' -DFUNCTIONAL -I$(CHECK_BENCH_INCLUDE) $(NETLIST_MODELS) $(CHECK_NETLIST) $(CHECK_BENCH_FILES) scripts/power_dump.sv \
+	@printf '%s\n' -DFUNCTIONAL -Itb $(NETLIST_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) scripts/power_dump.sv \
 	  > $(CHECK_DIR)/idle_power/files.f
 	@$(RUN_CHECK) idle_power $(CHECK_DIR)/idle_power.log env $(CHECK_ENV) \
-	  CHECK_SDC=constraints/func.sdc CHECK_LIBS="$(POWER_LIBS)" CHECK_WORK=$(CHECK_DIR)/idle_power \
+	  CHECK_SDC=constraints/func.sdc CHECK_LIBS="$(TYPICAL_LIBS)" CHECK_WORK=$(CHECK_DIR)/idle_power \
 	  python3 scripts/idle_power.py --work $(CHECK_DIR)/idle_power --corner typical --limit-pct 15 \
 	  --power "$(LAYPNR) scripts/power.tcl" $(if $(POWER_SIGNOFF),$(POWER_SIGNOFF_ARGS)) \
 	  --run idle idle_from_ns idle_to_ns "$(POWER_SIM) +test=idle" \
@@ -121,25 +100,9 @@ check-topmetal2:
 
 # PLACED LAYOUT
 # The floorplan, macro, supply, pin and scan checks of the placed database,
-# with each of their faults caught. An ECO has no placed database of its own,
-# so its routed one is checked, with the chains stitched.
+# with each of their faults caught.
 check-placed-layout:
-	@$(RUN_CHECK) placed $(CHECK_DIR)/placed.log scripts/placed_check.sh $(MAKE) --no-print-directory $(CHECK_PLACED_TARGET)
-
-check-routed-layout:
-	$(PNR_ENV) CHECK_STAGE=routed CHECK_INPUT=$(CHECK_LAYOUT).odb $(LAYPNR) scripts/check_placed.tcl
-	@mkdir -p $(CHECK_DIR)/faults
-	@$(PNR_ENV) CHECK_INPUT=$(CHECK_LAYOUT).odb FAULT_DEF=$(CHECK_DIR)/faults/scan_chains_routed.def \
-	  $(LAYPNR) tests/faults/routed/scan_chains.tcl > $(CHECK_DIR)/faults/scan_chains_routed.make.log 2>&1 \
-	  || { cat $(CHECK_DIR)/faults/scan_chains_routed.make.log; exit 1; }
-	@$(PNR_ENV) CHECK_STAGE=routed CHECK_INPUT=$(CHECK_DIR)/faults/scan_chains_routed.def $(LAYPNR) scripts/check_placed.tcl \
-	  > $(CHECK_DIR)/faults/scan_chains_routed.log 2>&1; \
-	failed=$$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(CHECK_DIR)/faults/scan_chains_routed.log | sort -u | tr '\n' ' '); \
-	if [ "$$failed" = "scan_chains " ]; then \
-	  echo "fault scan_chains caught: $$(grep '^FAIL scan_chains' $(CHECK_DIR)/faults/scan_chains_routed.log)"; \
-	else \
-	  echo "fault scan_chains: failed checks [$$failed], wanted [scan_chains]"; exit 1; \
-	fi
+	@$(RUN_CHECK) placed $(CHECK_DIR)/placed.log scripts/placed_check.sh $(MAKE) --no-print-directory check-placed
 
 checks:
 	@$(MAKE) -k $(CHECK_TARGETS)
@@ -196,18 +159,8 @@ define signoff_level
 	  --pending signoff/pending --summary $(4)/summary.txt
 endef
 
-# Release 1.0 is judged first, because the ECO starts from its routed
-# database and its sign-off extraction. Each level prints its own verdict,
-# and the target fails if either is not signed off.
 signoff:
-	@$(MAKE) -k signoff-1.0 signoff-eco1
-
-signoff-1.0:
 	$(call signoff_level,$(TOP),$(SIGNOFF_CONFIG),$(FINAL_LAYOUT),$(SIGNOFF_DIR),\
 	  synth $(FINAL_LAYOUT).def $(FINAL_LAYOUT).v $(FINAL_LAYOUT).gds,)
 
-signoff-eco1:
-	$(call signoff_level,$(TOP)-eco1,$(ECO_SIGNOFF_CONFIG),$(ECO_LAYOUT),$(ECO_SIGNOFF_DIR),\
-	  eco-synth $(ECO_LAYOUT).def $(ECO_LAYOUT).v $(ECO_LAYOUT).gds,$(ECO_CHECK_SETTINGS))
-
-.PHONY: checks checks-faults signoff signoff-1.0 signoff-eco1 check-routed-layout $(CHECK_TARGETS)
+.PHONY: checks checks-faults signoff $(CHECK_TARGETS)

@@ -1,19 +1,31 @@
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# LIBERTY
+# Every stage times with the libraries that the sign-off reads: the flow
+# platform's standard cells and the kit's macros. The platform's copy of the
+# accumulator macro's view differs from the kit's only in how one
+# capacitance limit is written.
+# sign_off_libs,STANDARD CELL CORNER,MACRO CORNER
+sign_off_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(2).lib \
+  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(2).lib
+SLOW_LIBS := $(call sign_off_libs,slow_1p08V_125C,slow_1p08V_125C)
+TYPICAL_LIBS := $(call sign_off_libs,typ_1p20V_25C,typ_1p20V_25C)
+FAST_LIBS := $(call sign_off_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 
 # SYNTHESIS
 # The run writes into a folder of its own. The netlist is copied out only when
 # its content differs, so stages after it see a new date only with new content.
 SYNTH_DIR := $(BUILD)/synth
 STAMP_FILES_synth = design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl
-STAMP_TEXT_synth = $(shell gatesyn --version)
+STAMP_TEXT_synth = $(shell gatesyn --version) $(SLOW_LIBS)
 
 $(SYNTH_DIR)/done: $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)/run
 	mkdir -p $(SYNTH_DIR)/run
-	EDA_NO_STAMP=1 gatesyn tools/synth.tcl $(SYNTH_DIR)/run constraints/func.sdc $(RTL_FILES) \
+	EDA_NO_STAMP=1 SYNTH_LIBS="$(SLOW_LIBS)" gatesyn tools/synth.tcl $(SYNTH_DIR)/run constraints/func.sdc $(RTL_FILES) \
 	  > $(SYNTH_DIR)/run/synth.log 2>&1 || { grep -E '^(ERROR|Warning)' $(SYNTH_DIR)/run/synth.log; exit 1; }
 	grep -E '^(Warning|Note: \[FLOW-040\])' $(SYNTH_DIR)/run/synth.log || true
 	cat $(SYNTH_DIR)/run/unit_counts.txt

@@ -2,21 +2,17 @@
 # Each view is written by a laypnr session of its own from a routed database.
 #
 # RELEASES
-# Release 1.1 is a functional ECO on the routed database of 1.0, and make handoff builds its views.
-# HANDOFF_LAYOUT_DIR holds its final.odb, .def, .v and .gds, and HANDOFF_SIGNOFF is a whole sign-off
-# run of that same layout. make handoff-1.0 builds the 1.0 views as they were released.
-HANDOFF_RELEASE ?= 1.1
-HANDOFF_LAYOUT_DIR ?= $(BUILD)/eco1/pnr
-HANDOFF_SIGNOFF ?= $(BUILD)/eco1/signoff/full
-HANDOFF_DIR ?= $(BUILD)/eco1/handoff
+# HANDOFF_LAYOUT_DIR holds the final.odb, .def, .v and .gds of the release, and HANDOFF_SIGNOFF is a
+# whole sign-off run of that same layout.
+HANDOFF_RELEASE ?= 1.2
+HANDOFF_LAYOUT_DIR ?= $(PNR_DIR)
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
+HANDOFF_DIR ?= $(BUILD)/handoff
 
-# The pins and outline are frozen at 1.0, so a later LEF must equal the 1.0 one but for the line
-# that names its release.
-HANDOFF_FROZEN_LEF ?= $(BUILD)/handoff/$(TOP).lef
+# Pins and outline have stayed as released in 1.0, so the LEF must equal that of release 1.1, rebuilt
+# from its release commit, but for the line that names the release.
+HANDOFF_FROZEN_LEF ?= $(RELEASE_1_1_LEF)
 HANDOFF_REVISION := $(if $(HANDOFF_RELEASE),$(TOP) release $(HANDOFF_RELEASE))
-
-RELEASE_1_0 := HANDOFF_RELEASE= HANDOFF_LAYOUT_DIR=$(PNR_DIR) HANDOFF_SIGNOFF=$(BUILD)/signoff/full \
-  HANDOFF_DIR=$(BUILD)/handoff HANDOFF_FROZEN_LEF=
 
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_CORNERS := slow typical fast
@@ -105,9 +101,6 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc $(HANDOFF_DIR)/$(TOP)_slow.spef $
 handoff: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 	@$(MAKE) handoff-checks
-
-handoff-1.0:
-	@$(MAKE) handoff $(RELEASE_1_0)
 
 # CHECKS OF THE VIEWS
 # Each check reads the views as the SoC team gets them, and writes its figures and one PASS or
@@ -226,4 +219,4 @@ endif
 	$(call expect_session_stop,liberty_two_corners,shift_fast,$(HANDOFF_LIBS_fast) $(HANDOFF_LIBS_slow),one corner loaded)
 	@test ! -s $(HANDOFF_FAULT_DIR)/missed
 
-.PHONY: handoff handoff-1.0 handoff-checks handoff-faults $(HANDOFF_CHECKS) check-handoff-lef-frozen
+.PHONY: handoff handoff-checks handoff-faults $(HANDOFF_CHECKS) check-handoff-lef-frozen

@@ -8,8 +8,6 @@ PNR_SCRIPTS := flow/setup.tcl tools/pnr.mk
 
 # Sign-off reads the flow platform's technology and cell LEFs, whose via rules
 # and TopMetal1 pitch differ from the kit's own, so the layout is built on them.
-FLOW_HOME ?= /opt/orfs/flow
-PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 LAYPNR := laypnr -threads 4 -no_splash -exit
 LAYPNR_VERSION := $(shell laypnr --version)
@@ -47,7 +45,7 @@ endef
 
 # STAGES
 STAMP_FILES_floorplan = $(SYNTH_NETLIST) $(PNR_SDC) flow/floorplan.tcl $(PNR_SCRIPTS)
-STAMP_TEXT_floorplan = $(LAYPNR_VERSION)
+STAMP_TEXT_floorplan = $(LAYPNR_VERSION) $(SLOW_LIBS)
 $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST)
 $(PNR_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha
 	@rm -f $(PNR_LOGS)/runtime.txt
@@ -123,9 +121,6 @@ layout-picture: $(PLACED_DEF)
 # These stages run outside CI. From the clock tree on, each session times the
 # slow and the fast corner together; the macros' fast view is characterized at
 # -55 C.
-FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
-  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Skew that the tree builder may spend on timing, and how far the macros'
@@ -173,7 +168,7 @@ $(PNR_DIR)/stitch.odb: $(STAMPS)/stitch.sha
 	$(call run_route_stage,flow/scan_stitch.tcl,scan_stitch)
 
 STAMP_FILES_cts = $(PNR_DIR)/stitch.odb flow/cts.tcl $(ROUTE_SCRIPTS)
-STAMP_TEXT_cts = $(CTS_MAX_SKEW) $(MACRO_CLOCK_LEAD)
+STAMP_TEXT_cts = $(CTS_MAX_SKEW) $(MACRO_CLOCK_LEAD) $(FAST_LIBS)
 $(STAMPS)/cts.sha: $(PNR_DIR)/stitch.odb
 $(PNR_DIR)/cts.odb: $(STAMPS)/cts.sha
 	$(call run_route_stage,flow/cts.tcl,cts)
@@ -225,8 +220,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
 	  -rd layouts="$(GDS_LAYOUTS)" > $(PNR_LOGS)/gds.log 2>&1 || { tail -20 $(PNR_LOGS)/gds.log; exit 1; }
 	@tail -1 $(PNR_LOGS)/gds.log
 
-# The README shows the current release, the 1.1 ECO layout.
-PICTURE_LAYOUT ?= $(ECO_LAYOUT)
+PICTURE_LAYOUT ?= $(PNR_DIR)/final
 
 final-picture: $(PICTURE_LAYOUT).def
 	@mkdir -p $(PNR_LOGS)

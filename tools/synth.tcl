@@ -5,12 +5,13 @@ set rtl_files [lrange $argv 2 end]
 set_thread_count 4
 
 # LIBRARIES
-# The first library sets the time unit, so the standard cells come before the
-# macros.
+# The slow corner's libraries as the sign-off reads them, standard cells
+# first, because the first library sets the time unit.
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
