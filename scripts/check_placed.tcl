@@ -112,18 +112,13 @@ foreach blockage [$block getBlockages] {
     lappend blockages [box_of [$blockage getBBox]]
   }
 }
-# A routed layout is checked too, for an ECO that has no placed database. Its
-# filler is left out of the utilization, and its chains must be stitched.
-set routed [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "routed"}]
 set cell_boxes {}
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "BLOCK"} {
     lappend cell_boxes [box_of [$inst getBBox]] [$inst getName]
-    if {!($routed && [$master isFiller])} {
-      set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    }
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
 foreach inst $macros {
@@ -337,11 +332,7 @@ foreach inst [$block getInsts] {
 }
 verdict scan_flops [expr {[llength $plain] == 0 && $flops > 0}] "$flops flops, [llength $plain] without scan [lrange $plain 0 2]"
 verdict scan_enable [expr {[llength $wrong_enable] == 0}] "[llength $wrong_enable] flops off scan_en [lrange $wrong_enable 0 2]"
-if {$routed} {
-  verdict scan_chains [expr {$stitched == $flops}] "$stitched of $flops flops stitched into the chains"
-} else {
-  verdict scan_chains [expr {$stitched == 0}] "$stitched flops stitched, chains come after global placement"
-}
+verdict scan_chains [expr {$stitched == 0}] "$stitched flops stitched, chains come after global placement"
 
 # ROUTING LAYERS
 # Signals stay at or below TopMetal1 and nothing is drawn on TopMetal2, which carries the parent's grid.

@@ -13,6 +13,26 @@ synth = "build/synth/spa.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# RECOVERY TARGETS
+# Release 1.2 holds the function and pins of 1.1 with less area and power.
+# The own power check bounds the standard-cell and clock network power; the
+# sign-off's power figure is recorded beside these.
+[[goal]]
+figure = "cell_area_um2"
+max = 740000
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.376
+
+[[goal]]
+figure = "cells_added_after_synthesis"
+value = "placed_cells - synth_cells"
+max = 4700
+
+[[goal]]
+figure = "power_mw"
+
 # MODES
 [[mode]]
 name = "func"
