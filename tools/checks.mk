@@ -77,6 +77,11 @@ POWER_SIGNOFF ?= $(if $(filter $(SIGNOFF_DIR)/checks,$(CHECK_DIR)),$(SIGNOFF_DIR
 POWER_SIGNOFF_ARGS = --spef $(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
   --signoff-report $(POWER_SIGNOFF)/report.json --layout-def $(CHECK_DEF)
 
+# Release 1.2 bounds the full-load power of the standard cells and of the
+# clock network at 90 % and 80 % of release 1.1's.
+POWER_MAX_CELLS_MW := 36.3
+POWER_MAX_CLOCK_MW := 12.6
+
 check-idle-power:
 	@mkdir -p $(CHECK_DIR)/idle_power
 	@printf '%s\n' -DFUNCTIONAL -Itb $(NETLIST_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) scripts/power_dump.sv \
@@ -84,6 +89,7 @@ check-idle-power:
 	@$(RUN_CHECK) idle_power $(CHECK_DIR)/idle_power.log env $(CHECK_ENV) \
 	  CHECK_SDC=constraints/func.sdc CHECK_LIBS="$(TYPICAL_LIBS)" CHECK_WORK=$(CHECK_DIR)/idle_power \
 	  python3 scripts/idle_power.py --work $(CHECK_DIR)/idle_power --corner typical --limit-pct 15 \
+	  --max-cells-mw $(POWER_MAX_CELLS_MW) --max-clock-mw $(POWER_MAX_CLOCK_MW) \
 	  --power "$(LAYPNR) scripts/power.tcl" $(if $(POWER_SIGNOFF),$(POWER_SIGNOFF_ARGS)) \
 	  --run idle idle_from_ns idle_to_ns "$(POWER_SIM) +test=idle" \
 	  --run full load_from_ns load_to_ns "$(POWER_SIM) +test=workload"
@@ -107,19 +113,42 @@ check-placed-layout:
 checks:
 	@$(MAKE) -k $(CHECK_TARGETS)
 
+# BREAKDOWN
+# The cells that each stage added, by the limit that called for them, and the clock network power on
+# the workload at typical by tree level, gate, cell and net. BREAKDOWN_SPEF names an extraction to
+# read in, and BREAKDOWN_CHECK_LOG an own power check to compare with.
+BREAKDOWN_DIR ?= $(BUILD)/breakdown
+BREAKDOWN_SPEF ?=
+BREAKDOWN_CHECK_LOG ?=
+
+breakdown: $(PNR_DIR)/final.odb
+	@mkdir -p $(BREAKDOWN_DIR)
+	LAYPNR="$(LAYPNR)" ADDED_SYNTH=$(SYNTH_NETLIST) ADDED_LAYOUT=$(PNR_DIR) ADDED_WORK=$(BREAKDOWN_DIR)/added_cells \
+	  ADDED_OUT=$(BREAKDOWN_DIR)/added_cells.txt python3 tools/added_cells.py
+	@printf '%s\n' -DFUNCTIONAL -Itb $(NETLIST_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) scripts/power_dump.sv \
+	  > $(BREAKDOWN_DIR)/files.f
+	$(call NETLIST_SIM,$(BREAKDOWN_DIR)/files.f,spa_tb) --top power_dump +period_ns=$(SIM_PERIOD) +test=workload \
+	  +dump=$(BREAKDOWN_DIR)/workload.vcd > $(BREAKDOWN_DIR)/workload.sim.log 2>&1
+	env $(CHECK_ENV) CHECK_SDC=constraints/func.sdc CLOCK_COMMAND="$(LAYPNR)" \
+	  CLOCK_VCD=$(BREAKDOWN_DIR)/workload.vcd CLOCK_SIM_LOG=$(BREAKDOWN_DIR)/workload.sim.log \
+	  CLOCK_SPEF=$(BREAKDOWN_SPEF) CLOCK_CHECK_LOG=$(BREAKDOWN_CHECK_LOG) \
+	  CLOCK_TYPICAL_LIBS="$(TYPICAL_LIBS)" CLOCK_SLOW_LIBS="$(SLOW_LIBS)" \
+	  CLOCK_WORK=$(BREAKDOWN_DIR)/clock_power CLOCK_OUT=$(BREAKDOWN_DIR)/clock_power.txt python3 scripts/clock_power.py
+	@rm -f $(BREAKDOWN_DIR)/workload.vcd
+
 # FAULTS
 # Each check must fail on its bad input in tests/faults with a figure, not
 # because it could not run. Every fault is tried, and the target fails at the
 # end if one was missed.
 FAULT_DIR := $(CHECK_DIR)/faults
 
-# expect_failure,KEY,TARGET AND SETTINGS
+# expect_failure,KEY,TARGET AND SETTINGS[,FAULT NAME]
 define expect_failure
-	@$(MAKE) $(2) CHECK_DIR=$(FAULT_DIR)/$(1) > $(FAULT_DIR)/$(1).make.log 2>&1; \
-	verdict=$$(grep -E '^(PASS|FAIL) $(1):' $(FAULT_DIR)/$(1)/$(1).log | tail -1); \
+	@$(MAKE) $(2) CHECK_DIR=$(FAULT_DIR)/$(or $(3),$(1)) > $(FAULT_DIR)/$(or $(3),$(1)).make.log 2>&1; \
+	verdict=$$(grep -E '^(PASS|FAIL) $(1):' $(FAULT_DIR)/$(or $(3),$(1))/$(1).log | tail -1); \
 	case "$$verdict" in \
-	  "FAIL $(1): cannot run"*|PASS*|"") echo "fault $(1) missed: $${verdict:-no verdict}" | tee -a $(FAULT_DIR)/missed;; \
-	  *) echo "fault $(1) caught: $$verdict";; \
+	  "FAIL $(1): cannot run"*|PASS*|"") echo "fault $(or $(3),$(1)) missed: $${verdict:-no verdict}" | tee -a $(FAULT_DIR)/missed;; \
+	  *) echo "fault $(or $(3),$(1)) caught: $$verdict";; \
 	esac
 endef
 
@@ -133,6 +162,8 @@ checks-faults:
 	$(call expect_failure,clock_tree,check-clock-tree CHECK_CLOCK_SDC=tests/faults/clock_tree.sdc)
 	@python3 tests/faults/idle_power.py $(CHECK_NETLIST) $(FAULT_DIR)/idle_power.v
 	$(call expect_failure,idle_power,check-idle-power CHECK_NETLIST=$(FAULT_DIR)/idle_power.v)
+	@python3 tests/faults/clock_power.py $(CHECK_DEF) $(FAULT_DIR)/clock_power.def
+	$(call expect_failure,idle_power,check-idle-power CHECK_DEF=$(FAULT_DIR)/clock_power.def,clock_power)
 	@python3 tests/faults/utilization.py $(CHECK_DEF) $(FAULT_DIR)/utilization.def
 	$(call expect_failure,utilization,check-utilization CHECK_DEF=$(FAULT_DIR)/utilization.def)
 	@python3 tests/faults/topmetal2.py $(FAULT_DIR)/topmetal2.gds
@@ -163,4 +194,4 @@ signoff:
 	$(call signoff_level,$(TOP),$(SIGNOFF_CONFIG),$(FINAL_LAYOUT),$(SIGNOFF_DIR),\
 	  synth $(FINAL_LAYOUT).def $(FINAL_LAYOUT).v $(FINAL_LAYOUT).gds,)
 
-.PHONY: checks checks-faults signoff $(CHECK_TARGETS)
+.PHONY: checks checks-faults signoff breakdown $(CHECK_TARGETS)

@@ -131,7 +131,7 @@ check-handoff-sdc:
 	  --netlist $(HANDOFF_DIR)/$(TOP).v --top $(TOP) --signoff-report $(HANDOFF_SIGNOFF)/report.json \
 	  --command "$(HANDOFF_TIMING)" --work $(HANDOFF_CHECK_DIR)/handoff_sdc
 
-check-handoff-lef-frozen:
+check-handoff-lef-frozen: $(HANDOFF_FROZEN_LEF)
 	@$(RUN_CHECK) handoff_lef_frozen $(HANDOFF_CHECK_DIR)/handoff_lef_frozen.log python3 scripts/compare_lef.py \
 	  --reference $(HANDOFF_FROZEN_LEF) --lef $(HANDOFF_LEF) --drop '^# $(TOP) release '
 
