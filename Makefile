@@ -10,6 +10,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 PLACED_DEF := $(BUILD)/pnr/place.def
 PLACED_NETLIST := $(BUILD)/pnr/place.v
+RELEASE_DIR ?= $(BUILD)/releases
+RELEASE_1_1_LEF := $(RELEASE_DIR)/1.1/build/eco1/handoff/$(TOP).lef
 
 .DEFAULT_GOAL := all
 
@@ -65,10 +67,29 @@ release:
 	$(MAKE) signoff SIGNOFF_ARGS="--release"
 	$(MAKE) handoff
 
+# EARLIER RELEASES
+# Releases 1.0 and 1.1 are rebuilt from their own commits, each in a folder
+# of its own, and their routed DEFs must keep the released SHA-256. The 1.1
+# ECO reads the sign-off's extraction of the 1.0 layout, which the
+# parasitics check alone writes.
+release-1.0:
+	scripts/build_release.sh af3ceb8dd647badfcb06c2b1e97f35559a0498f3 $(RELEASE_DIR)/1.0 build/pnr/final.def \
+	  9089355c3971cb43888f1b7c759c1f7fe132d7bf18150ded5e6df3e839cc3601 \
+	  route gds
+
+release-1.1:
+	scripts/build_release.sh 05a3fdebbd7eb35d637dfcd3040c24e730f49316 $(RELEASE_DIR)/1.1 build/eco1/pnr/final.def \
+	  a3e87e094bff1921c374492089988422d2144edc7a3515b167f5a2c484c9631c \
+	  route "signoff run -j 4 signoff/spa.toml --only parasitics --out build/signoff/full" \
+	  eco-layout build/eco1/handoff/$(TOP).lef
+
+$(RELEASE_1_1_LEF):
+	$(MAKE) release-1.1
+
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: all synth place equivalence early bench model signoff release ci clean FORCE
+.PHONY: all synth place equivalence early bench model signoff release ci clean release-1.0 release-1.1 FORCE
 
 # UNIT TEST
 # The window keeps frames from the sample port away from the butterfly's

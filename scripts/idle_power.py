@@ -150,6 +150,8 @@ def main():
     parser.add_argument("--layout-def", default="")
     parser.add_argument("--corner", default="typical")
     parser.add_argument("--limit-pct", type=float, default=15.0)
+    parser.add_argument("--max-cells-mw", type=float, default=None)
+    parser.add_argument("--max-clock-mw", type=float, default=None)
     parser.add_argument("--timeout", type=int, default=1800)
     options = parser.parse_args()
 
@@ -206,6 +208,14 @@ def main():
     summary = (f"idle {milliwatts(powers['idle']['cells'])} mW is {ratio:.2f} % of full load {milliwatts(full)} mW"
                f" in standard cells at the {options.corner} corner (at most {options.limit_pct:g} %)")
     passed = ratio <= options.limit_pct
+
+    # FULL-LOAD LIMITS
+    clock = powers["full"]["clock"]
+    for label, value, limit in (("standard cells", full, options.max_cells_mw),
+                                ("clock network", clock, options.max_clock_mw)):
+        if limit is not None:
+            summary += f", {label} {milliwatts(value)} mW at full load (at most {limit:g} mW)"
+            passed = passed and 1e3 * value <= limit
     print(f"{'PASS' if passed else 'FAIL'} idle_power: {summary}")
     sys.exit(0 if passed else 1)
 

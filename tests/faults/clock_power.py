@@ -1,0 +1,16 @@
+import re
+import sys
+
+# CLOCK TREE OF WIDE BUFFERS
+# Every buffer and inverter of the clock trees takes the largest size of its
+# kind, as the trees of release 1.1 mostly had, so the clock network draws far
+# more at full load while the function stays the same.
+source, target = sys.argv[1:3]
+text = open(source).read()
+start = text.index("\nCOMPONENTS ")
+end = text.index("\nEND COMPONENTS", start)
+section, count = re.subn(r"^(- clkbuf\S* )sg13g2_(buf|inv)_\d+ ", r"\1sg13g2_\2_16 ", text[start:end], flags=re.MULTILINE)
+if count < 100:
+    sys.exit(f"only {count} clock tree cells in {source}")
+open(target, "w").write(text[:start] + section + text[end:])
+print(f"{count} clock tree cells widened")
