@@ -28,6 +28,28 @@ set_cts_config -sink_clustering_size 8
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW)
 set_propagated_clock [all_clocks]
 
+# LEAF SIZES
+# The tree builder sizes the leaf buffers for a slew well under the sign-off's limit. A leaf buffer
+# of size 4 that drives register clock pins alone takes size 2, which halves its internal power and
+# leaves the slew at the registers within the limit.
+set downsized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_4"} {
+    continue
+  }
+  set registers_only 1
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      set registers_only 0
+    }
+  }
+  if {$registers_only} {
+    replace_cell $inst sg13g2_buf_2
+    incr downsized
+  }
+}
+puts "leaf buffers downsized: $downsized"
+
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
@@ -113,6 +135,24 @@ set aclk_pin [lindex [[lindex [[$block findBTerm aclk] getBPins] 0] getBoxes] 0]
 set aclk_location [list [expr {[microns [$core xMax]] - 8.0}] \
   [microns [expr {([$aclk_pin yMin] + [$aclk_pin yMax]) / 2}]]]
 set aclk_net [[$block findBTerm aclk] getNet]
+
+# Over the fanout limit, the loads of the aclk port are first shared between two buffers of one size,
+# so that both halves keep the same delay.
+set loads {}
+foreach iterm [$aclk_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+if {[llength $loads] > 8} {
+  set half [expr {[llength $loads] / 2}]
+  foreach part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    insert_buffer -load_pins [get_pins $part] -buffer_cell sg13g2_buf_4 -location $aclk_location \
+      -buffer_name aclk_split -net_name aclk_split
+  }
+  estimate_parasitics -placement
+  puts "aclk split: [llength $loads] loads under two buffers"
+}
 for {set step 0} {$step < 30} {incr step} {
   set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
   if {$gap < 0.05} {

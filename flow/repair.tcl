@@ -19,6 +19,10 @@ repair_design -slew_margin $::env(LIMIT_MARGIN) -cap_margin $::env(LIMIT_MARGIN)
 # leaves room for the wires to come.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# POWER RECOVERY
+# Slack beyond both margins goes back into smaller cells.
+repair_timing -recover_power 100 -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 
