@@ -86,10 +86,16 @@ release-1.1:
 $(RELEASE_1_1_LEF):
 	$(MAKE) release-1.1
 
+# PINS
+# The floorplan places every pin from a table written from the routed DEF of
+# release 1.1.
+pins: $(RELEASE_1_1_LEF)
+	python3 scripts/pin_table.py $(RELEASE_DIR)/1.1/build/eco1/pnr/final.def flow/pins.tcl
+
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: all synth place equivalence early bench model signoff release ci clean release-1.0 release-1.1 FORCE
+.PHONY: all synth place equivalence early bench model signoff release ci clean release-1.0 release-1.1 pins FORCE
 
 # UNIT TEST
 # The window keeps frames from the sample port away from the butterfly's

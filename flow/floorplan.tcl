@@ -152,24 +152,11 @@ foreach {west east} $wm_macros {
 }
 
 # PINS
-# Sample port west, result stream and register file east, BIST and scan south between the two
-# southern accumulator banks. Side pins stay between the accumulator rows.
-proc ports_matching {patterns} {
-  set names {}
-  foreach port [get_ports $patterns] {
-    lappend names [get_name $port]
-  }
-  return $names
-}
-
-set side_low [expr {$core_ly + $acc_height + 10}]
-set side_high [expr {$north_acc_y - 10}]
-set south_low [expr {$core_lx + $acc_width + 10}]
-set south_high [expr {$east_acc_x - 10}]
-set_io_pin_constraint -pin_names [ports_matching {smp_* clk rst_n}] -region left:$side_low-$side_high
-set_io_pin_constraint -pin_names [ports_matching {res_* axi_* aclk aresetn}] -region right:$side_low-$side_high
-set_io_pin_constraint -pin_names [ports_matching {bist_* scan_* test_mode}] -region bottom:$south_low-$south_high
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 20
+# Every pin stands where release 1.0 placed it, so that a new layout keeps the abstract that the SoC
+# holds. Sample port west, result stream and register file east, BIST and scan south between the two
+# southern accumulator banks, side pins between the accumulator rows. flow/pins.tcl is written from
+# the routed DEF of release 1.1 (make pins).
+source [file join [file dirname [info script]] pins.tcl]
 
 # REPORT
 file mkdir [file join $::env(PNR_DIR) reports]

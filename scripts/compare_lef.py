@@ -42,7 +42,12 @@ def main():
         sys.exit(1)
 
     print(f"{options.key}: {len(lef)} lines of {options.lef} against {len(reference)} of {options.reference}")
-    print(f"{options.key}: dropped from the reference {reference_dropped}, from the LEF {lef_dropped}")
+    changed = [line[:1] for line in difflib.unified_diff(reference_dropped, lef_dropped, n=0, lineterm="")
+               if line[:1] in "+-" and not line.startswith(("+++", "---"))]
+    print(f"{options.key}: dropped {len(reference_dropped)} lines of the reference and {len(lef_dropped)} of the"
+          f" LEF, of which {changed.count('-')} and {changed.count('+')} differ")
+    for line in (reference_dropped + lef_dropped)[:4]:
+        print(f"{options.key}: dropped: {line.strip()}")
 
     # DIFFERING LINES
     differing = [line for line in difflib.unified_diff(reference, lef, options.reference, options.lef, n=0, lineterm="")
@@ -55,11 +60,11 @@ def main():
     if differing:
         removed = sum(line.startswith("-") for line in differing)
         print(f"FAIL lef_frozen: {removed} lines of the reference and {len(differing) - removed} of the LEF differ"
-              f" beyond the release lines")
+              f" beyond the dropped lines")
         print(f"FAIL {options.key}: lef_frozen")
         sys.exit(1)
-    print("PASS lef_frozen: equal line by line beyond the release lines")
-    print(f"PASS {options.key}: the LEF equals the reference but for its release lines")
+    print("PASS lef_frozen: equal line by line beyond the dropped lines")
+    print(f"PASS {options.key}: the LEF equals the reference but for the dropped lines")
 
 
 if __name__ == "__main__":

@@ -33,6 +33,14 @@ max = 4700
 [[goal]]
 figure = "power_mw"
 
+# FREEZE
+# Release 1.2 is a new layout in the outline and with the pins of 1.1, whose
+# routed layout make release-1.1 rebuilds from its release commit.
+[frozen]
+start = "build/releases/1.1/build/eco1/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 replaces 1.1 at the SoC without a change there"
+
 # MODES
 [[mode]]
 name = "func"
