@@ -190,8 +190,10 @@ define signoff_level
 	  --pending signoff/pending --summary $(4)/summary.txt
 endef
 
+# The layout of release 1.1, against which the freeze is judged, is rebuilt
+# from its release commit first.
 signoff:
 	$(call signoff_level,$(TOP),$(SIGNOFF_CONFIG),$(FINAL_LAYOUT),$(SIGNOFF_DIR),\
-	  synth $(FINAL_LAYOUT).def $(FINAL_LAYOUT).v $(FINAL_LAYOUT).gds,)
+	  $(RELEASE_1_1_LEF) synth $(FINAL_LAYOUT).def $(FINAL_LAYOUT).v $(FINAL_LAYOUT).gds,)
 
 .PHONY: checks checks-faults signoff breakdown $(CHECK_TARGETS)
