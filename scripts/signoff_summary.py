@@ -29,7 +29,7 @@ def signoff_results(report_path, name):
         checks = report["checks"]
         verdict = report["verdict"]
     except (OSError, ValueError, KeyError) as error:
-        return None, [("signoff_run", "FAIL", f"no readable report at {report_path}: {error}")]
+        return None, [("signoff_run", "FAIL", f"no readable report at {report_path}: {error}", [])]
     results = []
     for check, content in checks.items():
         state = {"pass": "pass", "n/a": "n/a"}.get(content.get("status"), "FAIL")
@@ -43,7 +43,8 @@ def signoff_results(report_path, name):
             figure = f"{len(content.get('items', []))} items passed"
         else:
             figure = "; ".join(content.get("notes", [])) or content.get("status", "")
-        results.append((f"{name}:{check}", state, shorten(figure)))
+        results.append((f"{name}:{check}", state, shorten(figure),
+                        [f"{name}:{check}:{item.get('name', '')}" for item in failed]))
     return verdict, results
 
 
@@ -55,10 +56,10 @@ def check_results(folder, keys):
         if log.is_file():
             verdicts = re.findall(rf"^(PASS|FAIL) {key}: (.*)$", log.read_text(), re.MULTILINE)
         if not verdicts:
-            results.append((key, "FAIL", f"did not run, no verdict in {log}"))
+            results.append((key, "FAIL", f"did not run, no verdict in {log}", []))
         else:
             status, figure = verdicts[-1]
-            results.append((key, "pass" if status == "PASS" else "FAIL", shorten(figure)))
+            results.append((key, "pass" if status == "PASS" else "FAIL", shorten(figure), []))
     return results
 
 
@@ -79,7 +80,7 @@ def main():
     build_passed = bool(re.search(r"^BUILD PASS$", build_text, re.MULTILINE))
     errors = [line for line in build_text.splitlines() if "Error" in line or "error:" in line]
     build_figure = "layout built" if build_passed else shorten(errors[-1] if errors else f"no result in {build_log}")
-    results = [("build", "pass" if build_passed else "FAIL", build_figure)]
+    results = [("build", "pass" if build_passed else "FAIL", build_figure, [])]
 
     verdict, signoff = signoff_results(pathlib.Path(options.report), options.name)
     results += signoff
@@ -88,12 +89,14 @@ def main():
     # PENDING
     # Every failure stands as a row with this run's figure. A row that the run
     # did not judge stays, and so does the reason of a row that blames the tool.
+    # A check whose failing items all have rows of their own gets no row for
+    # the whole check, which would let other items fail unseen.
     pending_path = pathlib.Path(options.pending)
     old = read_pending(pending_path)
-    judged = {key for key, _, _ in results}
+    judged = {key for key, _, _, _ in results}
     rows = {key: text for key, text in old.items() if key not in judged}
-    for key, state, figure in results:
-        if state != "FAIL":
+    for key, state, figure, items in results:
+        if state != "FAIL" or (items and all(item in old for item in items)):
             continue
         if old.get(key, "").startswith("tool:"):
             rows[key] = old[key]
@@ -103,12 +106,12 @@ def main():
     pending_path.write_text("".join(f"{key:<{width}}{text}\n" for key, text in sorted(rows.items())))
 
     # SUMMARY
-    failures = [key for key, state, _ in results if state == "FAIL"]
+    failures = [key for key, state, _, _ in results if state == "FAIL"]
     signed = not failures and verdict == "PASS"
     lines = [f"{options.name}: {'SIGNED OFF' if signed else 'NOT SIGNED OFF'}",
              f"sign-off command: SIGNOFF {verdict or 'gave no report'}", ""]
-    width = max(len(key) for key, _, _ in results) + 2
-    for key, state, figure in results:
+    width = max(len(key) for key, _, _, _ in results) + 2
+    for key, state, figure, _ in results:
         lines.append(f"{key:<{width}}{state:<6}{figure}")
     lines += ["", f"{len(failures)} failures, listed in {pending_path}" if failures else "nothing pending"]
     summary = "\n".join(lines) + "\n"
