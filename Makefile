@@ -46,12 +46,11 @@ model:
 all: synth place equivalence early bench
 
 # CI
-# Sign-off of the sources stands alone. The layout steps form a chain, which
-# stops at its first failure.
+# Sign-off of the sources stands alone and runs beside the saturation bench.
+# The layout steps form a chain, which stops at its first failure.
 ci:
 	scripts/timed_steps.sh \
-	  "sign-off of the sources" "$(MAKE) signoff-function" -- \
-	  "saturation bench" "$(MAKE) bench-saturation" -- \
+	  "sign-off of the sources, saturation bench" "$(MAKE) -j 2 signoff-function bench-saturation" -- \
 	  "butterfly unit test" "$(MAKE) unit unit-fault" -- \
 	  "synthesis" "$(MAKE) synth" \
 	  "placement" "$(MAKE) place" \
