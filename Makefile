@@ -61,10 +61,13 @@ ci:
 
 # RELEASE
 # The whole sign-off with the release bars, which leave nothing open, then
-# the hand-off views from its extraction, with their checks.
+# the hand-off views from its extraction, with their checks. The views are
+# built whatever the verdict, and the target fails if either step did.
 release:
-	$(MAKE) signoff SIGNOFF_ARGS="--release"
-	$(MAKE) handoff
+	@status=0; \
+	$(MAKE) signoff SIGNOFF_ARGS="--release" || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
 
 # EARLIER RELEASES
 # Releases 1.0 and 1.1 are rebuilt from their own commits, each in a folder
