@@ -40,6 +40,8 @@ GROUPS = [
     (r"clkbuf_.*", "clkbuf", "clock tree"),
     (r"clkload\d+", "clkload", "clock tree"),
     (r"aclk_delay\d*", "aclk_delay", "clock tree, aclk held to the clk arrival"),
+    (r"aclk_split\d*", "aclk_split", "clock tree, aclk's loads within the fanout limit"),
+    (r"ANTENNA_.*", "antenna", "antennas"),
     (r"input\d+", "input", "ports"),
     (r"output\d+", "output", "ports"),
     (r"eco\d+_fanout\d+", "eco fanout", "fanout"),
