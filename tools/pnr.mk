@@ -32,7 +32,8 @@ PNR_ENV := PNR_DIR=$(PNR_DIR) \
   SLOW_LIBS="$(SLOW_LIBS)" \
   RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
   PLACE_DENSITY=$(PLACE_DENSITY) \
-  DONT_USE_CELLS="$(DONT_USE_CELLS)"
+  DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  FLOORPLAN_HOOK=tools/floorplan_hook.tcl
 
 # run_stage,SCRIPT,LOG
 define run_stage
@@ -44,7 +45,7 @@ define run_stage
 endef
 
 # STAGES
-STAMP_FILES_floorplan = $(SYNTH_NETLIST) $(PNR_SDC) flow/floorplan.tcl $(PNR_SCRIPTS)
+STAMP_FILES_floorplan = $(SYNTH_NETLIST) $(PNR_SDC) flow/floorplan.tcl flow/pins.tcl tools/floorplan_hook.tcl $(PNR_SCRIPTS)
 STAMP_TEXT_floorplan = $(LAYPNR_VERSION) $(SLOW_LIBS)
 $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST)
 $(PNR_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha
