@@ -6,9 +6,9 @@ read_verilog $::env(PNR_NETLIST)
 link_design spa
 read_sdc $::env(PNR_SDC)
 
-# Placement draws the registers of one clock leaf together, and wires keep off the leaf strips. The
-# sign-off has no crosstalk check, so the repairs buffer no net against its neighbours.
-set_signoff_parts -noise_cures 0 -clock_power 1
+# Settings of the layout tool's own for placement and repair, which the database keeps for the later
+# stages, come from a hook.
+source $::env(FLOORPLAN_HOOK)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
