@@ -9,7 +9,7 @@ source, target = sys.argv[1:3]
 text = open(source).read()
 start = text.index("\nCOMPONENTS ")
 end = text.index("\nEND COMPONENTS", start)
-section, count = re.subn(r"^(- clkbuf\S* )sg13g2_(buf|inv)_\d+ ", r"\1sg13g2_\2_16 ", text[start:end], flags=re.MULTILINE)
+section, count = re.subn(r"^(\s*- clkbuf\S* )sg13g2_(buf|inv)_\d+ ", r"\1sg13g2_\2_16 ", text[start:end], flags=re.MULTILINE)
 if count < 100:
     sys.exit(f"only {count} clock tree cells in {source}")
 open(target, "w").write(text[:start] + section + text[end:])
