@@ -163,7 +163,7 @@ checks-faults:
 	@python3 tests/faults/idle_power.py $(CHECK_NETLIST) $(FAULT_DIR)/idle_power.v
 	$(call expect_failure,idle_power,check-idle-power CHECK_NETLIST=$(FAULT_DIR)/idle_power.v)
 	@python3 tests/faults/clock_power.py $(CHECK_DEF) $(FAULT_DIR)/clock_power.def
-	$(call expect_failure,idle_power,check-idle-power CHECK_DEF=$(FAULT_DIR)/clock_power.def,clock_power)
+	$(call expect_failure,idle_power,check-idle-power CHECK_DEF=$(FAULT_DIR)/clock_power.def CHECK_ROUTED=0,clock_power)
 	@python3 tests/faults/utilization.py $(CHECK_DEF) $(FAULT_DIR)/utilization.def
 	$(call expect_failure,utilization,check-utilization CHECK_DEF=$(FAULT_DIR)/utilization.def)
 	@python3 tests/faults/topmetal2.py $(FAULT_DIR)/topmetal2.gds
