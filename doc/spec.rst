@@ -531,6 +531,15 @@ core.
      - 118.78
      - ACC2 and ACC3, MX, pins facing north
 
+From release 1.2 each macro has a placement region in front of its pin
+edge, 15 um from the macro (the pin keep-out) and as wide as the macro. It
+holds the registers that capture the macro's read data, the registers that
+drive its write data and address, and for an accumulator bank the 64 sum
+registers of its read-add-write loop. The regions are 30 um deep at the
+working banks and 40 um at the accumulator banks, and other cells may be
+placed in them too. Placement pulls the logic between these registers
+after them, so the accumulator loop stays in its band.
+
 The working rows face each other across the centre band, so the loop's 256
 data bits each way stay inside it. Their data pins span each macro's 703 um,
 so the farthest loop nets are about 1.1 mm long, and the framer's writes to
@@ -559,16 +568,32 @@ round the row ends.
      - 226
      - Metal2, Metal4
 
+The pins stand where the floorplan of release 1.0 placed them. From release
+1.2 the floorplan places each pin from a table (``flow/pins.tcl``, written
+by ``make pins`` from the routed DEF of release 1.1), so that a new netlist
+does not move them.
+
 Power: Metal1 rails, Metal5 straps that cross the macros' Metal4 supply pins,
 and TopMetal1 straps that carry the block's supply pins. Nothing is drawn on
 TopMetal2. Signals use Metal2 to TopMetal1.
 
 Clock: the root gate sits beside the ``clk`` pin. Insertion must stay at or
-under 2.7 ns at the slow corner. The macros' clock pins are fed from an
-earlier branch of the tree, about 0.4 ns ahead of the registers, because hold
-on DIN and BM is 0.72 to 1.05 ns at the slow corner; the rest is hold
-buffering. ``aclk`` gets a delay chain at its pin that matches the mean
-arrival of ``clk``, so the paths between the clocks see little skew.
+under 2.7 ns at the slow corner, and the slew at the register clock pins at
+or under 150 ps at the typical corner. The tree drives at most eight pins
+from each cell, the Liberty fanout limit. The macros' clock pins are fed
+from an earlier branch of the tree, about 0.4 ns ahead of the registers,
+because hold on DIN and BM is 0.72 to 1.05 ns at the slow corner; the rest
+is hold buffering. ``aclk`` gets a delay chain at its pin that matches the
+mean arrival of ``clk``, so the paths between the clocks see little skew.
+Where the ``aclk`` pin has more than eight loads, two buffers of one size
+share them ahead of the chain.
+
+The tree of release 1.2 is laid out for power. Placement draws the
+registers of a leaf together, and a size-4 leaf buffer that drives register
+clock pins alone is replaced by a size-2 one after the tree is built, which
+halves its internal power. The leaves take about two thirds of the clock
+network's power (63% in release 1.2), and two thirds of theirs is the
+switching of the register clock pins and the leaf wires.
 
 RTL freeze
 ----------
