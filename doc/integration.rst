@@ -10,14 +10,51 @@ controller on its south side. Ports, registers and the outcome of every
 conflict are defined in the interface specification. These notes give what
 the SoC team needs beyond it.
 
-The current release is 1.1 (commit 05a3fde), a functional ECO on the
-routed layout of release 1.0 (commit af3ceb8). Figures that change with the
-layout come from the release run of 1.1 (``runs/release_1_1.rst``), from its
-sign-off reports, the own checks that ran with it and ``make handoff``.
-Release 1.0 is still built from the same checkout, and its figures are those
-of ``runs/release_1_0.rst``. Sections below that quote run signoff_02 give
-figures of the 1.0 layout; the ECO left pins, clock tree and chains as they
-were, and its clock arrivals differ from them by 2 ps at most.
+The current release is 1.2 (commit 3425979), a new layout of the function
+of release 1.1 (commit 05a3fde) in the outline and with the pins of 1.1.
+Figures that change with the layout come from the release run of 1.2
+(``runs/release_1_2.rst``), from its sign-off reports, the own checks that
+ran with it and ``make handoff``. Releases 1.0 and 1.1 are rebuilt from
+their own commits (``make release-1.0``, ``make release-1.1``).
+
+Release 1.2
+-----------
+
+What changes for the SoC:
+
+- The GDS, the netlist, the SPEF files and the timing models of both modes,
+  since every cell is placed and routed anew. The netlist has the registers
+  of 1.1 under the same names, but its other cells and nets are new.
+- The scan chains keep their count, lengths (981, 982, 981, 982, 981, 982,
+  27 and 28 flops), ports and clocks, but are stitched anew by placement, so
+  the order of the flip-flops in each chain differs from 1.1 and test
+  patterns must be generated from the 1.2 netlist.
+- Power and clock figures. At full load on the workload the standard cells
+  take 35.94 mW (40.36 mW in 1.1) and the clock network 11.59 mW (15.74 mW)
+  by the own check, and the sign-off's figure is 50.98 mW (55.53 mW). Clock
+  insertion at slow is 1.574 ns on ``clk`` and 1.553 ns on ``aclk`` (1.735
+  and 1.618 ns). The port registers of ``clk`` lie within 0.289 ns of the
+  mean arrival at slow (0.086 ns in 1.1), inside the 0.5 ns allowed. The
+  Power, Clocks, Port budgets and supply sections give the 1.2 figures.
+- The flow and the sign-off now time with one set of libraries, the flow
+  platform's standard-cell Liberty and the kit's macro views, so the
+  hand-off models and the flow agree.
+- The accumulator's capture registers, which the 1.1 notes below found far
+  from their macros, now stand in a strip at each macro's pins with the sum
+  registers that they feed. The worst setup path (+0.530 ns at slow) runs
+  from one of them through the 64-bit add of the accumulator loop.
+
+What does not change: the function and the registers, ``ID`` (0x5350_4102),
+the pins, their order, layers and shapes, the outline, the supplies and
+straps, the clocks and modes, the port budgets, the reset lengths and the
+test pins. The sign-off's freeze check holds ports, pins, pin order and
+outline to the routed DEF of release 1.1, rebuilt from its release commit,
+and the LEF of 1.2 equals that of 1.1 line by line but for the comment that
+names the release and the pins' antenna figures (``make handoff``, item
+``lef_frozen``). The antenna figures count the gate and diffusion area and
+the wire on each layer behind each pin in the layout, so a new layout
+changes them. A parent that checks antennas across the block's edge must
+read them from the 1.2 LEF.
 
 Release 1.1
 -----------
@@ -71,35 +108,14 @@ reworked.
 Views
 -----
 
-``make handoff-1.0`` writes the views of release 1.0 into ``build/handoff/``.
+``make handoff`` writes the views of release 1.2 into ``build/handoff/``.
 It needs a whole sign-off run of the same layout first (``make signoff``,
 which leaves it in ``build/signoff/full``), because the SPEF files are that
 run's extraction and the port budgets in the written SDC files are resolved
 against its clock arrivals. The build stops if that run judged a different
 DEF than the layout's ``final.def``. A single view is built by naming its
-file, with the settings of its release from the table below.
-
-``make handoff`` writes the views of release 1.1, the functional ECO on the
-1.0 routed database. Three settings choose the layout:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Setting
-     - Release 1.1 (``make handoff``)
-     - Release 1.0 (``make handoff-1.0``)
-   * - ``HANDOFF_LAYOUT_DIR``, with ``final.odb``, ``.def``, ``.v``, ``.gds``
-     - ``build/eco1/pnr``
-     - ``build/pnr``
-   * - ``HANDOFF_SIGNOFF``, a whole sign-off run of that layout
-     - ``build/eco1/signoff/full``
-     - ``build/signoff/full``
-   * - ``HANDOFF_DIR``, where the views go
-     - ``build/eco1/handoff``
-     - ``build/handoff``
-   * - ``HANDOFF_RELEASE``, named in the LEF
-     - ``1.1``
-     - empty
+file. The views of release 1.0 or 1.1 are built the same way inside that
+release's export under ``build/releases``, after its own ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -158,12 +174,11 @@ timing groups of the reset pins differ between them. The shift models are writte
 ``constraints/shift.sdc``, with both clocks at 40 ns and the port budgets of
 the port budget table below.
 
-The LEF of release 1.1 carries the comment ``# spa release 1.1`` as its second
-line, below the writer's own. Release 1.0 carries none. The pins and outline
-are frozen, so the LEF of a later release must equal that of 1.0 in every
-other line. The comparison reads ``build/handoff/spa.lef``, so
-``make handoff-1.0`` runs before ``make handoff``, or ``HANDOFF_FROZEN_LEF``
-names the released file.
+The LEF of release 1.2 carries the comment ``# spa release 1.2`` as its second
+line, below the writer's own, as that of 1.1 carries ``# spa release 1.1``.
+The pins and outline are frozen, so the LEF must equal that of 1.1 in every
+other line but the pins' antenna figures. The comparison reads the 1.1 LEF
+that ``make release-1.1`` builds from the 1.1 release commit.
 
 After the views are written, ``make handoff`` runs ``make handoff-checks``.
 Each check reads the views as the SoC gets them.
@@ -197,33 +212,27 @@ Each check reads the views as the SoC gets them.
      - the same for the shift models at slow and fast, against the
        sign-off's shift-mode clock arrivals and the netlist timed with the
        shift SDC
-   * - ``check-handoff-lef-frozen`` (release 1.1 only)
+   * - ``check-handoff-lef-frozen``
      - ``lef_frozen``
-     - the LEF equals the 1.0 LEF line by line once each file's
-       ``# spa release`` line is dropped
+     - the LEF equals the 1.1 LEF line by line once each file's
+       ``# spa release`` line and antenna lines are dropped; the dropped
+       lines that differ are counted in the log
    * - ``handoff-faults``
      - one spoiled copy per item above, except ``liberty_shift_insertion``,
        and a shift view's session given the slow and fast libraries together
      - each copy fails its own item and no other, and the session stops
        before it writes a view
 
-On the layout of run signoff_02 every item passed and all nine spoiled
-copies were caught. The functional SDC gave 0.6111 ns of setup slack at slow
-and 0.0673 ns of hold slack at fast, equal to the sign-off's to 0.1 ps.
+On release 1.2 (release run on a clean checkout of 3425979) every item
+passed and all twelve spoiled copies were caught. The functional SDC gave
+the sign-off's worst setup slack at slow and hold slack at every corner
+within 10 ps, and the LEF equalled that of 1.1, rebuilt from its release
+commit, in every line but the release comment and the pins' antenna
+figures.
 
-The shift models and the release selection were checked on the 1.0 layout of
-the release run, before the ECO layout existed. ``make handoff-1.0`` gave the
-1.0 views byte for byte as released, every item passed and all eleven faults
-were caught. ``make handoff``, pointed at the same layout and sign-off run,
-gave views equal to those of 1.0 but for the release line of the LEF, and
-``lef_frozen`` passed and caught its fault. The shift models met every budget
-with at least 28.0 ns of slack at slow (``scan_out[3]``) and stated the
-insertion within about 1 ps of the netlist at both corners.
-
-In a fresh checkout ``flow/gds.py`` is newer than the released GDS, so make
-streams the GDS again. KLayout writes the date into the library and every
-cell, and ``spa.gds`` then differs from the released file in those dates
-alone. The run above kept the released GDS.
+KLayout writes the date into the library and every cell of the GDS, so a
+GDS streamed again from the same DEF differs from the released file in
+those dates alone.
 
 Floorplan and pins
 ------------------
@@ -263,8 +272,8 @@ must connect to each strap that it crosses, because the drop below assumes
 all straps held at their supply. Nothing of the block is drawn on TopMetal2.
 
 The static drop inside the block was computed with ideal supplies at the
-straps, at 1.20 V with the workload's power at the typical corner
-(run signoff_02).
+straps, at 1.20 V with the workload's power at the typical corner (release
+1.2).
 
 .. list-table::
    :header-rows: 1
@@ -273,11 +282,11 @@ straps, at 1.20 V with the workload's power at the typical corner
      - Worst drop in the block
      - Left to the SoC of the 3% limit
    * - ``VDD``
-     - 0.80 mV (0.067%)
-     - 2.933% (35.2 mV at 1.20 V)
+     - 0.82 mV (0.068%)
+     - 2.932% (35.2 mV at 1.20 V)
    * - ``VSS``
-     - 0.55 mV (0.046%)
-     - 2.954% (35.5 mV at 1.20 V)
+     - 0.60 mV (0.050%)
+     - 2.950% (35.4 mV at 1.20 V)
 
 The drops of the two levels add, so the SoC's grid, from its supply to the
 straps, must stay within the last column.
@@ -301,7 +310,7 @@ slow, ``bist_en`` read -1.009 ns and ``res_ready`` -0.153 ns that way,
 against +0.156 ns and +1.019 ns with propagated clocks.
 
 The table gives the insertion from each clock pin to the register and macro
-clock pins of the layout of run signoff_02, without derates. The whole ranges are those
+clock pins of release 1.2, without derates. The whole ranges are those
 that the Liberty models state and ``check-handoff-liberty`` compared with the
 netlist.
 
@@ -312,19 +321,19 @@ netlist.
      - ``clk`` (ns)
      - ``aclk`` (ns)
    * - slow
-     - 1.025 to 1.735
-     - 1.512 to 1.521
+     - 0.959 to 1.590
+     - 1.449 to 1.479
    * - typical
-     - 0.655 to 1.122
-     - 0.936 to 0.949
+     - 0.619 to 1.019
+     - 0.903 to 0.919
    * - fast
-     - 0.445 to 0.771
-     - 0.628 to 0.640
+     - 0.430 to 0.711
+     - 0.612 to 0.621
 
 The specification limits the insertion to 2.7 ns at the slow corner, the
 insertion of the front end's sample registers. With the 5% late derate the
-clock tree check of run signoff_02 gives a latest arrival of 1.735 ns on
-``clk`` and 1.616 ns on ``aclk``, under the front end's 2.7 ns. The SoC
+clock tree check of release 1.2 gives a latest arrival of 1.574 ns on
+``clk`` and 1.553 ns on ``aclk``, under the front end's 2.7 ns. The SoC
 balances the two with delay ahead of the ``clk`` pin. The macro clock pins are fed
 about 0.4 ns ahead of the registers, because the macros' input hold times are
 long. ``aclk`` has a delay chain at its pin that brings its registers to the
@@ -373,8 +382,8 @@ The budgets assume an ``sg13g2_buf_4`` driver at each input and 20 fF on
 each output. Each budget is the external delay, counted from the mean register
 clock arrival inside the block, with a minimum of 0 ns. The written SDC files
 resolve this against a register clock pin near the mean arrival at the slow
-corner (mean arrivals of 1.572 ns for ``clk`` and 1.523 ns for ``aclk`` in
-run signoff_02).
+corner (mean arrivals of 1.536 ns for ``clk`` and 1.473 ns for ``aclk`` in
+release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -388,30 +397,30 @@ run signoff_02).
      - ``clk``
      - 3.0
      - none
-     - 3.071 in
+     - 1.769 in
    * - ``res_*``
      - ``clk``
      - 3.8
      - 3.8
-     - 1.093 in (``res_ready``), 2.437 out
+     - 1.207 in (``res_ready``), 2.379 out
    * - ``axi_*``
      - ``aclk``
      - 6.8
      - 6.8
-     - 5.509 in, 6.177 out
+     - 4.602 in, 6.805 out
    * - ``bist_*``
      - ``clk``
      - 4.1
      - 4.1
-     - 0.893 in (``bist_sel[2]``), 1.186 out
+     - 0.610 in (``bist_sel[2]``), 1.207 out
    * - ``scan_in``, ``scan_out``
      - ``clk`` (bits 0 to 5), ``aclk`` (bits 6 and 7)
      - 4.1, shift 10.0
      - 4.1, shift 10.0
-     - 1.635 in, 1.429 out
+     - 1.887 in, 1.787 out
 
 The functional ports keep their budgets in the shift mode. The last column
-comes from ``check-handoff-liberty`` on the layout of run signoff_02. The 38
+comes from ``check-handoff-liberty`` on release 1.2. The 38
 AXI inputs that the block
 never reads (address bits 1:0, ``axi_wstrb`` and write data bits 31:2) have no
 arc in the models.
@@ -470,7 +479,7 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop on one of 8 chains, each within one clock
-domain. The chain lengths of run signoff_02 are:
+domain. The chain lengths of release 1.2, the same as in 1.0 and 1.1, are:
 
 .. list-table::
    :header-rows: 1
@@ -490,17 +499,16 @@ The tester shifts both clocks at 25 MHz (40 ns) with ``scan_en`` and
 tester drives ``scan_in`` and samples ``scan_out`` a quarter period from the
 edge. ``test_mode`` holds the clock gates open and takes ``rst_n`` and
 ``aresetn`` straight to the registers, so both must be held high and still
-while shifting. No test patterns are generated here. The scan flush
-simulation of run signoff_02 shifted through all 8 chains and their 5,944
-flip-flops.
+while shifting. No test patterns are generated here, and patterns must come
+from the 1.2 netlist, whose chains hold the flip-flops in another order than
+1.1. The scan flush simulation of release 1.2 shifted through all 8 chains
+and their 5,944 flip-flops.
 
 Power
 -----
 
 The figures below are at the typical corner (1.20 V, 25 C), from the idle
-power check of the release 1.1 run on the ECO layout. Release 1.0 gave the
-same figures to within 1 uW.
-It reads the sign-off's typical extraction of the same layout and the same
+power check of release 1.2, with those of 1.1 beside them. It reads the sign-off's typical extraction of the same layout and the same
 libraries as the sign-off. Activity comes from the testbench on the
 routed netlist without cell delays. The idle window runs from 2,998 to
 25,558 ns with samples stopped (22.6 us), and the full-load window from 2,682
@@ -512,25 +520,31 @@ to 181,553 ns of the sustained workload (178.9 us).
    * - Group
      - Idle (mW)
      - Full load (mW)
+     - Full load in 1.1 (mW)
    * - standard cells
-     - 0.486
+     - 0.547
+     - 35.938
      - 40.360
    * - of which clock network
-     - 0.321
+     - 0.383
+     - 11.585
      - 15.744
    * - macros (estimate, from the macros' Liberty tables alone)
      - 0.001
+     - 3.300
      - 3.299
    * - total
-     - 0.487
+     - 0.549
+     - 39.238
      - 43.659
    * - idle standard cells against full load (at most 15%)
-     - 1.20%
+     - 1.52%
      -
+     - 1.20%
 
 The sign-off's power figure for the same window, corner and extraction is
-55.53 mW (about 46 mA at 1.20 V), of which macros 3.30 mW and clock network
-15.74 mW. Its tool adds the flip-flops' default internal-power table on top
+50.98 mW (about 42 mA at 1.20 V; 55.53 mW in 1.1), of which macros 3.30 mW
+and clock network 11.59 mW. Its tool adds the flip-flops' default internal-power table on top
 of their state-dependent tables, which Liberty applies only where no state
 matches, and that accounts for the difference (``runs/power_basis.rst``). A
 supply budget should take the sign-off's higher figure.
