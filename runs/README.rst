@@ -144,3 +144,30 @@ Records of the decisive runs are beside this file.
      - 0
      - 38,676 synthesized / 778,708
      - ``release_1_1.rst``
+   * - recovery_causes
+     - 99efd8b build
+     - breakdown of the 1.1 layout's added cells and clock power
+     - +0.611 / 0 (sign-off, slow)
+     - +0.067 fast (sign-off)
+     - none
+     - 0
+     - 9,379 added / 778,708
+     - ``recovery_causes.rst``
+   * - recovery L0 to L23
+     - 405ba45 to 44fd46e
+     - 24 routed layouts, own power check on 15 of them
+     - +0.704 / 0 (L23, flow)
+     - +0.098 fast (L23, flow)
+     - none
+     - 0 (L23)
+     - 7,772 added / 753,856 (L23)
+     - ``recovery_layouts.rst``
+   * - release_1_2
+     - 3425979
+     - GDS, whole sign-off with the release bars, hand-off views
+     - +0.530 / 0 (sign-off, slow)
+     - +0.089 fast (sign-off)
+     - none
+     - 0
+     - 38,499 synthesized, 7,772 added / 753,856
+     - ``release_1_2.rst``
