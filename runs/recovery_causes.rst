@@ -41,7 +41,7 @@ less the synthesized count. It took 4.9 s for 13 databases::
     python3 tools/added_cells.py
 
 For the activity, the workload was simulated again on the 1.1 netlist as the
-own power check runs it (Poppy, zero delay, seed 1, 4 threads) with
+own power check runs it (the simulator, zero delay, seed 1, 4 threads) with
 ``+dump=`` to a VCD in the build folder. It took 59 s and printed the same
 window as in the check (``load_from_ns 2682``, ``load_to_ns 181553``, 1,090
 pair cycles, BENCH PASS). ``scripts/clock_power.py`` then runs

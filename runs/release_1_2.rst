@@ -400,8 +400,8 @@ The dropped lines are the release comment and the pins' antenna figures
 (gate and diffusion area and partial metal and cut areas behind each pin),
 which follow the wiring inside the block, so a new layout changes them.
 Every other line (pins, their layers and shapes, supply straps and
-obstructions) is equal. The issue's demand of equality but for the release
-line is therefore not met for the antenna lines.
+obstructions) is equal. The requirement of equality but for the release line is
+therefore not met for the antenna lines.
 
 Missed targets
 --------------
