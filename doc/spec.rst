@@ -610,3 +610,203 @@ One change followed. Commit 9201947 registers ``bist_en`` ahead of the root
 clock gate, because the pin ran straight into the gate's enable with 67 ps of
 setup slack at the slow corner (review finding F1). It adds one register, and
 the first BIST access comes one cycle later.
+
+Four-lane level spa4
+--------------------
+
+``spa4`` is the block built with four butterfly lanes at the front end's full
+80 MS/s. It comes from the same RTL as ``spa``: the top parameter ``LANES`` of
+``spa`` is 4, and the top module ``spa4`` (``rtl/spa4.sv``) holds that core as
+the instance ``u_core`` with the ports of ``spa``. The netlist, GDS and LEF
+carry the name ``spa4``, so that both builds can stand in one library.
+Clocks, resets, modes, ports and pin edges are those of ``spa``. ``ID`` reads
+0x5350_4202 (see the interface specification). A butterfly enters every
+cycle, and the butterfly has three twiddle multipliers. No other unit depends
+on the lane count.
+
+Sizing and throughput
+~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of ``spa4`` (slow corner, 7.52 ns, registers kept, clock
+gating) gave these counts beside those of ``spa`` from the same sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, spa4
+     - Area, spa4 (um2)
+     - Cells, spa
+     - Area, spa (um2)
+   * - butterfly
+     - 16,888
+     - 200,456
+     - 12,166
+     - 144,087
+   * - accumulator and power units
+     - 11,014
+     - 180,568
+     - 10,886
+     - 179,408
+   * - framer
+     - 6,622
+     - 110,799
+     - 6,633
+     - 110,928
+   * - readout, pass sequencer, permutations
+     - 4,901
+     - 87,617
+     - 4,930
+     - 87,753
+   * - BIST, frame control, status, register file, top level
+     - 3,231
+     - 49,407
+     - 3,220
+     - 49,469
+   * - memory wrappers, resets, sample input, root gate
+     - 674
+     - 786,245
+     - 675
+     - 786,226
+   * - total
+     - 43,330
+     - 1,415,093
+     - 38,507
+     - 1,357,870
+
+The memory wrapper row holds the eight macros (757,789 um2). ``spa4`` has
+6,209 registers, 265 more than ``spa``, all in the butterfly. Its standard
+cells take 657,304 um2, and 747,687 um2 once every flip-flop is counted at the
+size of its scan twin. The requirement plans 32,000 cells for four lanes; the
+sign-off's ceiling for ``spa4`` is 64,000 placed cells.
+
+The model gives these figures for four lanes (120 pairs of random full-range
+samples at each rate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 80 MS/s
+     - one pair every 720 cycles
+   * - ``PAIR_CYCLES``, largest
+     - 652
+     - 659
+   * - bubbles per pair, largest
+     - 7
+     - 14
+   * - write FIFO peak (groups)
+     - 8
+     - 8
+   * - slots in use, peak
+     - 3
+     - 4
+
+With four lanes both ports of every working bank are busy in passes 0 to 3,
+so the framer takes port A only through bubbles, when its FIFO is full. Each
+bubble costs one cycle, and the model's 652 leaves 68 cycles (9%) of the
+720-cycle budget, against 851 cycles of input per pair. At one pair every 720
+cycles all four slots are in use at times, and none is ever short. The RTL
+gives 663 on the testbench's workload at 80 MS/s.
+
+Outline
+~~~~~~~
+
+The cell area with scan twins and the macro area (1,505,476 um2 together),
+at a starting utilization of 46%, ask for a core of 3,272,774 um2. At 1.3:1
+that is 2,063.52 x 1,587.60 um (420 rows of 3.78 um, 4,299 sites of 0.48 um,
+3,276,044 um2 and 45.95%). With the margins of ``spa`` (10.08 um east and
+west, 11.34 um north and south) the die is 2,083.68 x 1,610.28 um
+(3,355,268 um2), 3.9% larger in area than that of ``spa``.
+
+Floorplan
+~~~~~~~~~
+
+The data flow is that of ``spa``, and it fixes the order of the rows. Every
+macro has its pins on one edge, so each faces the logic that it serves. In
+passes 0 to 3 the engine reads all four working banks and writes all four in
+every cycle, so the working rows face each other across the centre band,
+where the read permutation, the butterfly and the write permutation meet
+about 770 data bits. The accumulator banks are read and written only by the
+fused pass, the clear and the readout, once for each bin of a pair, so they
+stand at the north and south edges, with their own band of capture and
+read-add-write logic in front of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, from the north edge
+     - Height (um)
+     - Contents
+   * - north accumulator row
+     - 118.78
+     - ACC0 and ACC1, R0, pins facing south, at the west and east core edges
+   * - north accumulator band
+     - 93.85
+     - capture and read-add-write logic of ACC0 and ACC1
+   * - north working row
+     - 136.97
+     - WM0 and WM1, R0, pins facing south, 40.32 um free channel between
+   * - centre band
+     - 888.40
+     - permutations, butterfly, power units, sequencer, framer, readout,
+       register file
+   * - south working row
+     - 136.97
+     - WM2 and WM3, MX, pins facing north
+   * - south accumulator band
+     - 93.85
+     - as the north band, for ACC2 and ACC3
+   * - south accumulator row
+     - 118.78
+     - ACC2 and ACC3, MX, pins facing north
+
+The accumulator logic is the same for both lane counts (180,568 against
+179,408 um2), so the bands keep the depth that they have in ``spa``, and the
+centre band takes all the growth of the die's height. It is 30.2 um taller and
+38.9 um wider than in ``spa``, 95,700 um2 more, for the butterfly's 56,369
+um2 more cells. The working rows stay centred with their 40.32 um channel,
+kept free of cells for the wires between the bands and the centre, and the
+accumulator macros stand at the core's west and east edges, which leaves
+494 um between ACC2 and ACC3 for the south pins.
+
+Each macro has the placement region of release 1.2 in front of its pin edge,
+15 um from the macro and as wide as it: 40 um deep at the accumulator banks,
+for the capture, sum, write-data and address registers, and 30 um deep at
+the working banks, for the capture, write-data and address registers.
+
+The pins keep the order and edges of ``spa``. Their table
+(``flow/pins_spa4.tcl``) is the table of ``spa`` moved to the larger die by
+``make pins``: west and east pins 15.12 um north, south pins 19.20 um east,
+each on whole tracks, so that every pin keeps its distance from the centre of
+its edge and the south pins stay between ACC2 and ACC3.
+
+Power and clock follow ``spa``: Metal1 rails, Metal5 straps across the
+macros' Metal4 supply columns, TopMetal1 straps of 4 um at a pitch of 60 um
+that carry the block's supply pins, and nothing on TopMetal2. The root gate
+stands beside the ``clk`` pin, the macros' clock pins lead the registers by
+about 0.5 ns, and ``aclk`` gets its delay chain at the pin. The die is 2%
+wider and taller than that of ``spa``, whose insertion was 1.574 ns (clk) at
+the slow corner against the limit of 2.7 ns, so we expect about 1.6 ns. The
+scan chains are stitched by placement, 8 chains as in ``spa``.
+
+Causes carried over from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three findings of the 1.2 layout are settled at their cause in ``spa4``, and
+``spa`` keeps its released layout.
+
+- The worst setup path of 1.2 (+0.530 ns) starts at an accumulator capture
+  register (``sg13g2_sdfrbpq_1``) that drives 222 fF with 1.40 ns of slew. Each
+  capture register feeds the read-add-write adder beside it, and also the
+  readout's bank multiplexer and the BIST read-back, both far away. In
+  ``spa4`` the 256 capture registers take the size-2 scan flip-flop when the
+  scan flip-flops are swapped in.
+- The reset pins of the unreset flip-flops (about 5,000, every kit flip-flop
+  has one) hang on one tie cell through about 980 buffers, which the fanout
+  limit of 8 calls for. In ``spa4`` each group of at most eight such pins gets
+  a tie cell of its own among them, after global placement.
+- The BIST bus to all eight macros takes about 1,400 buffers against the
+  macros' 0.6 ns slew limit, about one for each of the 1,156 BIST input pins.
+  The first full pass of ``spa4`` measures where they stand, and the bus is
+  then registered close to the macros if that removes most of them.
