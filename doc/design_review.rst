@@ -292,3 +292,82 @@ disagreed with what the compute domain did. The findings were these.
      - None. The terms keep the rule's third condition in the logic; the
        survivors are listed as known weaknesses.
      - reasoning only
+
+Review of the four-lane plan
+----------------------------
+
+The plan of the four-lane level ``spa4`` (specification, Four-lane level
+spa4) was reviewed against the requirements before its RTL and floorplan
+changes. The review worked the outline, band and pin counts, the pass loop
+with a butterfly every cycle, the framer and its FIFO at 80 MS/s, slot use,
+clock insertion, idle and full-load power and the three causes carried over
+from release 1.2, partly on a cycle model of its own. The outline, pass
+loop, pair budget, slots, pins and clock cases held, and static IR drop at
+the higher activity was not estimated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan would register the BIST bus close to the macros if that
+       removed most of its buffers. The bus's 143 bits reach 1,156 macro
+       pins spread over the die, so that means one register for each pin,
+       about 1,000 more scan flip-flops (58,800 um2) to remove about 10,000
+       um2 of buffers. Each would need a delay cell for hold at a macro whose
+       clock leads by 0.5 ns, or a second stage would change the BIST
+       latency.
+     - serious
+     - The bus stays registered once, and its buffers stay. The
+       specification gives the measured trees of the first full pass.
+     - ``test=bist`` on ``spa4``; the first full pass of ``spa4``
+       (``runs/spa4_first_pass.rst``)
+   * - P2
+     - The three changes for ``spa4`` were not confined to it, so a shared
+       RTL or script change would move the released layout of ``spa`` and
+       fail its equivalence against the RTL.
+     - minor
+     - All three are settings of ``spa4``'s flow, with no RTL change.
+       ``make signoff`` compares the routed DEF of ``spa`` with the SHA-256
+       of release 1.2.
+     - ``make signoff``; CI's equivalence of ``spa``
+   * - P3
+     - In ``spa4`` the core is the instance ``u_core``, so a name query of
+       the flow that matches nothing, such as the resize of the 256 capture
+       registers or the members of the bank regions, would pass silently.
+     - minor
+     - The scan stage stops unless it resized 256 capture registers, and
+       global placement stops on a bank region without members. Synthesis
+       writes a flat netlist, so no module ``spa`` stands inside ``spa4``'s.
+     - the flow's stages, each seen stopping on a wrong core name
+   * - P4
+     - The floorplan figures did not reconcile: the band table of ``spa``
+       gave 93.5 and 855 um, which sum to 3.86 um less than its core, and the
+       die area of ``spa4`` was off by 40 um2.
+     - minor
+     - Both tables give the script's 93.85 and 858.17 um, and the die area
+       is 3,355,308 um2.
+     - the placed check of each level's outline
+   * - P5
+     - The interface specification gave only the two-lane beam-switch
+       figures. In ``spa4`` the next beam's first commit comes about 1,208
+       cycles after its first sample, not 1,702.
+     - minor
+     - The interface specification gives the four-lane figures beside
+       them, and names both tops.
+     - ``test=workload`` on ``spa4``
+   * - P6
+     - The RTL gives 663 busy cycles per pair at 80 MS/s against the
+       model's 652, and the model's FIFO peak equals the FIFO's depth.
+     - minor
+     - A count of bubbles and FIFO levels on the RTL's workload run shows
+       649 cycles plus 7 to 14 bubbles in each pair, 4 cycles above the
+       model's count as with two lanes, and a FIFO peak of 8. The
+       specification gives this. The FIFO's overflow assertion runs in
+       every run.
+     - ``a_fifo_no_overflow`` in every run on ``spa4``

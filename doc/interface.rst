@@ -3,7 +3,8 @@ Interface of the spectral accumulator
 
 The block ``spa`` has two clocks, two resets and five port groups. Every
 input is sampled and every output is driven on the rising edge of its
-clock. Signal names are those of the RTL top ``rtl/spa.sv``.
+clock. Signal names are those of the RTL top ``rtl/spa.sv``, which the
+four-lane top ``spa4`` (``rtl/spa4.sv``) shares.
 
 Clocks and resets
 -----------------
@@ -154,9 +155,10 @@ on a write and read as stated.
      - ``ID``
      - aclk
      - RO
-     - 0x5350_4102
-     - block identifier. Bits 7:0 are the revision: 0x02 in release 1.1,
-       0x01 in release 1.0.
+     - 0x5350_4102 (``spa``), 0x5350_4202 (``spa4``)
+     - block identifier. Bits 11:8 are log2 of the butterfly lanes: 1 in the
+       two-lane block ``spa``, 2 in the four-lane block ``spa4``. Bits 7:0 are
+       the revision: 0x02 from release 1.1, 0x01 in release 1.0.
    * - 0x04
      - ``CTRL``
      - aclk
@@ -390,6 +392,13 @@ cycles between dwells keeps the readout inside the gap. A shorter gap loses
 nothing, since the next beam's first commit comes at least 1,702 cycles after
 its first sample. The reference model gives 550 and 810 cycles for these two
 figures, and the testbench measured up to 12 cycles more on the RTL.
+
+In the four-lane block ``spa4``, at 80 MS/s, the reference model gives 367
+cycles from the dwell's last sample to the end of its last commit and 627
+cycles (4.71 us) to the end of the readout. The next beam's first commit
+comes at least 1,208 cycles after its first sample (851 cycles of input for
+the pair and 357 for the down frame's passes), so a gap of 640 cycles keeps
+the readout inside it, and a shorter gap loses nothing.
 
 Readout request and response
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

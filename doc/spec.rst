@@ -512,20 +512,20 @@ core.
      - 118.78
      - ACC0 and ACC1, R0, pins facing south
    * - north accumulator band
-     - 93.5
+     - 93.85
      - capture and read-add-write logic of ACC0 and ACC1
    * - north working row
      - 136.97
      - WM0 and WM1, R0, pins facing south, 40 um free channel between
    * - centre band
-     - 855
+     - 858.17
      - permutations, butterfly, power units, sequencer, framer, readout,
        register file
    * - south working row
      - 136.97
      - WM2 and WM3, MX, pins facing north
    * - south accumulator band
-     - 93.5
+     - 93.85
      - as the north band, for ACC2 and ACC3
    * - south accumulator row
      - 118.78
@@ -707,7 +707,13 @@ so the framer takes port A only through bubbles, when its FIFO is full. Each
 bubble costs one cycle, and the model's 652 leaves 68 cycles (9%) of the
 720-cycle budget, against 851 cycles of input per pair. At one pair every 720
 cycles all four slots are in use at times, and none is ever short. The RTL
-gives 663 on the testbench's workload at 80 MS/s.
+gives 663 on the testbench's workload at 80 MS/s. A count of the RTL's
+bubbles and FIFO levels in that run shows 649 cycles plus the pair's bubbles
+in every pair, and 7 to 14 bubbles. The RTL's count runs 4 cycles longer than
+the model's, as with two lanes (1,090 against 1,086 with no bubble), and the
+workload's pairs meet as many bubbles as the model's pairs at one pair every
+720 cycles, because a readout or a commit of another beam holds the engine
+back while the FIFO fills. The FIFO reaches its 8 groups and never more.
 
 Outline
 ~~~~~~~
@@ -717,7 +723,7 @@ at a starting utilization of 46%, ask for a core of 3,272,774 um2. At 1.3:1
 that is 2,063.52 x 1,587.60 um (420 rows of 3.78 um, 4,299 sites of 0.48 um,
 3,276,044 um2 and 45.95%). With the margins of ``spa`` (10.08 um east and
 west, 11.34 um north and south) the die is 2,083.68 x 1,610.28 um
-(3,355,268 um2), 3.9% larger in area than that of ``spa``.
+(3,355,308 um2), 3.9% larger in area than that of ``spa``.
 
 Floorplan
 ~~~~~~~~~
@@ -801,12 +807,26 @@ Three findings of the 1.2 layout are settled at their cause in ``spa4``, and
   capture register feeds the read-add-write adder beside it, and also the
   readout's bank multiplexer and the BIST read-back, both far away. In
   ``spa4`` the 256 capture registers take the size-2 scan flip-flop when the
-  scan flip-flops are swapped in.
+  scan flip-flops are swapped in. The repairs then put 139 buffers on their
+  nets, where the same layout with size-1 registers had 225.
 - The reset pins of the unreset flip-flops (about 5,000, every kit flip-flop
   has one) hang on one tie cell through about 980 buffers, which the fanout
-  limit of 8 calls for. In ``spa4`` each group of at most eight such pins gets
-  a tie cell of its own among them, after global placement.
+  limit of 8 calls for. In ``spa4`` each group of at most eight such pins, in
+  name order so that the bits of a register stay together, gets a tie cell of
+  its own when the scan flip-flops are swapped in, and placement puts it
+  among them. The first full pass has 655 such tie cells and 4 buffers behind
+  all tie cells, where the same layout without them had 1,010.
 - The BIST bus to all eight macros takes about 1,400 buffers against the
   macros' 0.6 ns slew limit, about one for each of the 1,156 BIST input pins.
-  The first full pass of ``spa4`` measures where they stand, and the bus is
-  then registered close to the macros if that removes most of them.
+  The bus stays registered once, beside the BIST pins, and the buffers stay.
+  In the first full pass of ``spa4`` the trees behind the bus registers hold
+  1,472 buffers and inverters (13,500 um2) for 1,305 macro pins, 1.13 for
+  each pin, because the pins are spread along the macros' edges and each
+  needs its own driver for the slew limit. Registers close to the macros
+  would take one scan flip-flop for each pin, about 1,000 more (58,800 um2),
+  need delay cells for hold at the macros whose clock leads, and change the
+  BIST latency of the interface specification (design review, P1). The
+  buffers serve BIST nets only, which have no functional timing.
+
+All three are settings of ``spa4``'s flow, with no RTL change, so the
+synthesis and layout of ``spa`` stay those of release 1.2.
