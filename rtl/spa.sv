@@ -1,7 +1,9 @@
 // Spectral accumulator top: FFT engine, pair accumulator, register file and BIST access.
 module spa
   import spa_pkg::*;
-(
+#(
+  parameter int LANES = 2   // butterfly lanes, 4 or 2
+) (
   // CLOCKS AND RESETS
   input  logic         clk,
   input  logic         rst_n,
@@ -272,7 +274,9 @@ module spa
   logic         pair_cycles_valid;
   logic [15:0]  pair_cycles;
 
-  spa_pass_seq u_pass_seq (
+  spa_pass_seq #(
+    .LANES (LANES)
+  ) u_pass_seq (
     .clk                (gated_clk),
     .rst_n              (compute_late_n),
     .flush              (bist_active),
@@ -332,7 +336,9 @@ module spa
     .dout (read_perm_out)
   );
 
-  spa_butterfly u_butterfly (
+  spa_butterfly #(
+    .LANES (LANES)
+  ) u_butterfly (
     .clk      (gated_clk),
     .start    (butterfly_start),
     .x        (read_perm_out),
@@ -566,7 +572,9 @@ module spa
   assign status = {14'd0, flag_acc_saturated, flag_bf_overflow, 4'd0, slot_used, bist_active, engine_busy,
                    readout_beam, 1'b0, readout_active, readout_pending, clear_busy};
 
-  spa_regs u_regs (
+  spa_regs #(
+    .LANES (LANES)
+  ) u_regs (
     .aclk              (aclk),
     .early_n           (register_early_n),
     .late_n            (register_late_n),

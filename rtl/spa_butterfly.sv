@@ -1,5 +1,7 @@
 // Radix-4 decimation-in-frequency butterfly with 1/4 scaling and twiddles.
-module spa_butterfly (
+module spa_butterfly #(
+  parameter int LANES = 2   // 4: a butterfly every cycle, 2: every second cycle
+) (
   input  logic         clk,
   input  logic         start,      // x holds a new butterfly
   input  logic [127:0] x,
@@ -50,7 +52,7 @@ module spa_butterfly (
     assign in_imag[lane] = x[32 * lane +: 16];
   end
 
-  if (spa_pkg::LANES == 4) begin : g_four
+  if (LANES == 4) begin : g_four
 
     // FIRST RANK
     logic signed [16:0] first_real [4];   // t0 to t3

@@ -1,7 +1,9 @@
 // FFT pass sequencer, working-bank port registers and busy-cycle count.
 module spa_pass_seq
   import spa_pkg::*;
-(
+#(
+  parameter int LANES = 2   // butterfly lanes, 4 or 2
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         flush,
@@ -132,7 +134,7 @@ module spa_pass_seq
   assign fused_blocked = active && fused && !fused_running && wait_count == 4'd0 && !start_allowed;
 
   // ISSUE
-  // Passes 0 to 3 issue every ISSUE_CYCLES cycles unless the framer FIFO is
+  // Passes 0 to 3 issue every 4 / LANES cycles unless the framer FIFO is
   // full. The fused pass issues every second cycle without a bubble.
   always_comb begin
     issue = 1'b0;
@@ -173,7 +175,7 @@ module spa_pass_seq
       issue_gap <= 1'b0;
       wait_count <= 4'd0;
     end else begin
-      issue_gap <= issue && (fused || ISSUE_CYCLES > 1);
+      issue_gap <= issue && (fused || LANES < 4);
 
       if (wait_count != 4'd0) begin
         wait_count <= wait_count - 4'd1;

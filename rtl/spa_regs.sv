@@ -1,5 +1,7 @@
 // AXI4-Lite register file on the register clock.
-module spa_regs (
+module spa_regs #(
+  parameter int LANES = 2
+) (
   input  logic        aclk,
   input  logic        early_n,
   input  logic        late_n,
@@ -39,7 +41,8 @@ module spa_regs (
 );
 
   // REGISTER MAP
-  localparam logic [31:0] ID_VALUE = 32'h5350_4102;
+  localparam logic [3:0]  LANES_LOG2 = LANES == 4 ? 4'd2 : 4'd1;
+  localparam logic [31:0] ID_VALUE = {16'h5350, 4'h4, LANES_LOG2, 8'h02};
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
 
