@@ -11,9 +11,9 @@ CHECK_DEF ?= $(CHECK_LAYOUT).def
 CHECK_GDS ?= $(CHECK_LAYOUT).gds
 CHECK_SYNTH ?= $(SYNTH_NETLIST)
 CHECK_CLOCK_SDC ?= constraints/func.sdc
-CHECK_KEYS := scan_flush reset_x clock_tree idle_power utilization topmetal2 placed
+CHECK_KEYS := scan_flush reset_x clock_tree idle_power utilization topmetal2 placed $(if $(filter spa,$(LEVEL)),release_def)
 CHECK_TARGETS := check-scan-flush check-reset-x check-clock-tree check-idle-power check-utilization check-topmetal2 \
-  check-placed-layout
+  check-placed-layout $(if $(filter spa,$(LEVEL)),check-release-def)
 RUN_CHECK := scripts/run_check.sh
 
 # Only the final layout must be routed. A placed one is timed on estimated wires.
@@ -37,7 +37,7 @@ NETLIST_SIM = poppy sim -f $(1) --top $(2) --seed $(SIM_SEED) -nospecify
 # SCAN SHIFT
 check-scan-flush:
 	@mkdir -p $(CHECK_DIR)/scan_flush
-	@printf '%s\n' -DFUNCTIONAL $(NETLIST_MODELS) $(CHECK_NETLIST) scripts/scan_flush_tb.sv > $(CHECK_DIR)/scan_flush/files.f
+	@printf '%s\n' -DFUNCTIONAL -DDUT=$(TOP) $(NETLIST_MODELS) $(CHECK_NETLIST) scripts/scan_flush_tb.sv > $(CHECK_DIR)/scan_flush/files.f
 	@$(RUN_CHECK) scan_flush $(CHECK_DIR)/scan_flush.log python3 scripts/scan_flush.py \
 	  --netlist $(CHECK_NETLIST) --log $(CHECK_DIR)/scan_flush/sim.log -- \
 	  $(call NETLIST_SIM,$(CHECK_DIR)/scan_flush/files.f,scan_flush_tb)
@@ -46,8 +46,8 @@ check-scan-flush:
 # The RTL runs with the bench's clock gate model, the netlist with the kit's.
 check-reset-x:
 	@mkdir -p $(CHECK_DIR)/reset_x
-	@printf '%s\n' -DFUNCTIONAL $(SIM_MODELS) $(RTL_FILES) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x/rtl.f
-	@printf '%s\n' -DFUNCTIONAL $(NETLIST_MODELS) $(CHECK_NETLIST) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x/netlist.f
+	@printf '%s\n' -DFUNCTIONAL -DDUT=$(TOP) $(SIM_MODELS) $(RTL_FILES) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x/rtl.f
+	@printf '%s\n' -DFUNCTIONAL -DDUT=$(TOP) $(NETLIST_MODELS) $(CHECK_NETLIST) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x/netlist.f
 	@$(RUN_CHECK) reset_x $(CHECK_DIR)/reset_x.log python3 scripts/reset_x.py --logs $(CHECK_DIR)/reset_x \
 	  --run rtl "poppy sim -f $(CHECK_DIR)/reset_x/rtl.f --top reset_x_tb --seed $(SIM_SEED)" \
 	  --run netlist "$(call NETLIST_SIM,$(CHECK_DIR)/reset_x/netlist.f,reset_x_tb)"
@@ -78,18 +78,18 @@ POWER_SIGNOFF_ARGS = --spef $(POWER_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
   --signoff-report $(POWER_SIGNOFF)/report.json --layout-def $(CHECK_DEF)
 
 # Release 1.2 bounds the full-load power of the standard cells and of the
-# clock network at 90 % and 80 % of release 1.1's.
-POWER_MAX_CELLS_MW := 36.3
-POWER_MAX_CLOCK_MW := 12.6
+# clock network of spa at 90 % and 80 % of release 1.1's.
+POWER_MAX_CELLS_MW := $(if $(filter spa,$(LEVEL)),36.3)
+POWER_MAX_CLOCK_MW := $(if $(filter spa,$(LEVEL)),12.6)
 
 check-idle-power:
 	@mkdir -p $(CHECK_DIR)/idle_power
-	@printf '%s\n' -DFUNCTIONAL -Itb $(NETLIST_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) scripts/power_dump.sv \
+	@printf '%s\n' -DFUNCTIONAL $(addprefix -D,$(BENCH_DEFINES)) -Itb $(NETLIST_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) scripts/power_dump.sv \
 	  > $(CHECK_DIR)/idle_power/files.f
 	@$(RUN_CHECK) idle_power $(CHECK_DIR)/idle_power.log env $(CHECK_ENV) \
 	  CHECK_SDC=constraints/func.sdc CHECK_LIBS="$(TYPICAL_LIBS)" CHECK_WORK=$(CHECK_DIR)/idle_power \
 	  python3 scripts/idle_power.py --work $(CHECK_DIR)/idle_power --corner typical --limit-pct 15 \
-	  --max-cells-mw $(POWER_MAX_CELLS_MW) --max-clock-mw $(POWER_MAX_CLOCK_MW) \
+	  $(if $(POWER_MAX_CELLS_MW),--max-cells-mw $(POWER_MAX_CELLS_MW) --max-clock-mw $(POWER_MAX_CLOCK_MW)) \
 	  --power "$(LAYPNR) scripts/power.tcl" $(if $(POWER_SIGNOFF),$(POWER_SIGNOFF_ARGS)) \
 	  --run idle idle_from_ns idle_to_ns "$(POWER_SIM) +test=idle" \
 	  --run full load_from_ns load_to_ns "$(POWER_SIM) +test=workload"
@@ -110,6 +110,13 @@ check-topmetal2:
 check-placed-layout:
 	@$(RUN_CHECK) placed $(CHECK_DIR)/placed.log scripts/placed_check.sh $(MAKE) --no-print-directory check-placed
 
+# RELEASED LAYOUT
+# spa is built as released in 1.2, so its routed DEF keeps that release's SHA-256.
+RELEASE_1_2_DEF_SHA := 1616600f046761db4507576a725bbe3b00cddc96c3291f7ea1e61315b0261b90
+
+check-release-def:
+	@$(RUN_CHECK) release_def $(CHECK_DIR)/release_def.log scripts/release_def.sh $(CHECK_DEF) $(RELEASE_1_2_DEF_SHA)
+
 checks:
 	@$(MAKE) -k $(CHECK_TARGETS)
 
@@ -125,7 +132,7 @@ breakdown: $(PNR_DIR)/final.odb
 	@mkdir -p $(BREAKDOWN_DIR)
 	LAYPNR="$(LAYPNR)" ADDED_SYNTH=$(SYNTH_NETLIST) ADDED_LAYOUT=$(PNR_DIR) ADDED_WORK=$(BREAKDOWN_DIR)/added_cells \
 	  ADDED_OUT=$(BREAKDOWN_DIR)/added_cells.txt python3 tools/added_cells.py
-	@printf '%s\n' -DFUNCTIONAL -Itb $(NETLIST_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) scripts/power_dump.sv \
+	@printf '%s\n' -DFUNCTIONAL $(addprefix -D,$(BENCH_DEFINES)) -Itb $(NETLIST_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) scripts/power_dump.sv \
 	  > $(BREAKDOWN_DIR)/files.f
 	$(call NETLIST_SIM,$(BREAKDOWN_DIR)/files.f,spa_tb) --top power_dump +period_ns=$(SIM_PERIOD) +test=workload \
 	  +dump=$(BREAKDOWN_DIR)/workload.vcd > $(BREAKDOWN_DIR)/workload.sim.log 2>&1
@@ -168,6 +175,10 @@ checks-faults:
 	$(call expect_failure,utilization,check-utilization CHECK_DEF=$(FAULT_DIR)/utilization.def)
 	@python3 tests/faults/topmetal2.py $(FAULT_DIR)/topmetal2.gds
 	$(call expect_failure,topmetal2,check-topmetal2 CHECK_GDS=$(FAULT_DIR)/topmetal2.gds)
+ifeq ($(LEVEL),spa)
+	@sed '1s/^/# spoiled copy\n/' $(CHECK_DEF) > $(FAULT_DIR)/release_def.def
+	$(call expect_failure,release_def,check-release-def CHECK_DEF=$(FAULT_DIR)/release_def.def)
+endif
 	@test ! -s $(FAULT_DIR)/missed
 
 # SIGN-OFF
@@ -190,10 +201,17 @@ define signoff_level
 	  --pending signoff/pending --summary $(4)/summary.txt
 endef
 
-# The layout of release 1.1, against which the freeze is judged, is rebuilt
-# from its release commit first.
+# Both levels are judged side by side, each by itself with make signoff-level
+# LEVEL=NAME. For spa the layout of release 1.1, against which its freeze is
+# judged, is rebuilt from its release commit first.
 signoff:
-	$(call signoff_level,$(TOP),$(SIGNOFF_CONFIG),$(FINAL_LAYOUT),$(SIGNOFF_DIR),\
-	  $(RELEASE_1_1_LEF) synth $(FINAL_LAYOUT).def $(FINAL_LAYOUT).v $(FINAL_LAYOUT).gds,)
+	@$(MAKE) -j 2 signoff-spa signoff-spa4
 
-.PHONY: checks checks-faults signoff breakdown $(CHECK_TARGETS)
+signoff-spa signoff-spa4: signoff-%:
+	@$(MAKE) LEVEL=$* signoff-level
+
+signoff-level:
+	$(call signoff_level,$(TOP),$(SIGNOFF_CONFIG),$(FINAL_LAYOUT),$(SIGNOFF_DIR),\
+	  $(if $(filter spa,$(LEVEL)),$(RELEASE_1_1_LEF)) synth $(FINAL_LAYOUT).def $(FINAL_LAYOUT).v $(FINAL_LAYOUT).gds,)
+
+.PHONY: checks checks-faults signoff signoff-spa signoff-spa4 signoff-level breakdown check-release-def $(CHECK_TARGETS)

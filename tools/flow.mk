@@ -19,18 +19,19 @@ FAST_LIBS := $(call sign_off_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 # The run writes into a folder of its own. The netlist is copied out only when
 # its content differs, so stages after it see a new date only with new content.
 SYNTH_DIR := $(BUILD)/synth
-STAMP_FILES_synth = design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl
-STAMP_TEXT_synth = $(shell gatesyn --version) $(SLOW_LIBS)
+STAMP_FILES_synth = $(DESIGN) $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+STAMP_TEXT_synth = $(shell gatesyn --version) $(SLOW_LIBS) $(TOP) $(CORE)
 
 $(SYNTH_DIR)/done: $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)/run
 	mkdir -p $(SYNTH_DIR)/run
-	EDA_NO_STAMP=1 SYNTH_LIBS="$(SLOW_LIBS)" gatesyn tools/synth.tcl $(SYNTH_DIR)/run constraints/func.sdc $(RTL_FILES) \
+	EDA_NO_STAMP=1 SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_TOP=$(TOP) SYNTH_CORE=$(if $(CORE),$(CORE)/) \
+	  gatesyn tools/synth.tcl $(SYNTH_DIR)/run constraints/func.sdc $(RTL_FILES) \
 	  > $(SYNTH_DIR)/run/synth.log 2>&1 || { grep -E '^(ERROR|Warning)' $(SYNTH_DIR)/run/synth.log; exit 1; }
 	grep -E '^(Warning|Note: \[FLOW-040\])' $(SYNTH_DIR)/run/synth.log || true
 	cat $(SYNTH_DIR)/run/unit_counts.txt
-	cmp -s $(SYNTH_DIR)/run/spa.v $(SYNTH_NETLIST) || cp $(SYNTH_DIR)/run/spa.v $(SYNTH_NETLIST)
-	cd $(SYNTH_DIR)/run && for name in spa_stages spa_hints; do rm -rf ../$$name && cp -r $$name ../$$name; done
+	cmp -s $(SYNTH_DIR)/run/$(TOP).v $(SYNTH_NETLIST) || cp $(SYNTH_DIR)/run/$(TOP).v $(SYNTH_NETLIST)
+	cd $(SYNTH_DIR)/run && for name in $(TOP)_stages $(TOP)_hints; do rm -rf ../$$name && cp -r $$name ../$$name; done
 	cd $(SYNTH_DIR)/run && cp synth.log registers.tsv cell_usage.txt estimate.txt timing.txt unit_counts.txt ..
 	touch $@
 
@@ -44,7 +45,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/done ;
 # registers and ends without an answer.
 EQ_DIR := $(BUILD)/eqcheck
 REF_OPTIONS := --names slang
-STAMP_FILES_eqcheck = $(PLACED_NETLIST) $(SYNTH_DIR)/spa_hints design.json $(RTL_FILES) tools/eqcheck.yaml
+STAMP_FILES_eqcheck = $(PLACED_NETLIST) $(SYNTH_DIR)/$(TOP)_hints $(DESIGN) $(RTL_FILES) tools/eqcheck.yaml
 STAMP_TEXT_eqcheck = $(shell eqcheck --version) $(shell gatesyn --version) $(REF_OPTIONS)
 
 $(STAMPS)/eqcheck.sha: $(PLACED_NETLIST) $(SYNTH_DIR)/done
@@ -55,8 +56,8 @@ $(EQ_DIR)/passed: $(STAMPS)/eqcheck.sha
 	gatesyn ref --top $(TOP) $(REF_OPTIONS) $(addprefix --lib ,$(SLOW_LIBS)) -o $(EQ_DIR)/inputs/ref.v \
 	  --findings $(EQ_DIR)/inputs/ref.findings $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
 	cp $(PLACED_NETLIST) $(EQ_DIR)/inputs/net.v
-	cp -r $(SYNTH_DIR)/spa_hints $(EQ_DIR)/inputs/hints
-	sed 's|@KIT@|$(KIT)|g' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cp -r $(SYNTH_DIR)/$(TOP)_hints $(EQ_DIR)/inputs/hints
+	sed 's|@KIT@|$(KIT)|g; s|@TOP@|$(TOP)|g' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; grep -h 'Verdict' eqcheck.out; exit $$status
 	touch $@
@@ -81,9 +82,10 @@ equivalence-fault: $(EQ_DIR)/passed
 # SIGN-OFF
 # Each partial run has a folder of its own.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-function:
-	signoff run -j 4 $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	signoff run -j 4 $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 
 signoff-early: $(PLACED_DEF)
 	signoff run -j 4 $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early

@@ -23,7 +23,21 @@ DONT_USE_CELLS := sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp*
 MACRO_LEF_FILES := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
   $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
+# LEVEL SETTINGS
+# Each level has a pin table of its own. spa keeps the scan swap of its
+# release. spa4 gives the accumulator's capture registers the size-2 scan
+# flop and each group of eight unreset flops a tie cell of its own.
+PIN_TABLE := flow/pins$(if $(CORE),_$(LEVEL)).tcl
+CAPTURE_FLOP := $(if $(CORE),sg13g2_sdfrbpq_2)
+RESET_TIE_GROUP := $(if $(CORE),8,0)
+
 PNR_ENV := PNR_DIR=$(PNR_DIR) \
+  LEVEL=$(LEVEL) \
+  TOP=$(TOP) \
+  CORE=$(CORE) \
+  PIN_TABLE=$(PIN_TABLE) \
+  CAPTURE_FLOP=$(CAPTURE_FLOP) \
+  RESET_TIE_GROUP=$(RESET_TIE_GROUP) \
   PNR_NETLIST=$(SYNTH_NETLIST) \
   PNR_SDC=$(PNR_SDC) \
   TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
@@ -45,14 +59,15 @@ define run_stage
 endef
 
 # STAGES
-STAMP_FILES_floorplan = $(SYNTH_NETLIST) $(PNR_SDC) flow/floorplan.tcl flow/pins.tcl tools/floorplan_hook.tcl $(PNR_SCRIPTS)
-STAMP_TEXT_floorplan = $(LAYPNR_VERSION) $(SLOW_LIBS)
+STAMP_FILES_floorplan = $(SYNTH_NETLIST) $(PNR_SDC) flow/floorplan.tcl $(PIN_TABLE) tools/floorplan_hook.tcl $(PNR_SCRIPTS)
+STAMP_TEXT_floorplan = $(LAYPNR_VERSION) $(SLOW_LIBS) $(LEVEL)
 $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST)
 $(PNR_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha
 	@rm -f $(PNR_LOGS)/runtime.txt
 	$(call run_stage,flow/floorplan.tcl,floorplan)
 
 STAMP_FILES_scan = $(PNR_DIR)/floorplan.odb flow/scan.tcl $(PNR_SCRIPTS)
+STAMP_TEXT_scan = $(CAPTURE_FLOP) $(RESET_TIE_GROUP)
 $(STAMPS)/scan.sha: $(PNR_DIR)/floorplan.odb
 $(PNR_DIR)/scan.odb: $(STAMPS)/scan.sha
 	$(call run_stage,flow/scan.tcl,scan)

@@ -1,5 +1,5 @@
 # TESTBENCH
-# bench runs every plusargs entry of design.json in Verilator,
+# bench runs every plusargs entry of the level's design file in Verilator,
 # bench-four-state does the same in Poppy, and bench-one RUN='+test=errors' runs one entry.
 # A run passes when its last line (Verilator's closing report aside) is
 # BENCH PASS. Logs go to build/sim/<simulator>/<run>.log. POPPY_INIT sets
@@ -15,7 +15,8 @@ SIM_MODELS := \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	tb/models/sg13g2_slgcp_1.v
-BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN)"))["bench"]["files"])')
+BENCH_DEFINES := $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN)"))["bench"].get("defines", []))')
 BENCH_INCLUDES := $(wildcard tb/*.svh)
 RUN ?= +test=workload
 POPPY_INIT ?=
@@ -23,9 +24,9 @@ POPPY_INIT ?=
 # The kit's clock gate model takes its clock through a timing-check delayed
 # net, which Verilator schedules after the flops it clocks, so the bench
 # uses the small model in tb/models for both simulators.
-$(SIM_DIR)/files.f: design.json tools/sim.mk
+$(SIM_DIR)/files.f: $(DESIGN) tools/sim.mk
 	mkdir -p $(@D)
-	printf '%s\n' -DFUNCTIONAL -Itb $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $@
+	printf '%s\n' -DFUNCTIONAL $(addprefix -D,$(BENCH_DEFINES)) -Itb $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $@
 
 $(SIM_DIR)/verilator/spa_tb: $(SIM_DIR)/files.f $(RTL_FILES) $(BENCH_FILES) $(BENCH_INCLUDES) tb/models/sg13g2_slgcp_1.v
 	mkdir -p $(@D)
@@ -46,7 +47,7 @@ printf '%-5s %-28s %6.1f s  %s\n' $$verdict "$$name" $$seconds "$$last"
 endef
 
 bench: $(SIM_DIR)/verilator/spa_tb
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))' | \
 	{ failed=0; while read -r run; do \
 	  line=$$($(call bench_run,verilator,$$run,$(SIM_DIR)/verilator/spa_tb)); \
 	  echo "$$line"; case "$$line" in FAIL*) failed=1;; esac; \
@@ -54,7 +55,7 @@ bench: $(SIM_DIR)/verilator/spa_tb
 
 bench-four-state: $(SIM_DIR)/files.f
 	@mkdir -p $(SIM_DIR)/poppy
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	@python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))' | \
 	{ failed=0; while read -r run; do \
 	  line=$$($(call bench_run,poppy,$$run,poppy sim -f $(SIM_DIR)/files.f --top spa_tb --seed $(SIM_SEED) $(POPPY_INIT))); \
 	  echo "$$line"; case "$$line" in FAIL*) failed=1;; esac; \

@@ -1,4 +1,5 @@
 set out_dir [lindex $argv 0]
+set top $::env(SYNTH_TOP)
 set sdc_file [lindex $argv 1]
 set rtl_files [lrange $argv 2 end]
 
@@ -42,26 +43,30 @@ set_clock_gating -cells sg13g2_slgcp_1
 # same names (gatesyn ref --names slang), because eqcheck pairs no array
 # register across the two styles.
 set_keep_hierarchy -all -across
-read_rtl -arrays bits -top spa {*}$rtl_files
-link_design spa
+read_rtl -arrays bits -top $top {*}$rtl_files
+link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out_dir/spa_stages
-write_hints $out_dir/spa_hints
+synthesize -stages $out_dir/${top}_stages
+write_hints $out_dir/${top}_hints
 
 # OUTPUTS
-write_netlist -flat $out_dir/spa.v
+write_netlist -flat $out_dir/$top.v
 write_register_record -flat $out_dir/registers.tsv
 report_cell_usage -flat > $out_dir/cell_usage.txt
 report_estimate -path_count 20 > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/timing.txt
 
 # COUNT BY UNIT
-# A unit is a top-level instance. Cells of spa itself are listed under its
-# name.
+# A unit is an instance in the top level of spa, below the core instance of
+# a derivative. Cells of spa itself are listed under its name.
 set units {}
+set core_prefix $::env(SYNTH_CORE)
 foreach cell [get_cells -hierarchical *] {
   set name [get_full_name $cell]
+  if {$core_prefix ne "" && [string first $core_prefix $name] == 0} {
+    set name [string range $name [string length $core_prefix] end]
+  }
   set cut [string first / $name]
   set unit [expr {$cut < 0 ? "spa" : [string range $name 0 [expr {$cut - 1}]]}]
   set kind [get_property $cell ref_name]
