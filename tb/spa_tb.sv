@@ -55,7 +55,13 @@ module spa_tb;
   logic [7:0]  scan_in = 0;
   logic [7:0]  scan_out;
 
-  spa dut (
+`ifdef SPA_LANES
+  `define SPA_DUT spa4
+`else
+  `define SPA_DUT spa
+`endif
+
+  `SPA_DUT dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .aclk            (aclk),
@@ -365,7 +371,7 @@ module spa_tb;
       fail($sformatf("STATUS.CLEAR_BUSY is not set at the first read after reset (STATUS %h)", data));
     wait_clear_done("startup");
     expect_quiet("after reset");
-    expect_reg(ADDR_ID, ID_VALUE, '1, "ID");
+    expect_reg(ADDR_ID, id_value(), '1, "ID");
     expect_reg(ADDR_CTRL, 32'h1, '1, "CTRL");
     check_counters("after reset");
     board.listening = 1;

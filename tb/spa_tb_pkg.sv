@@ -13,7 +13,6 @@ package spa_tb_pkg;
   localparam bit [7:0] ADDR_FRAME_DROPS = 8'h1C;
   localparam bit [7:0] ADDR_PAIR_DROPS  = 8'h20;
   localparam bit [7:0] ADDR_OVERFLOWS   = 8'h24;
-  localparam bit [31:0] ID_VALUE        = 32'h5350_4102;
 
   localparam int STATUS_CLEAR_BUSY   = 0;
   localparam int STATUS_RO_PENDING   = 1;
@@ -30,10 +29,19 @@ package spa_tb_pkg;
   typedef bit [23:0] frame_t [256];       // {I, Q} per sample
 
   // BUILD
-  // The block is built with two butterfly lanes, which take 40 MS/s and one
-  // pair every 1,440 cycles; +lanes=4 runs the bench against a four-lane
-  // build at 80 MS/s and 720 cycles.
+  // The two-lane block spa takes 40 MS/s and one pair every 1,440 cycles. The
+  // four-lane build spa4, which the bench tests when SPA_LANES is 4, takes
+  // 80 MS/s and one pair every 720 cycles.
+`ifdef SPA_LANES
+  int lanes = `SPA_LANES;
+`else
   int lanes = 2;
+`endif
+
+  // ID bits 11:8 hold log2 of the lane count
+  function automatic bit [31:0] id_value();
+    return lanes == 4 ? 32'h5350_4202 : 32'h5350_4102;
+  endfunction
 
   function automatic int pair_budget();
     return lanes == 4 ? 720 : 1440;

@@ -309,11 +309,11 @@ task automatic test_axi();
   startup();
 
   // identifier and address bits 1:0
-  expect_reg(ADDR_ID, ID_VALUE, '1, "ID");
-  expect_reg(8'h01, ID_VALUE, '1, "ID at 0x01");
-  expect_reg(8'h03, ID_VALUE, '1, "ID at 0x03");
+  expect_reg(ADDR_ID, id_value(), '1, "ID");
+  expect_reg(8'h01, id_value(), '1, "ID at 0x01");
+  expect_reg(8'h03, id_value(), '1, "ID at 0x03");
   reg_write(ADDR_ID, 32'h0);
-  expect_reg(ADDR_ID, ID_VALUE, '1, "ID after a write");
+  expect_reg(ADDR_ID, id_value(), '1, "ID after a write");
 
   // CTRL
   reg_write(ADDR_CTRL, 32'hFFFF_FFFF);
@@ -1332,7 +1332,7 @@ task automatic test_resets();
         begin
           repeat (3)
             aclk_point();
-          expect_reg(ADDR_ID, ID_VALUE, '1, "ID during rst_n");
+          expect_reg(ADDR_ID, id_value(), '1, "ID during rst_n");
           reg_write(ADDR_CTRL, 1);
           axi.read_timed(ADDR_PAIRS, data, resp, done, accept_cycle);
           if (accept_cycle <= rst_n_rose)
