@@ -1,17 +1,28 @@
-TOP := spa
-BUILD := build
+# LEVELS
+# spa is the two-lane block of release 1.2, and spa4 its four-lane build in an
+# outline of its own. Each level builds into a folder of its own from the same
+# scripts: make route LEVEL=spa4. In spa4 the core is the instance u_core.
+LEVEL ?= spa
+TOP := $(LEVEL)
+DESIGN := $(if $(filter spa,$(LEVEL)),design.json,designs/$(LEVEL).json)
+CORE := $(if $(filter spa,$(LEVEL)),,u_core)
+BUILD := build/$(LEVEL)
 STAMPS := $(BUILD)/stamps
 export PDK_ROOT ?= /opt/pdk
 MAKEFLAGS += --no-print-directory
 
-RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+ifeq ($(wildcard $(DESIGN)),)
+$(error no design file $(DESIGN) for level $(LEVEL))
+endif
+
+RTL_FILES := $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN)"))["files"])')
 
 # Paths shared by the stages
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 PLACED_DEF := $(BUILD)/pnr/place.def
 PLACED_NETLIST := $(BUILD)/pnr/place.v
-RELEASE_DIR ?= $(BUILD)/releases
-RELEASE_1_1_LEF := $(RELEASE_DIR)/1.1/build/eco1/handoff/$(TOP).lef
+RELEASE_DIR ?= build/releases
+RELEASE_1_1_LEF := $(RELEASE_DIR)/1.1/build/eco1/handoff/spa.lef
 
 .DEFAULT_GOAL := all
 
@@ -46,27 +57,36 @@ model:
 all: synth place equivalence early bench
 
 # CI
-# Sign-off of the sources stands alone and runs beside the saturation bench.
-# The layout steps form a chain, which stops at its first failure.
+# Independent steps run side by side, each at four threads: the sources of
+# both levels with coverage and mutants on spa4, the saturation benches and
+# unit tests, and the layout of each level through placement, with
+# equivalence and the placed checks of spa4.
 ci:
 	scripts/timed_steps.sh \
-	  "sign-off of the sources, saturation bench" "$(MAKE) -j 2 signoff-function bench-saturation" -- \
-	  "butterfly unit test" "$(MAKE) unit unit-fault" -- \
-	  "synthesis" "$(MAKE) synth" \
-	  "placement" "$(MAKE) place" \
-	  "placed checks" "$(MAKE) check-placed" \
-	  "equivalence" "$(MAKE) equivalence" \
-	  "equivalence, bad netlist" "$(MAKE) equivalence-fault" \
-	  "sign-off: early" "$(MAKE) early"
+	  "spa4: sign-off of the sources" "$(MAKE) LEVEL=spa4 signoff-function" -- \
+	  "spa: sign-off of the sources" "$(MAKE) LEVEL=spa FUNCTION_CHECKS=lock,design,bench signoff-function" \
+	  "spa: saturation bench" "$(MAKE) LEVEL=spa bench-saturation" -- \
+	  "spa4: saturation bench" "$(MAKE) LEVEL=spa4 bench-saturation" \
+	  "butterfly unit tests" "$(MAKE) unit unit-fault" -- \
+	  "spa4: synthesis" "$(MAKE) LEVEL=spa4 synth" \
+	  "spa4: placement" "$(MAKE) LEVEL=spa4 place" \
+	  "spa4: placed checks" "$(MAKE) LEVEL=spa4 check-placed" \
+	  "spa4: equivalence" "$(MAKE) LEVEL=spa4 equivalence" \
+	  "spa4: equivalence, bad netlist" "$(MAKE) LEVEL=spa4 equivalence-fault" \
+	  "spa4: sign-off, early" "$(MAKE) LEVEL=spa4 early" -- \
+	  "spa: synthesis" "$(MAKE) LEVEL=spa synth" \
+	  "spa: placement" "$(MAKE) LEVEL=spa place" \
+	  "spa: equivalence" "$(MAKE) LEVEL=spa equivalence" \
+	  "spa: sign-off, early" "$(MAKE) LEVEL=spa early"
 
 # RELEASE
-# The whole sign-off with the release bars, which leave nothing open, then
-# the hand-off views from its extraction, with their checks. The views are
-# built whatever the verdict, and the target fails if either step did.
+# The whole sign-off of spa with the release bars, which leave nothing open,
+# then the hand-off views from its extraction, with their checks. The views
+# are built whatever the verdict, and the target fails if either step did.
 release:
 	@status=0; \
-	$(MAKE) signoff SIGNOFF_ARGS="--release" || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) signoff-level LEVEL=spa SIGNOFF_ARGS="--release" || status=1; \
+	$(MAKE) handoff LEVEL=spa || status=1; \
 	exit $$status
 
 # EARLIER RELEASES
@@ -83,16 +103,17 @@ release-1.1:
 	scripts/build_release.sh 05a3fdebbd7eb35d637dfcd3040c24e730f49316 $(RELEASE_DIR)/1.1 build/eco1/pnr/final.def \
 	  a3e87e094bff1921c374492089988422d2144edc7a3515b167f5a2c484c9631c \
 	  route "signoff run -j 4 signoff/spa.toml --only parasitics --out build/signoff/full" \
-	  eco-layout build/eco1/handoff/$(TOP).lef
+	  eco-layout build/eco1/handoff/spa.lef
 
 $(RELEASE_1_1_LEF):
 	$(MAKE) release-1.1
 
 # PINS
 # The floorplan places every pin from a table written from the routed DEF of
-# release 1.1.
+# release 1.1. spa4 takes that table moved to its die.
 pins: $(RELEASE_1_1_LEF)
 	python3 scripts/pin_table.py $(RELEASE_DIR)/1.1/build/eco1/pnr/final.def flow/pins.tcl
+	python3 scripts/pin_table.py --shift flow/pins.tcl 2044.80 1580.04 2083.68 1610.28 flow/pins_spa4.tcl
 
 clean:
 	rm -rf $(BUILD)/*

@@ -13,7 +13,7 @@ buffer_ports -inputs -outputs
 # ROOT GATE
 # The root gate stands in the first rows beside the clk pin, so that the gated tree starts at the
 # edge and the ungated branch stays short. It is locked there for the rest of the flow.
-set root_gate [$block findInst u_root_gate.u_gate]
+set root_gate [$block findInst [core_name u_root_gate.u_gate]]
 set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
 set core [$block getCoreArea]
 set gate_x [expr {[microns [$core xMin]] + 2.0}]

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_layouts
 read_libraries
 read_verilog $::env(PNR_NETLIST)
-link_design spa
+link_design $::env(TOP)
 read_sdc $::env(PNR_SDC)
 
 # Settings of the layout tool's own for placement and repair, which the database keeps for the later
@@ -32,17 +32,28 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The outline was frozen with the RTL and is set by number, so that a new
+# Each level's outline is set by number when its RTL is frozen, so that a new
 # synthesis does not move it. Its derivation from the netlist (cell area with
 # scan twins plus macro area, over a starting utilization of 46% at 1.3:1)
-# is in the specification's floorplan section. The margins are whole sites
+# is in the specification's floorplan sections. The margins are whole sites
 # and rows, so that rows and tracks both start on the die's grid.
 set site_width 0.48
 set row_height 3.78
 set margin_x 10.08
 set margin_y 11.34
-set core_width 2024.64
-set core_height 1557.36
+switch $::env(LEVEL) {
+  spa {
+    set core_width 2024.64
+    set core_height 1557.36
+  }
+  spa4 {
+    set core_width 2063.52
+    set core_height 1587.60
+  }
+  default {
+    error "no outline for level $::env(LEVEL)"
+  }
+}
 set core_lx $margin_x
 set core_ly $margin_y
 set core_ux [expr {$core_lx + $core_width}]
@@ -82,9 +93,15 @@ set wm_height [microns [$wm_master_db getHeight]]
 set acc_width [microns [$acc_master_db getWidth]]
 set acc_height [microns [$acc_master_db getHeight]]
 
+# The accumulator logic does not depend on the lane count, so in spa4 the bands keep the depth that
+# they have in spa and the centre band takes the larger butterfly.
 set free_height [expr {$core_height - 2 * $acc_height - 2 * $wm_height}]
-set band_height [expr {$free_height * 90.0 / 1003.0}]
-set centre_height [expr {$free_height * 823.0 / 1003.0}]
+if {$::env(LEVEL) eq "spa"} {
+  set band_height [expr {$free_height * 90.0 / 1003.0}]
+} else {
+  set band_height 93.85
+}
+set centre_height [expr {$free_height - 2 * $band_height}]
 
 proc snap_x {x} {
   return [expr {round($x / 0.48) * 0.48}]
@@ -156,7 +173,7 @@ foreach {west east} $wm_macros {
 # holds. Sample port west, result stream and register file east, BIST and scan south between the two
 # southern accumulator banks, side pins between the accumulator rows. flow/pins.tcl is written from
 # the routed DEF of release 1.1 (make pins).
-source [file join [file dirname [info script]] pins.tcl]
+source $::env(PIN_TABLE)
 
 # REPORT
 file mkdir [file join $::env(PNR_DIR) reports]

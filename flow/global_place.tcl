@@ -13,7 +13,7 @@ set pin_keepout 15.0
 set strip_depth [dict create acc 40.0 wm 30.0]
 set members [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
+  set name [top_level_name $inst]
   if {[regexp {^g_(acc|wm)\\?\[(\d)\\?\]\.} $name -> kind bank] && [[$inst getMaster] getType] ne "BLOCK"} {
     dict lappend members $kind$bank $inst
   } elseif {[regexp {^u_accum\.sum\\?\[(\d)\\?\]} $name -> bank]} {
@@ -28,8 +28,9 @@ foreach inst [$block getInsts] {
     dict lappend members wm[expr {$bit / 8}] $inst
   }
 }
+set regions 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK" || ![regexp {^g_(acc|wm)\\?\[(\d)\\?\]\.} [$inst getName] -> kind bank]} {
+  if {[[$inst getMaster] getType] ne "BLOCK" || ![regexp {^g_(acc|wm)\\?\[(\d)\\?\]\.} [top_level_name $inst] -> kind bank]} {
     continue
   }
   set box [$inst getBBox]
@@ -44,10 +45,17 @@ foreach inst [$block getInsts] {
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [$box xMin] $y1 [$box xMax] $y2
   set group [odb::dbGroup_create $region bank_$kind$bank]
+  if {![dict exists $members $kind$bank]} {
+    error "no register found for region bank_$kind$bank"
+  }
   foreach member [dict get $members $kind$bank] {
     $group addInst $member
   }
   puts "region bank_$kind$bank: [llength [dict get $members $kind$bank]] cells"
+  incr regions
+}
+if {$regions != 8} {
+  error "$regions bank regions made, 8 expected"
 }
 
 # GLOBAL PLACEMENT

@@ -87,6 +87,70 @@ foreach inst $gates {
   }
 }
 
+# CAPTURE REGISTERS
+# In spa4 the registers that capture an accumulator bank's read data take the size-2 scan flop. Each
+# drives the read-add-write adder beside it and the long wires to the readout and the BIST read-back.
+set resized 0
+if {$::env(CAPTURE_FLOP) ne ""} {
+  set capture_master [$db findMaster $::env(CAPTURE_FLOP)]
+  foreach inst [$block getInsts] {
+    if {[regexp {^g_acc\\?\[\d\\?\]\.u_acc_ram\.q\\?\[} [top_level_name $inst]]} {
+      $inst swapMaster $capture_master
+      incr resized
+    }
+  }
+  if {$resized != 256} {
+    error "$resized capture registers found, 256 expected"
+  }
+}
+
+# RESET TIES
+# Flops without a reset have their reset pin tied high. In spa4 each group of at most RESET_TIE_GROUP
+# such pins, in name order so that the bits of a register stay together, gets a tie cell of its own,
+# which placement puts among them. One tie cell for all would need a buffer tree for the fanout limit.
+set tie_cells 0
+set group_size $::env(RESET_TIE_GROUP)
+if {$group_size > 0} {
+  set tie_master [$db findMaster sg13g2_tiehi]
+  set tied {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set reset [$inst findITerm RESET_B]
+    set net [$reset getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tiehi"} {
+        lappend tied [list [$inst getName] $reset]
+        break
+      }
+    }
+  }
+  set tied [lsort -dictionary -index 0 $tied]
+  for {set first 0} {$first < [llength $tied]} {incr first $group_size} {
+    set tie [odb::dbInst_create $block $tie_master reset_tie_$tie_cells]
+    set net [odb::dbNet_create $block reset_high_$tie_cells]
+    [$tie findITerm L_HI] connect $net
+    foreach pair [lrange $tied $first [expr {$first + $group_size - 1}]] {
+      set reset [lindex $pair 1]
+      $reset disconnect
+      $reset connect $net
+    }
+    incr tie_cells
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_tiehi" || [string match reset_tie_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm L_HI]
+    set net [$output getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
 # REPORT
 set remaining 0
 foreach inst [$block getInsts] {
@@ -100,6 +164,8 @@ foreach channel [list stdout $report] {
   puts $channel "scan flops swapped  $swapped"
   puts $channel "plain flops left    $remaining"
   puts $channel "gates on test_mode  $regated, $removed tie and buffer cells removed"
+  puts $channel "capture flops       $resized resized"
+  puts $channel "reset ties          $tie_cells"
 }
 close $report
 if {$remaining > 0} {

@@ -27,6 +27,22 @@ proc save_stage {name} {
   write_db [file join $::env(PNR_DIR) $name.odb]
 }
 
+# Instance names of spa's top level, below the core instance in a derivative level.
+proc core_name {name} {
+  if {$::env(CORE) eq ""} {
+    return $name
+  }
+  return $::env(CORE).$name
+}
+
+proc top_level_name {inst} {
+  set name [$inst getName]
+  if {$::env(CORE) ne "" && [string first $::env(CORE). $name] == 0} {
+    set name [string range $name [string length $::env(CORE).] end]
+  }
+  return $name
+}
+
 proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

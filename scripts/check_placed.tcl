@@ -219,14 +219,25 @@ foreach inst $macros {
 }
 set aspect [expr {$core_width / $core_height}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-# The frozen outline (the specification's floorplan section), compared in database units.
-set frozen_die [list 0 0 [expr {round(2044.80 * [$block getDbUnitsPerMicron])}] [expr {round(1580.04 * [$block getDbUnitsPerMicron])}]]
-set frozen_core [list [expr {round(10.08 * [$block getDbUnitsPerMicron])}] [expr {round(11.34 * [$block getDbUnitsPerMicron])}] \
-  [expr {round(2034.72 * [$block getDbUnitsPerMicron])}] [expr {round(1568.70 * [$block getDbUnitsPerMicron])}]]
+# Each level's frozen outline (the specification's floorplan sections), compared in database units.
+switch $::env(LEVEL) {
+  spa {
+    set frozen {2044.80 1580.04 2024.64 1557.36}
+  }
+  spa4 {
+    set frozen {2083.68 1610.28 2063.52 1587.60}
+  }
+  default {
+    error "no outline for level $::env(LEVEL)"
+  }
+}
+lassign $frozen frozen_die_width frozen_die_height frozen_core_width frozen_core_height
+set frozen_die [list 0 0 [dbu $frozen_die_width] [dbu $frozen_die_height]]
+set frozen_core [list [dbu 10.08] [dbu 11.34] [dbu [expr {10.08 + $frozen_core_width}]] [dbu [expr {11.34 + $frozen_core_height}]]]
 verdict outline [expr {$die eq $frozen_die && $core eq $frozen_core}] \
-  [format "die %.2f x %.2f um, core %.2f x %.2f um at (%.2f %.2f), %.3f : 1 (frozen: die 2044.80 x 1580.04, core 2024.64 x 1557.36 at (10.08 11.34))" \
+  [format "die %.2f x %.2f um, core %.2f x %.2f um at (%.2f %.2f), %.3f : 1 (frozen: die %.2f x %.2f, core %.2f x %.2f at (10.08 11.34))" \
     [microns [lindex $die 2]] [microns [lindex $die 3]] $core_width $core_height \
-    [microns [lindex $core 0]] [microns [lindex $core 1]] $aspect]
+    [microns [lindex $core 0]] [microns [lindex $core 1]] $aspect {*}$frozen]
 verdict utilization [expr {$utilization >= 45.5 && $utilization <= 65.0}] \
   [format "%.1f %% of the core (46 %% from synthesis, at most 65 %% after repair)" $utilization]
 

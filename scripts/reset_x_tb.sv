@@ -57,7 +57,10 @@ module reset_x_tb;
   logic [63:0] bist_dout;
   logic [7:0]  scan_out;
 
-  spa dut (.*);
+`ifndef DUT
+  `define DUT spa
+`endif
+  `DUT dut (.*);
 
   // aclk rises with every second rising edge of clk
   initial begin

@@ -55,7 +55,10 @@ module scan_flush_tb;
   logic [1:0]  axi_rresp;
   logic [63:0] bist_dout;
 
-  spa dut (.*);
+`ifndef DUT
+  `define DUT spa
+`endif
+  `DUT dut (.*);
 
   initial begin
     void'($value$plusargs("period_ns=%f", period));

@@ -6,10 +6,10 @@ design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
 [vars]
-layout = "build/pnr/final"
+layout = "build/spa/pnr/final"
 
 [files]
-synth = "build/synth/spa.v"
+synth = "build/spa/synth/spa.v"
 def = "$layout.def"
 gds = "$layout.gds"
 

@@ -7,7 +7,7 @@ import sys
 # their enables, so the bench still passes.
 source, target = sys.argv[1:3]
 text = open(source).read()
-gate = re.search(r"^\s*sg13g2_\w*lgcp_\w+\s+\\?u_root_gate\.u_gate\s[^;]*;", text, re.MULTILINE)
+gate = re.search(r"^\s*sg13g2_\w*lgcp_\w+\s+\\?(?:u_core\.)?u_root_gate\.u_gate\s[^;]*;", text, re.MULTILINE)
 if gate is None:
     sys.exit(f"no root clock gate u_root_gate.u_gate in {source}")
 spoiled, count = re.subn(r"\.GATE\([^)]*\)", ".GATE(1'b1)", gate.group(0))
