@@ -243,7 +243,7 @@ final-picture: $(PICTURE_LAYOUT).def
 	$(PNR_ENV) QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1200 PICTURE_DEF=$(PICTURE_LAYOUT).def \
 	  PICTURE_PNG=$(PICTURE_LAYOUT)_layout.png \
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(PNR_LOGS)/final_picture.log 2>&1
-	convert $(PICTURE_LAYOUT)_layout.png -resize 480x -colors 64 PNG8:doc/layout.png
+	convert $(PICTURE_LAYOUT)_layout.png -resize 480x -colors 64 PNG8:doc/layout$(if $(CORE),_$(LEVEL)).png
 
 # The full sign-off reads the routed DEF and the GDS.
 signoff-full: $(PNR_DIR)/final.gds
