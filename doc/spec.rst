@@ -830,3 +830,24 @@ Three findings of the 1.2 layout are settled at their cause in ``spa4``, and
 
 All three are settings of ``spa4``'s flow, with no RTL change, so the
 synthesis and layout of ``spa`` stay those of release 1.2.
+
+RTL freeze of spa4
+~~~~~~~~~~~~~~~~~~
+
+The four-lane RTL is frozen at commit f5a3528, the commit that made the lane
+count a top parameter, after a first full pass of ``spa4`` through sign-off
+(``runs/spa4_first_pass.rst``). The pass called for no RTL change. Placed
+timing at the slow corner, with scan flip-flops, clock gates, OCV and
+uncertainty in, had +0.68 ns of setup slack, and the routed layout passed
+every check of the sign-off in both modes with +0.334 ns of setup slack at
+the slow corner. The synthesis of the frozen RTL has 43,322 standard cells beside
+the eight macros, 6,209
+registers, 657,304 um2 of standard cells (747,687 um2 with scan flip-flops)
+and 757,789 um2 of macros.
+
+The outline is frozen with it: die 2,083.68 x 1,610.28 um (3,355,308 um2),
+core 2,063.52 x 1,587.60 um at (10.08, 11.34), 1.3:1 at 45.95% starting
+utilization. ``signoff/spa4.toml`` bounds the die area, and the placed check
+holds the die and core to these numbers. A later RTL change of ``spa4``
+needs a reason from a report, a review or a failing test, named in its
+commit message.

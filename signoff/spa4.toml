@@ -13,6 +13,12 @@ synth = "build/spa4/synth/spa4.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# OUTLINE
+# Frozen with the four-lane RTL: die 2,083.68 x 1,610.28 um (1.3:1, 46% starting utilization).
+[[goal]]
+figure = "die_area_um2"
+max = 3355400
+
 # MODES
 [[mode]]
 name = "func"
