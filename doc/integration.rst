@@ -17,6 +17,20 @@ Figures that change with the layout come from the release run of 1.2
 ran with it and ``make handoff``. Releases 1.0 and 1.1 are rebuilt from
 their own commits (``make release-1.0``, ``make release-1.1``).
 
+Four-lane block spa4
+--------------------
+
+``spa4`` is the four-lane build of the same RTL, for the front end's full
+80 MS/s, in a die of its own of 2,083.68 x 1,610.28 um. Its ports, clocks,
+resets, modes, port budgets, pin edges and pin order are those of ``spa``,
+and ``ID`` reads 0x5350_4202. Every pin keeps its distance from the centre
+of its edge, so the west and east pins stand 15.12 um further north and the
+south pins 19.20 um further east than on ``spa`` (``flow/pins_spa4.tcl``).
+Its views carry the cell name ``spa4``, so both blocks can stand in one
+library. It is not released: its RTL is frozen after a first pass through
+sign-off (specification, Four-lane level spa4), and no hand-off views of it
+are built yet.
+
 Release 1.2
 -----------
 
@@ -108,9 +122,9 @@ reworked.
 Views
 -----
 
-``make handoff`` writes the views of release 1.2 into ``build/handoff/``.
+``make handoff`` writes the views of release 1.2 into ``build/spa/handoff/``.
 It needs a whole sign-off run of the same layout first (``make signoff``,
-which leaves it in ``build/signoff/full``), because the SPEF files are that
+which leaves it in ``build/spa/signoff/full``), because the SPEF files are that
 run's extraction and the port budgets in the written SDC files are resolved
 against its clock arrivals. The build stops if that run judged a different
 DEF than the layout's ``final.def``. A single view is built by naming its

@@ -395,10 +395,12 @@ figures, and the testbench measured up to 12 cycles more on the RTL.
 
 In the four-lane block ``spa4``, at 80 MS/s, the reference model gives 367
 cycles from the dwell's last sample to the end of its last commit and 627
-cycles (4.71 us) to the end of the readout. The next beam's first commit
-comes at least 1,208 cycles after its first sample (851 cycles of input for
-the pair and 357 for the down frame's passes), so a gap of 640 cycles keeps
-the readout inside it, and a shorter gap loses nothing.
+cycles to the end of the readout. With the same 20 cycles of allowance, a
+readout requested by then ends at most 647 cycles (4.87 us) after the
+dwell's last sample, so a gap of 650 cycles keeps the readout inside it. A
+shorter gap loses nothing, since the next beam's first commit comes at least
+1,208 cycles after its first sample (851 cycles of input for the pair and
+357 for the down frame's passes).
 
 Readout request and response
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -171,3 +171,21 @@ Records of the decisive runs are beside this file.
      - 0
      - 38,499 synthesized, 7,772 added / 753,856
      - ``release_1_2.rst``
+   * - spa4 layout A
+     - f5a3528 (RTL), flow before 7cf383a
+     - GDS, four lanes (level ``spa4``), one reset tie cell
+     - +0.825 / 0 placed; +0.568 / 0 routed (flow)
+     - +0.127 slow, +0.071 fast (flow)
+     - none
+     - 0 (router)
+     - 51,955 / 820,172
+     - ``spa4_first_pass.rst``
+   * - spa4 layout B, first full pass
+     - f5a3528 (RTL), flow of 7cf383a
+     - GDS, whole sign-off of ``spa4`` in both modes, own checks
+     - +0.334 / 0 (sign-off, slow)
+     - +0.084 fast (sign-off)
+     - none
+     - 0
+     - 43,322 synthesized, 50,669 placed / 809,040
+     - ``spa4_first_pass.rst``
