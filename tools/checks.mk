@@ -146,7 +146,8 @@ breakdown: $(PNR_DIR)/final.odb
 # FAULTS
 # Each check must fail on its bad input in tests/faults with a figure, not
 # because it could not run. Every fault is tried, and the target fails at the
-# end if one was missed.
+# end if one was missed. The clock power fault and the release DEF fault
+# apply to spa alone, which has those limits.
 FAULT_DIR := $(CHECK_DIR)/faults
 
 # expect_failure,KEY,TARGET AND SETTINGS[,FAULT NAME]
@@ -169,8 +170,10 @@ checks-faults:
 	$(call expect_failure,clock_tree,check-clock-tree CHECK_CLOCK_SDC=tests/faults/clock_tree.sdc)
 	@python3 tests/faults/idle_power.py $(CHECK_NETLIST) $(FAULT_DIR)/idle_power.v
 	$(call expect_failure,idle_power,check-idle-power CHECK_NETLIST=$(FAULT_DIR)/idle_power.v)
+ifneq ($(POWER_MAX_CLOCK_MW),)
 	@python3 tests/faults/clock_power.py $(CHECK_DEF) $(FAULT_DIR)/clock_power.def
 	$(call expect_failure,idle_power,check-idle-power CHECK_DEF=$(FAULT_DIR)/clock_power.def CHECK_ROUTED=0,clock_power)
+endif
 	@python3 tests/faults/utilization.py $(CHECK_DEF) $(FAULT_DIR)/utilization.def
 	$(call expect_failure,utilization,check-utilization CHECK_DEF=$(FAULT_DIR)/utilization.def)
 	@python3 tests/faults/topmetal2.py $(FAULT_DIR)/topmetal2.gds
