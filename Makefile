@@ -123,22 +123,28 @@ clean:
 # UNIT TEST
 # The window keeps frames from the sample port away from the butterfly's
 # saturation points, so the butterfly is also tested alone on the model's
-# vectors. unit-fault shows the test failing on a vector with a wrong result.
+# vectors, once for each lane count. unit-fault shows the test failing on a
+# vector with a wrong result.
 UNIT_DIR := $(BUILD)/unit
+UNIT_LANES := 2 4
 UNIT_FILES := rtl/spa_pkg.sv rtl/spa_twiddle_rom.sv rtl/spa_cmul.sv rtl/spa_butterfly.sv tests/unit/butterfly_tb.sv
 
-$(UNIT_DIR)/butterfly_tb: $(UNIT_FILES)
+$(UNIT_DIR)/lanes%/butterfly_tb: $(UNIT_FILES)
 	mkdir -p $(@D)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module butterfly_tb \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module butterfly_tb -GLANES=$* \
 	  $(UNIT_FILES) -Mdir $(@D) -o butterfly_tb > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
-unit: $(UNIT_DIR)/butterfly_tb
-	$(UNIT_DIR)/butterfly_tb | grep -q '^UNIT PASS'
+unit: $(foreach lanes,$(UNIT_LANES),$(UNIT_DIR)/lanes$(lanes)/butterfly_tb)
+	for lanes in $(UNIT_LANES); do \
+	  $(UNIT_DIR)/lanes$$lanes/butterfly_tb | grep -q '^UNIT PASS' || exit 1; \
+	done
 
-unit-fault: $(UNIT_DIR)/butterfly_tb
+unit-fault: $(foreach lanes,$(UNIT_LANES),$(UNIT_DIR)/lanes$(lanes)/butterfly_tb)
 	sed '3s/^\(\([^ ]* \)\{5\}\)2710/\12711/' tests/cases/butterfly.vec > $(UNIT_DIR)/bad.vec
 	! cmp -s tests/cases/butterfly.vec $(UNIT_DIR)/bad.vec
-	! $(UNIT_DIR)/butterfly_tb +vectors=$(UNIT_DIR)/bad.vec > $(UNIT_DIR)/fault.log 2>&1
-	grep -q 'UNIT FAIL' $(UNIT_DIR)/fault.log
+	for lanes in $(UNIT_LANES); do \
+	  ! $(UNIT_DIR)/lanes$$lanes/butterfly_tb +vectors=$(UNIT_DIR)/bad.vec > $(UNIT_DIR)/fault$$lanes.log 2>&1 || exit 1; \
+	  grep -q 'UNIT FAIL' $(UNIT_DIR)/fault$$lanes.log || exit 1; \
+	done
 
 .PHONY: unit unit-fault

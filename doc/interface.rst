@@ -99,8 +99,10 @@ Result stream (``clk``, east)
 A readout sends the 256 bin words of one beam in bin order 0 to 255. A word
 is transferred in a cycle in which ``res_valid`` and ``res_ready`` are both
 high. Once ``res_valid`` is high it stays high, with ``res_data`` and
-``res_last`` unchanged, until the word is taken. ``res_ready`` may be held
-low for any time, and may be high without ``res_valid``.
+``res_last`` unchanged, until the word is taken. While ``res_valid`` is low,
+``res_data`` and ``res_last`` keep the last word sent and its flag.
+``res_ready`` may be held low for any time, and may be high without
+``res_valid``.
 
 AXI4-Lite (``aclk``, east)
 --------------------------

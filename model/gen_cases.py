@@ -90,6 +90,9 @@ def butterfly_vectors(rng):
         # W^0 with values above 16384 in every lane
         (0, [(30000, -20000), (10000, 25000), (-5000, 17000), (-8000, 3000)]),
         (16, [(full, low), (full, low), (full, low), (full, low)]),
+        # scale point in the imaginary parts of lanes 2 and 3
+        (0, [(0, full), (0, low), (0, full), (0, low)]),
+        (0, [(0, full), (full, 0), (0, low), (low, 0)]),
     ]
     for _ in range(22):
         exponent = int(rng.integers(0, 64))

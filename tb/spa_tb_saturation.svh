@@ -3,14 +3,22 @@
 // reset and after BIST wipes every word, so the bins of a beam are preloaded
 // in the macro models once the clear has ended. This reaches inside the
 // block, so it is built only with PRELOAD_BINS and never runs on a netlist.
+
+// the four-lane top holds the block as u_core
+`ifdef SPA_LANES
+  `define SPA_CORE dut.u_core
+`else
+  `define SPA_CORE dut
+`endif
+
 task automatic preload_bin(input int beam, input int k, input bit [63:0] word);
   bit [7:0] address;
   address = {2'(beam), 6'(k >> 2)};
   case (k % 4)
-    0: dut.g_acc[0].u_acc_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = word;
-    1: dut.g_acc[1].u_acc_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = word;
-    2: dut.g_acc[2].u_acc_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = word;
-    default: dut.g_acc[3].u_acc_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = word;
+    0: `SPA_CORE.g_acc[0].u_acc_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = word;
+    1: `SPA_CORE.g_acc[1].u_acc_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = word;
+    2: `SPA_CORE.g_acc[2].u_acc_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = word;
+    default: `SPA_CORE.g_acc[3].u_acc_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = word;
   endcase
 endtask
 

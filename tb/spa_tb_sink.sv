@@ -29,6 +29,7 @@ module spa_tb_sink (
 
   // previous sample point
   bit        was_waiting = 0;
+  bit        was_idle = 0;
   bit [63:0] held_data;
   bit        held_last;
 
@@ -62,8 +63,14 @@ module spa_tb_sink (
       if (res_valid)
         fail("res_valid high while rst_n is low");
       was_waiting = 0;
+      was_idle = 0;
       return;
     end
+
+    // between words the port keeps the last word and its res_last
+    if (was_idle && !res_valid && (res_data !== held_data || res_last !== held_last))
+      fail_kind("idle result port", $sformatf("res_data or res_last changed with res_valid low: %h %b then %h %b",
+                                             held_data, held_last, res_data, res_last));
 
     if (was_waiting) begin
       if (!res_valid)
@@ -76,6 +83,7 @@ module spa_tb_sink (
     if (res_valid && !was_waiting && index == 0)
       first_offer = cycle;
     was_waiting = res_valid && !res_ready;
+    was_idle = !res_valid;
     held_data = res_data;
     held_last = res_last;
 

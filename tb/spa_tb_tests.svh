@@ -3,6 +3,12 @@
 // gap after its dwell, which must hold the readout whole.
 int readouts_running = 0;
 
+// The specification's 830 cycles at two lanes are the reference model's 810
+// plus 20. Four lanes take the model's 627 plus the same 20.
+function automatic int readout_end_limit();
+  return lanes == 4 ? 647 : 830;
+endfunction
+
 task automatic test_workload();
   startup();
   reg_write(ADDR_CLEAR, 1);
@@ -17,9 +23,9 @@ task automatic test_workload();
       automatic longint dwell_end = cycle;
       begin
         readout(dwell_beam);
-        if (cycle - dwell_end > 830)
-          fail($sformatf("readout of beam %0d ended %0d cycles after the dwell's last sample (bin 0 offered after %0d), more than 830",
-                         dwell_beam, cycle - dwell_end, sink.first_offer + 1 - dwell_end));
+        if (cycle - dwell_end > readout_end_limit())
+          fail($sformatf("readout of beam %0d ended %0d cycles after the dwell's last sample (bin 0 offered after %0d), more than %0d",
+                         dwell_beam, cycle - dwell_end, sink.first_offer + 1 - dwell_end, readout_end_limit()));
         readouts_running--;
       end
     join_none
@@ -43,7 +49,14 @@ task automatic report_pair_cycles();
 endtask
 
 function automatic int pair_issue_cycles();
-  return lanes == 4 ? 256 + 192 + 128 : 508 + 381 + 127;
+  return lanes == 4 ? 256 + 192 + 127 : 508 + 381 + 127;
+endfunction
+
+// A down job's three passes take 189 cycles fewer with four lanes, so every
+// point timed from a down frame's last sample into its commit comes that
+// much sooner. Such offsets are written for two lanes.
+function automatic int commit_time(input int two_lanes);
+  return lanes == 4 ? two_lanes - 189 : two_lanes;
 endfunction
 
 // Waits for input and for the start of a fused pass are not busy cycles, so
@@ -89,6 +102,7 @@ task automatic test_max_rate();
   source.pause(600);
   readout(0);
   pair_cycles_elapsed();
+  held_fused_start();
 endtask
 
 // Single pairs at the front end's full rate, with a gap before the down
@@ -97,11 +111,19 @@ endtask
 // the pair starts only after the commit, so the busy cycles of the pair can
 // never exceed the cycles from the up frame's last sample to the first
 // result word. One pair at a time fits the slots at any rate. A last pair
-// has a sample in every cycle.
+// has a sample in every cycle. With four lanes the up job ends before a down
+// frame at the full rate can, so the down frames of the sweep come with a
+// sample in every cycle. Their last groups then wait in the framer FIFO
+// until the up job's last issue, and the earliest down job starts 8 cycles
+// after it, inside the drain.
 task automatic pair_cycles_elapsed();
   source.set_rate(6016, 10000);
-  for (int gap = 104; gap < 118; gap++)
-    elapsed_pair(gap % 4, gap);
+  if (lanes == 4)
+    for (int gap = 28; gap < 62; gap++)
+      elapsed_pair(gap % 4, gap, 1);
+  else
+    for (int gap = 104; gap < 118; gap++)
+      elapsed_pair(gap % 4, gap);
   source.set_rate(1, 1);
   elapsed_pair(1, 0);
   source.set_rate(sample_rate(), 10000);
@@ -109,14 +131,18 @@ task automatic pair_cycles_elapsed();
   check_counters("after single pairs at the full rate");
 endtask
 
-task automatic elapsed_pair(input int beam, input int gap);
+task automatic elapsed_pair(input int beam, input int gap, input bit dense_down = 0);
   bit [31:0] data;
   longint up_end;
   longint elapsed;
   send_up(beam);
   up_end = cycle;
   source.pause(gap);
+  if (dense_down)
+    source.set_rate(1, 1);
   send_down(beam);
+  if (dense_down)
+    source.set_rate(6016, 10000);
   source.pause(20);
   readout(beam);
   elapsed = sink.first_offer - up_end;
@@ -124,6 +150,37 @@ task automatic elapsed_pair(input int beam, input int gap);
   if (data[15:0] > elapsed || data[15:0] < pair_issue_cycles())
     fail($sformatf("PAIR_CYCLES last %0d with a gap of %0d cycles before the down frame, expected %0d to %0d",
                    data[15:0], gap, pair_issue_cycles(), elapsed));
+endtask
+
+// A fused pass held back by a readout of its beam waits without counting.
+// Run straight through, the pair's fused pass issues first in the cycle of
+// the last write of pass 2. Held, that write is a busy cycle of its own, so
+// the held pair counts exactly one cycle more than the same pair unheld.
+task automatic held_fused_start();
+  bit [31:0] data;
+  int straight;
+  source.set_rate(sample_rate(), 10000);
+  send_pair(2);
+  source.pause(600);
+  readout(2);
+  reg_read(ADDR_PAIR_CYCLES, data);
+  straight = data[15:0];
+
+  sink.hold = 1;
+  request_readout(2);
+  wait_status_bit(STATUS_RO_ACTIVE, 1, 50, "RO_ACTIVE");
+  source.set_rate(sample_rate(), 10000);
+  send_pair(2);
+  source.pause(600);
+  sink.hold = 0;
+  collect_readout(2, readout_accepted);
+  source.pause(300);
+  readout(2);
+  reg_read(ADDR_PAIR_CYCLES, data);
+  if (data[15:0] != straight + 1)
+    fail($sformatf("PAIR_CYCLES last %0d for a pair held at its fused start, expected %0d, one more than unheld",
+                   data[15:0], straight + 1));
+  check_counters("after a pair held at its fused start");
 endtask
 
 // IDLE
@@ -572,6 +629,38 @@ task automatic test_errors();
   readout(1);
   readout(3);
   check_pair_cycles("after pairs held behind a readout");
+
+  // A frame takes the lowest free slot, and a job freed while it waits frees
+  // its slot when it ends. Behind a pair of beam 1 held at its fused start,
+  // up frames of beams 0 and 2 take slots 2 and 3, the second freeing the
+  // first. Once the pair commits, two up frames with a sample in every cycle
+  // take slots 0 and 1, the second freeing the first, so the job of slot 1
+  // starts right behind the freed job of slot 0, whose slot is released a
+  // few cycles later. The pauses let each up frame become a job first.
+  sink.hold = 1;
+  request_readout(1);
+  wait_status_bit(STATUS_RO_ACTIVE, 1, 50, "RO_ACTIVE");
+  send_pair(1);
+  send_up(0);
+  source.pause(20);
+  expect_reg(ADDR_STATUS, 32'h0000_0700, 32'h0000_0F00, "STATUS.SLOT_USED with an up frame behind a held pair");
+  send_up(2);
+  source.pause(20);
+  expect_reg(ADDR_STATUS, 32'h0000_0F00, 32'h0000_0F00, "STATUS.SLOT_USED with two up frames behind a held pair");
+  sink.hold = 0;
+  collect_readout(1, readout_accepted);
+  source.pause(200);
+  source.set_rate(1, 1);
+  send_up(3);
+  source.pause(100);
+  send_up(0);
+  source.set_rate(sample_rate(), 10000);
+  drain("up frames freed while their jobs wait");
+  expect_reg(ADDR_STATUS, 32'h0000_0200, 32'h0000_0F00, "STATUS.SLOT_USED with the last up frame waiting in slot 1");
+  send_down(0);
+  drain("the down frame of beam 0");
+  readout(1);
+  readout(0);
   expect_quiet("after the error sequences");
 endtask
 
@@ -605,6 +694,8 @@ task automatic test_races();
   // last sample to well after it; a pair left out must come whole in the
   // next readout of the beam
   offsets = '{-60, -6, 0, 6, 60, 220, 420};
+  if (lanes == 4)
+    offsets = '{-60, -6, 0, 6, 60, 120, commit_time(420)};
   foreach (offsets[o]) begin
     send_up(1);
     fork
@@ -631,6 +722,8 @@ task automatic test_races();
   // with the stream ready during the commit of a pair of beam 0
   sink.ready_percent = 100;
   commit_offsets = '{0, 300, 420, 470, 520};
+  foreach (commit_offsets[o])
+    commit_offsets[o] = commit_time(commit_offsets[o]);
   foreach (commit_offsets[o]) begin
     send_pair(2);
     send_up(0);
@@ -707,7 +800,7 @@ task automatic commit_beside_held_readout();
   send_noise(committing, 0);
   send_noise(committing, 1);
   source.pause(600);
-  for (int offset = 416; offset < 436; offset++) begin
+  for (int offset = commit_time(416); offset < commit_time(436); offset++) begin
     longint down_end;
     reading = committing;
     committing = 2 - committing;
@@ -992,7 +1085,7 @@ endtask
 task automatic bist_in_commit_tail();
   bit [31:0] pairs;
   bit [31:0] data;
-  for (int offset = 532; offset < 560; offset++) begin
+  for (int offset = commit_time(532); offset < commit_time(560); offset++) begin
     reg_write(ADDR_CLEAR, 1);
     board.clear_counters();
     send_up(2);
@@ -1355,7 +1448,7 @@ task automatic test_resets();
   // rst_n in the middle of a commit, twice
   for (int attempt = 0; attempt < 2; attempt++) begin
     send_pair(1);
-    cycles(440 + 60 * attempt);
+    cycles(commit_time(440) + 60 * attempt);
     pulse_rst_n();
     wait_clear_done("after rst_n in a commit");
     board.listening = 1;

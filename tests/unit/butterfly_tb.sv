@@ -1,5 +1,7 @@
 // Butterfly against the model's vectors, including the saturating cases.
-module butterfly_tb;
+module butterfly_tb #(
+  parameter int LANES = 2
+);
 
   logic         clk = 1'b0;
   logic [127:0] x;
@@ -8,7 +10,9 @@ module butterfly_tb;
   logic [127:0] y;
   logic   [3:0] overflow;
 
-  spa_butterfly dut (
+  spa_butterfly #(
+    .LANES (LANES)
+  ) dut (
     .clk      (clk),
     .x        (x),
     .exponent (exponent),
@@ -57,8 +61,19 @@ module butterfly_tb;
   endtask
 
   // STIMULUS AND CHECK
+  localparam int LATENCY = 4;           // start edge to the edge that loads y
+  localparam int SPACING = 4 / LANES;   // cycles between starts at full rate
+
   int    errors = 0;
   string path;
+
+  task automatic check_output(input int index, input string mode);
+    if (y !== vector_y[index] || overflow !== vector_overflow[index]) begin
+      $display("vector %0d (%s): y %h overflow %b, expected %h %b", index, mode, y, overflow,
+               vector_y[index], vector_overflow[index]);
+      errors++;
+    end
+  endtask
 
   initial begin
     if (!$value$plusargs("vectors=%s", path))
@@ -78,17 +93,36 @@ module butterfly_tb;
       x = ~vector_x[index];
 
       // y is a register output after the fourth edge
-      repeat (3) @(negedge clk);
-      if (y !== vector_y[index] || overflow !== vector_overflow[index]) begin
-        $display("vector %0d: y %h overflow %b, expected %h %b", index, y, overflow,
-                 vector_y[index], vector_overflow[index]);
-        errors++;
-      end
+      repeat (LATENCY - 1) @(negedge clk);
+      check_output(index, "alone");
     end
 
+    // Back to back at the issue rate of the lane count. Each result is
+    // checked at its own edge, while later butterflies fill the pipeline.
+    repeat (LATENCY) @(negedge clk);
+    fork
+      for (int index = 0; index < count; index++) begin
+        x = vector_x[index];
+        exponent = vector_exponent[index];
+        start = 1'b1;
+        @(negedge clk);
+        if (SPACING > 1) begin
+          start = 1'b0;
+          x = ~vector_x[index];
+          exponent = ~vector_exponent[index];
+          repeat (SPACING - 1) @(negedge clk);
+        end
+      end
+      for (int index = 0; index < count; index++) begin
+        repeat (index == 0 ? LATENCY : SPACING) @(negedge clk);
+        check_output(index, "back to back");
+      end
+    join
+    start = 1'b0;
+
     if (errors != 0)
-      $fatal(1, "UNIT FAIL: %0d of %0d vectors wrong", errors, count);
-    $display("UNIT PASS: %0d vectors", count);
+      $fatal(1, "UNIT FAIL: %0d of %0d vectors wrong with %0d lanes", errors, count, LANES);
+    $display("UNIT PASS: %0d vectors with %0d lanes", count, LANES);
     $finish;
   end
 
