@@ -189,3 +189,12 @@ Records of the decisive runs are beside this file.
      - 0
      - 43,322 synthesized, 50,669 placed / 809,040
      - ``spa4_first_pass.rst``
+   * - spa4 record
+     - dfc542f
+     - whole sign-off of ``spa4`` with ``--record``, own checks (same layout)
+     - +0.334 / 0 (sign-off, slow)
+     - +0.084 fast (sign-off)
+     - none
+     - 0
+     - 43,322 synthesized, 50,669 placed / 809,043
+     - ``spa4_first_pass.rst``

@@ -94,8 +94,16 @@ seconds beside other runs::
             error run: runs/signoff.csv has no row for spa4: run once with --record, and commit it
 
 Every other check passed in both modes. ``record`` had no row of ``spa4``
-to compare with, which a run with ``--record`` writes (see the release of
-the figures below).
+to compare with. ``make signoff-spa4 SIGNOFF_ARGS=--record`` on commit
+dfc542f (the bench below, the same layout, routed DEF SHA-256
+91a2c926964e55359a775a77aa3179968d44ecde87dc086418b2616c76468b58) wrote the
+18 figures of ``spa4`` into ``runs/signoff.csv`` in 47 minutes 34 seconds::
+
+    SIGNOFF PASS spa4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  goals        2 of 2 items passed, 0 s
+
+with every own check passing again. That run wrote the record and did not
+compare it.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +141,32 @@ rules, LVS clean, 0 router violations and antennas, 40,453 cells with
 buffers and ties aside, 809,040 um2 of standard cells. Coverage 99.66% of
 lines and 98.38% of branches; mutants 26 of 30 and 17 of 20.
 
+Bench after the first pass
+--------------------------
+
+The first pass ran the bench of commit 088d3cf, which drove every test at
+four lanes but kept two-lane timing in some of them. The bench of commit
+dfc542f times each test by the lane count (readout end at most 647 cycles
+after a dwell, commit offsets 189 cycles sooner, a pair-cycle sweep with
+dense down frames), and adds tests for three survivors of the first pass:
+slot freeing behind a held pair (mutant 24), a pair held at its fused start
+(25) and a result port that changes while idle (91). On the same RTL,
+``signoff run --only lock,design,bench,coverage,mutants`` in CI on dfc542f
+gave::
+
+    mutants all 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+    mutants control 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+    coverage lines 99.658 % (at least 90), 1167 of 1171 covered
+    coverage branches 98.378 % (at least 90), 546 of 555 covered
+
+Mutants 0 and 22 (the saturated imaginary part of butterfly lanes 3 and 2)
+survive, since no windowed frame saturates. Two new vectors of the butterfly
+unit test, now built for both lane counts, catch both on mutated copies of
+the butterfly, but the sign-off does not count the unit test. Mutant 99
+(``issue_gap`` never reset) survives because the flag is loaded with 0 on
+the first edge after the reset and read only while a job is active, at
+least 256 cycles later. That is reasoning, not a proof.
+
 Own checks
 ----------
 
@@ -150,9 +184,22 @@ extraction (``make checks LEVEL=spa4``)::
 Full-load power in standard cells is 39.45 mW against 35.94 mW for ``spa``
 (release 1.2), with the butterfly busy in 77% of cycles against 64%.
 
+``make checks-faults LEVEL=spa4`` on the same layout caught every fault of
+the own checks::
+
+    fault scan_flush caught: FAIL scan_flush: 7 of 8 chains flush, 5183 of 6209 scan flip-flops on them
+    fault reset_x caught: FAIL reset_x: unknown control output samples after reset: rtl 0, netlist 401, in netlist
+    fault clock_tree caught: FAIL clock_tree: insertion aclk 1.572 ns, clk 1.595 ns at slow (at most 2.7 ns); clock-path slew 0.159 ns at most (func slow clk); 6 misses, first: func slow aclk slew 0.099 ns at clkbuf_0__04171_/A over 0.02
+    fault idle_power caught: FAIL idle_power: idle 29.311 mW is 70.52 % of full load 41.566 mW in standard cells at the typical corner (at most 15 %)
+    fault utilization caught: FAIL utilization: starting 68.93 % (46 % wanted), 71.74 % in the layout, core 1.950 : 1; starting utilization 68.93 %, wants 46 %; core aspect 1.950 : 1, wants 1.3 : 1
+    fault topmetal2 caught: FAIL topmetal2: 4 shapes on TopMetal2 in spa, 1 TopMetal2 spacing violations (TM2.bR)
+
+The first try also planted the clock power fault, which ``spa4`` passed,
+since only ``spa`` has a clock network power limit (a target of release
+1.2). That fault now runs on ``spa`` alone.
+
 Not run
 -------
 
-The checks' own faults (``make checks-faults``) ran on ``spa`` only; on
-``spa4`` the placed checks' faults ran as part of ``placed``. No hand-off
-views, breakdown of clock power or ECO were made for ``spa4``.
+No hand-off views, breakdown of clock power or ECO were made for ``spa4``.
+Static IR drop is the only drop computed, as for ``spa``.
