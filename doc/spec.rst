@@ -307,8 +307,8 @@ until the clear is done. No commit or readout starts before then.
 Sizing and throughput
 ---------------------
 
-The number of butterfly lanes, ``LANES`` in ``rtl/spa_pkg.sv``, sets the
-size. With four lanes a butterfly enters every cycle and has three twiddle
+The number of butterfly lanes, the top parameter ``LANES`` of ``spa`` (2, and
+4 in ``spa4``), sets the size. With four lanes a butterfly enters every cycle and has three twiddle
 multipliers; with two it enters every second cycle and has two, which take
 lanes 1 and 3 in turn. The working and accumulator banks, the permutations
 and the four power units are the same for both. The requirement accepts two to
