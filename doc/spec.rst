@@ -308,13 +308,14 @@ Sizing and throughput
 ---------------------
 
 The number of butterfly lanes, the top parameter ``LANES`` of ``spa`` (2, and
-4 in ``spa4``), sets the size. With four lanes a butterfly enters every cycle and has three twiddle
-multipliers; with two it enters every second cycle and has two, which take
-lanes 1 and 3 in turn. The working and accumulator banks, the permutations
-and the four power units are the same for both. The requirement accepts two to
-four lanes and plans 32,000 cells; with two lanes a pair may take 1,440 cycles
-and the sample rate is halved to 40 MS/s. The RTL builds 4 and 2, and 3 is not
-a legal value, since a radix-4 butterfly has four operands.
+4 in ``spa4``), sets the size. With four lanes a butterfly enters every cycle
+and has three twiddle multipliers; with two it enters every second cycle and
+has two, which take lanes 1 and 3 in turn. The working and accumulator banks,
+the permutations and the four power units are the same for both. The
+requirement accepts two to four lanes and plans 32,000 cells; with two lanes a
+pair may take 1,440 cycles and the sample rate is halved to 40 MS/s. The RTL
+builds 4 and 2, and 3 is not a legal value, since a radix-4 butterfly has four
+operands.
 
 The first synthesis, with four lanes, gave these counts (slow corner, 7.52 ns,
 registers kept, clock gating):
