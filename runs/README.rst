@@ -198,3 +198,12 @@ Records of the decisive runs are beside this file.
      - 0
      - 43,322 synthesized, 50,669 placed / 809,043
      - ``spa4_first_pass.rst``
+   * - spa4 compared
+     - d6d4696
+     - whole sign-off of ``spa4`` against its record, own checks (same layout)
+     - +0.334 / 0 (sign-off, slow)
+     - +0.084 fast (sign-off)
+     - none
+     - 0
+     - 43,322 synthesized, 50,669 placed / 809,043
+     - ``spa4_first_pass.rst``

@@ -103,7 +103,13 @@ dfc542f (the bench below, the same layout, routed DEF SHA-256
     PASS  goals        2 of 2 items passed, 0 s
 
 with every own check passing again. That run wrote the record and did not
-compare it.
+compare it. ``make signoff-spa4`` on commit d6d4696 judged the same layout
+against it in 55 minutes, beside a CI run::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS spa4: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and every own check passed.
 
 .. list-table::
    :header-rows: 1
