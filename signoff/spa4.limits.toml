@@ -72,3 +72,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_pair_cycles"
 max = 720
+
+# OUTLINE
+# Frozen with the four-lane RTL: 1.3:1 at 46% starting utilization, die 3,355,308 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 3355400

@@ -14,10 +14,7 @@ def = "$layout.def"
 gds = "$layout.gds"
 
 # OUTLINE
-# Frozen with the four-lane RTL: die 2,083.68 x 1,610.28 um (1.3:1, 46% starting utilization).
-[[goal]]
-figure = "die_area_um2"
-max = 3355400
+# The frozen outline's die area goal stands in the locked limits, so it is not repeated here.
 
 # MODES
 [[mode]]
