@@ -67,7 +67,9 @@ ci:
 	  "spa: sign-off of the sources" "$(MAKE) LEVEL=spa FUNCTION_CHECKS=lock,design,bench signoff-function" \
 	  "spa: saturation bench" "$(MAKE) LEVEL=spa bench-saturation" -- \
 	  "spa4: saturation bench" "$(MAKE) LEVEL=spa4 bench-saturation" \
-	  "butterfly unit tests" "$(MAKE) unit unit-fault" -- \
+	  "butterfly unit tests" "$(MAKE) unit unit-fault" \
+	  "saturation bound" "$(MAKE) saturation-bound saturation-bound-fault" \
+	  "issue_gap reset proof" "$(MAKE) LEVEL=spa4 equivalence-issue-gap equivalence-issue-gap-fault" -- \
 	  "spa4: synthesis" "$(MAKE) LEVEL=spa4 synth" \
 	  "spa4: placement" "$(MAKE) LEVEL=spa4 place" \
 	  "spa4: placed checks" "$(MAKE) LEVEL=spa4 check-placed" \
@@ -148,3 +150,24 @@ unit-fault: $(foreach lanes,$(UNIT_LANES),$(UNIT_DIR)/lanes$(lanes)/butterfly_tb
 	done
 
 .PHONY: unit unit-fault
+
+# SATURATION BOUND
+# The largest value that any frame from the sample port can reach at the
+# butterfly's 16-bit points, from the model's tables and arithmetic. The
+# fault target shows the check failing on a lowered limit and on a twiddle
+# table that the model does not use.
+SATURATION_DIR := $(BUILD)/saturation
+
+saturation-bound:
+	mkdir -p $(SATURATION_DIR)
+	python3 model/saturation_bound.py > $(SATURATION_DIR)/bound.log 2>&1 || { cat $(SATURATION_DIR)/bound.log; exit 1; }
+	grep '^PASS saturation_bound' $(SATURATION_DIR)/bound.log
+
+saturation-bound-fault:
+	mkdir -p $(SATURATION_DIR)
+	! python3 model/saturation_bound.py --limit 20000 > $(SATURATION_DIR)/fault_limit.log 2>&1
+	grep '^FAIL saturation_bound: .* past 20000' $(SATURATION_DIR)/fault_limit.log
+	! python3 model/saturation_bound.py --twiddle-shift 1 > $(SATURATION_DIR)/fault_twiddle.log 2>&1
+	grep '^FAIL saturation_bound: .* the model gives' $(SATURATION_DIR)/fault_twiddle.log
+
+.PHONY: saturation-bound saturation-bound-fault

@@ -148,10 +148,9 @@ overflow check by one-bit sign extension of the reference course (Kemnitz,
 Entwurf digitaler Schaltungen F2, Handwerkszeug Teil 1, section 4.6,
 exercise 4.4: bit n exclusive-or bit n-1 of the widened value shows the
 overflow). ``OVERFLOWS`` counts one for each butterfly output (lane) in
-which either component saturated at either point. The window keeps every
-value of a frame from the sample port at or below about 23,200 in magnitude
-(the model's largest is 23,166), so no frame from the port saturates; the
-check guards the format, and it is tested at the butterfly's own ports. The
+which either component saturated at either point. No frame from the sample
+port can reach either point (see Saturation bound below), so the check guards
+the format, and it is tested at the butterfly's own ports. The
 wider adder ranks are still needed, since later passes reach a first-rank sum
 of 42,806. The adders and multipliers follow sections 4.1 and 4.3 of the
 same course where synthesis needs a structure. The adder ranks
@@ -171,6 +170,61 @@ At A = 8 the result depends on bin and phase (the model gives 0 in 30 of 768
 cases); from A = 9 a tone always adds to its bin.
 This weak-tone threshold follows the requirement and is stated in the
 integration notes.
+
+Saturation bound
+~~~~~~~~~~~~~~~~
+
+Up to a 16-bit point, every output of a pass is a linear function of the 512
+sample components plus a rounding term. The window, the butterfly sums, the
+1/4 scale of each pass and the twiddles of the earlier passes compose to one
+exact coefficient from each sample component to each output component. The
+largest value of an output over all frames therefore takes every sample
+component at +2047 or -2048, whichever matches the sign of its coefficient.
+Each rounding (window product, scale, and every twiddle product other than
+W^0 and the other quarter turns) adds at most 1/2, and an earlier error
+reaches later passes through their gains (1/4 of a sum of four operands,
+``|cos| + |sin|`` for a product). The linear part plus this bound limits every
+output, and because no point of a pass saturates, the next pass again sees
+the linear values.
+
+``make saturation-bound`` (``model/saturation_bound.py``) computes the bound
+with the model's tables and arithmetic, in integers and fractions, for every
+pass, lane and component at both points. It then drives each worst frame
+through the model, which comes within the rounding bound of the linear value
+(at most 0.99 apart). The two lane counts compute the same butterfly, lane q
+being output q in both, so one table holds for ``spa`` and ``spa4``. The
+figures are the largest magnitudes over lanes and components, rounded down,
+since every output is an integer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - After the scale
+     - After the twiddle product
+     - Saturates beyond
+   * - 0
+     - 16,384
+     - 23,167
+     - 32,767 or -32,768
+   * - 1
+     - 21,403
+     - 23,166
+     - 32,767 or -32,768
+   * - 2
+     - 21,404
+     - 23,167
+     - 32,767 or -32,768
+   * - 3
+     - 20,862
+     - 20,862 (W^0 only)
+     - 32,767 or -32,768
+
+No frame from the sample port saturates, so the saturated values of the
+butterfly are reached only at its own ports. The survivors of the sign-off's
+mutant draw that change those values (the imaginary part after the scale in
+lanes 2 and 3 of ``spa4``) change nothing at the block's ports. ``make unit``
+catches both at the butterfly's ports.
 
 Memories
 --------
@@ -259,6 +313,20 @@ last writes of pass 2. The
 next job may start right after the last issue of the previous one, since it
 uses another slot. An assertion in the sequencer checks that no read meets a
 pending write to its word.
+
+The sequencer's ``issue_gap`` skips the cycle after each issue of the fused
+pass, and with two lanes after every issue. It is loaded at every edge out
+of reset and read only while ``active`` is set. The late reset clears ``active``, which
+can then be set only at an edge that also loads ``issue_gap`` with 0, since
+nothing issues while ``active`` is clear. Its own reset therefore changes
+nothing at the ports. ``make equivalence-issue-gap`` proves the sequencer
+without that reset equal to the sequencer at its ports from reset, at both
+lane counts, with the register either held or loaded while the reset is low
+(about 25 s). The proof takes the reset to end between clock edges, as the
+late reset does, because it comes from a register without clear. Where the
+end of a clear met an edge, the register could keep a value from before the
+reset in the cycle in which ``active`` rises. This is the surviving mutant of
+the sign-off's draw on the sequencer, which is therefore equivalent.
 
 Framer writes and stalls
 ~~~~~~~~~~~~~~~~~~~~~~~~
