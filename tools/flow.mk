@@ -79,6 +79,48 @@ equivalence-fault: $(EQ_DIR)/passed
 
 .PHONY: equivalence-fault
 
+# UNRESET ISSUE GAP
+# The sign-off's mutant draw takes the reset off issue_gap in the pass
+# sequencer. Both readings of that change (held while the reset is low, and
+# loaded at every edge) are proved equal to the sequencer at its ports from
+# reset, at both lane counts. The mutated copy enters as its netlist, which
+# the synthesis self-check ties to its source. The fault target takes the
+# reset off active instead, where only a difference (exit 1) passes.
+RESET_PROOF_DIR := $(BUILD)/reset_proof
+RESET_PROOF_LIB := $(firstword $(SLOW_LIBS))
+RESET_PROOF_LANES := 2 4
+
+# $(call reset_proof,patch,lanes) leaves the checker's exit status in status.
+# The folder is named by its real path, since patch and the checker both
+# refuse a path through the build link.
+define reset_proof
+dir=$$(realpath -m $(RESET_PROOF_DIR))/$$(basename $(1) .patch)/lanes$(2); \
+rm -rf $$dir && mkdir -p $$dir/inputs && \
+patch -s -o $$dir/spa_pass_seq.sv rtl/spa_pass_seq.sv $(1) && \
+gatesyn ref --top spa_pass_seq -GLANES=$(2) $(REF_OPTIONS) -o $$dir/inputs/ref.v \
+  rtl/spa_pkg.sv rtl/spa_pass_seq.sv > $$dir/ref.log 2>&1 && \
+gatesyn --top spa_pass_seq -GLANES=$(2) --lib $(RESET_PROOF_LIB) --threads 4 --same-polarity \
+  --stages $$dir/inputs/stages -o $$dir/inputs/net.v rtl/spa_pkg.sv $$dir/spa_pass_seq.sv > $$dir/synth.log 2>&1 && \
+grep -q 'self-check: proved' $$dir/synth.log && \
+sed 's|@LIB@|$(RESET_PROOF_LIB)|' tools/eqcheck_reset.yaml > $$dir/job.yaml || exit 1; \
+(cd $$dir && eqcheck --config job.yaml > eqcheck.out 2>&1); status=$$?; \
+echo "$$(basename $(1)) at $(2) lanes: $$(grep -h -o 'Verdict: [A-Z-]*' $$dir/eqcheck.out)"
+endef
+
+equivalence-issue-gap:
+	@for patch in tests/cases/issue_gap_held.patch tests/cases/issue_gap_free.patch; do \
+	  for lanes in $(RESET_PROOF_LANES); do \
+	    $(call reset_proof,$$patch,$$lanes); test $$status -eq 0 || exit 1; \
+	  done; \
+	done
+
+equivalence-issue-gap-fault:
+	@for lanes in $(RESET_PROOF_LANES); do \
+	  $(call reset_proof,tests/cases/active_unreset.patch,$$lanes); test $$status -eq 1 || exit 1; \
+	done
+
+.PHONY: equivalence-issue-gap equivalence-issue-gap-fault
+
 # SIGN-OFF
 # Each partial run has a folder of its own.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
