@@ -49,6 +49,14 @@ GROUPS = [
 ]
 REPAIR_GROUPS = {"rebuffer", "split", "fanout", "load_slew", "max_cap", "wire", "eco fanout"}
 
+# The scan stage of spa4 gives each group of flops without a reset a tie cell
+# of its own, and the capture registers of the accumulator banks, below the
+# core instance, a larger scan flop.
+RESET_TIE_GROUP = int(os.environ.get("ADDED_RESET_TIE_GROUP") or 0)
+CAPTURE_FLOP = os.environ.get("ADDED_CAPTURE_FLOP", "")
+CORE = os.environ.get("ADDED_CORE", "")
+CAPTURE_REGISTER = re.compile(r"g_acc\[\d+\]\.u_acc_ram\.q\[\d+\].*")
+
 
 class CannotRun(Exception):
     pass
@@ -66,12 +74,19 @@ def plain(name):
 
 
 def group_of(name, master):
+    if re.fullmatch(r"reset_tie_\d+", name):
+        return "reset tie", f"reset pins of flops without a reset, up to {RESET_TIE_GROUP or 'a group'} on each"
     if re.fullmatch(r"sg13g2_tie(hi|lo)", master):
         return "tie", "ties"
     for pattern, group, reason in GROUPS:
         if re.fullmatch(pattern, name):
             return group, reason
     return "other", "unknown"
+
+
+def is_capture(name, master):
+    inside = name[len(CORE) + 1:] if CORE and name.startswith(CORE + ".") else name
+    return master == CAPTURE_FLOP and bool(CAPTURE_REGISTER.fullmatch(inside))
 
 
 def family(master):
@@ -176,6 +191,8 @@ FLOW_LINES = {
     "aclk balance": (r"aclk balance: (\d+) buffers, .*", ["aclk_buffers"]),
     "gates on test_mode": (r"gates on test_mode\s+(\d+), (\d+) tie and buffer cells removed",
                            ["gates_regated", "scan_removed"]),
+    "capture flops": (r"capture flops\s+(\d+) resized", ["capture_flops"]),
+    "reset ties": (r"reset ties\s+(\d+)", ["reset_ties"]),
 }
 SETUP_ROW = re.compile(r"\s*(\w+)\s*\|\s*(\d+)\s*\|\s*(\d+)\s*\|\s*(\d+)\s*\|\s*(\d+)\s*\|\s*(\d+)\s*\|"
                        r"\s*[+-][0-9.]+%\s*\|\s*(-?[0-9.]+)\s*\|\s*(-?[0-9.]+)\s*\|\s*(\d+)\s*\|\s*(\S+)\s*")
@@ -250,11 +267,14 @@ def log_lines(step, figures, lists):
     if "scan_removed" in figures:
         lines.append(f"scan: {count('gates_regated')} gates on test_mode, {count('scan_removed')} tie and buffer"
                      f" cells removed")
+    if count("capture_flops") or count("reset_ties"):
+        lines.append(f"scan: {count('capture_flops')} capture registers on {CAPTURE_FLOP or 'another flop'},"
+                     f" {count('reset_ties')} reset ties")
     return lines
 
 
-def name_checks(added_groups, figures):
-    """Cells found by name against what the log says was inserted."""
+def name_checks(added_groups, figures, captured):
+    """Cells found by name or cell type against what the log says was inserted."""
     checks = []
     count = lambda key: int(figures.get(key, 0))
     pairs = [
@@ -267,6 +287,8 @@ def name_checks(added_groups, figures):
         ("clock buffers", added_groups["clkbuf"] + added_groups["clkload"], count("clock_buffers"),
          "clock_buffers" in figures),
         ("aclk delay", added_groups["aclk_delay"], count("aclk_buffers"), "aclk_buffers" in figures),
+        ("reset ties", added_groups["reset tie"], count("reset_ties"), count("reset_ties") > 0),
+        ("capture registers", captured, count("capture_flops"), count("capture_flops") > 0),
     ]
     for label, named, logged, present in pairs:
         if present:
@@ -362,10 +384,11 @@ def main():
         for (group, reason), names in sorted(groups.items(), key=lambda item: -len(item[1])):
             if group == "rebuffer" and "gpl_area" in figures:
                 reason = "slew, load and fanout in timing-driven placement"
-            if group == "tie":
+            if group in ("tie", "reset tie"):
                 places = collections.Counter(held.get(name, "nothing") for name in names)
-                tie_text.append("new tie cells hold " + ", ".join(f"{pins} ({number})"
-                                                                   for pins, number in places.most_common()))
+                label = "reset ties" if group == "reset tie" else "tie cells"
+                tie_text.append(f"new {label} hold " + ", ".join(f"{pins} ({number})"
+                                                                for pins, number in places.most_common()))
             for name in names:
                 reason_of[name] = reason
             group_rows.append([step, group, reason, len(names), area_text(area(cells, names))])
@@ -377,7 +400,9 @@ def main():
         change = collections.Counter()
         for name in replaced:
             before, after = previous[name], cells[name]
-            if re.match(r"sg13g2_dfrbp", before) and re.match(r"sg13g2_sdfrbp", after):
+            if re.match(r"sg13g2_dfrbp", before) and is_capture(name, after):
+                how = f"scan swap, capture register on {CAPTURE_FLOP}"
+            elif re.match(r"sg13g2_dfrbp", before) and re.match(r"sg13g2_sdfrbp", after):
                 how = "scan swap"
             elif family(before) == family(after):
                 how = "resized"
@@ -388,7 +413,8 @@ def main():
             replaced_rows.append([step, source, how, number])
 
         named = collections.Counter({group: len(names) for (group, _), names in groups.items()})
-        figures_text = log_lines(step, figures, lists) + name_checks(named, figures) + tie_text
+        captured = sum(1 for name in replaced if is_capture(name, cells[name]))
+        figures_text = log_lines(step, figures, lists) + name_checks(named, figures, captured) + tie_text
         for text in figures_text:
             log_text.append(f"{step:10s} {text}")
         for name in removed:

@@ -121,27 +121,81 @@ checks:
 	@$(MAKE) -k $(CHECK_TARGETS)
 
 # BREAKDOWN
-# The cells that each stage added, by the limit that called for them, and the clock network power on
-# the workload at typical by tree level, gate, cell and net. BREAKDOWN_SPEF names an extraction to
-# read in, and BREAKDOWN_CHECK_LOG an own power check to compare with.
+# The cells that each stage added, by the limit that called for them, the clock network power on
+# the workload at typical by tree level, gate, cell and net, and the standard-cell power by unit on
+# the workload and at idle. BREAKDOWN_SPEF names an extraction to read in, and BREAKDOWN_CHECK_LOG
+# an own power check to compare with. Both default to a whole sign-off run of this same layout
+# (BREAKDOWN_SIGNOFF) and its own checks, where the run's report holds the hash of the DEF.
 BREAKDOWN_DIR ?= $(BUILD)/breakdown
-BREAKDOWN_SPEF ?=
-BREAKDOWN_CHECK_LOG ?=
+BREAKDOWN_SIGNOFF ?= $(SIGNOFF_DIR)/full
+breakdown_same_layout = $(shell hash=$$(sha256sum $(CHECK_DEF) 2>/dev/null | cut -d ' ' -f 1); \
+  [ -n "$$hash" ] && grep -qs "\"$$hash\"" $(BREAKDOWN_SIGNOFF)/report.json && echo same)
+BREAKDOWN_SPEF ?= $(if $(breakdown_same_layout),$(BREAKDOWN_SIGNOFF)/parasitics/typ_1p20V_25C.spef)
+BREAKDOWN_CHECK_LOG ?= $(if $(breakdown_same_layout),$(SIGNOFF_DIR)/checks/idle_power.log)
+BREAKDOWN_SIM = $(call NETLIST_SIM,$(BREAKDOWN_DIR)/files.f,spa_tb) --top power_dump +period_ns=$(SIM_PERIOD)
 
-breakdown: $(PNR_DIR)/final.odb
+$(BREAKDOWN_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' -DFUNCTIONAL $(addprefix -D,$(BENCH_DEFINES)) -Itb $(NETLIST_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) scripts/power_dump.sv \
+	  > $@
+
+breakdown: $(PNR_DIR)/final.odb $(BREAKDOWN_DIR)/files.f
 	@mkdir -p $(BREAKDOWN_DIR)
 	LAYPNR="$(LAYPNR)" ADDED_SYNTH=$(SYNTH_NETLIST) ADDED_LAYOUT=$(PNR_DIR) ADDED_WORK=$(BREAKDOWN_DIR)/added_cells \
+	  ADDED_CORE=$(CORE) ADDED_CAPTURE_FLOP=$(CAPTURE_FLOP) ADDED_RESET_TIE_GROUP=$(RESET_TIE_GROUP) \
 	  ADDED_OUT=$(BREAKDOWN_DIR)/added_cells.txt python3 tools/added_cells.py
-	@printf '%s\n' -DFUNCTIONAL $(addprefix -D,$(BENCH_DEFINES)) -Itb $(NETLIST_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) scripts/power_dump.sv \
-	  > $(BREAKDOWN_DIR)/files.f
-	$(call NETLIST_SIM,$(BREAKDOWN_DIR)/files.f,spa_tb) --top power_dump +period_ns=$(SIM_PERIOD) +test=workload \
-	  +dump=$(BREAKDOWN_DIR)/workload.vcd > $(BREAKDOWN_DIR)/workload.sim.log 2>&1
+	$(BREAKDOWN_SIM) +test=workload +dump=$(BREAKDOWN_DIR)/workload.vcd > $(BREAKDOWN_DIR)/workload.sim.log 2>&1
 	env $(CHECK_ENV) CHECK_SDC=constraints/func.sdc CLOCK_COMMAND="$(LAYPNR)" \
 	  CLOCK_VCD=$(BREAKDOWN_DIR)/workload.vcd CLOCK_SIM_LOG=$(BREAKDOWN_DIR)/workload.sim.log \
 	  CLOCK_SPEF=$(BREAKDOWN_SPEF) CLOCK_CHECK_LOG=$(BREAKDOWN_CHECK_LOG) \
 	  CLOCK_TYPICAL_LIBS="$(TYPICAL_LIBS)" CLOCK_SLOW_LIBS="$(SLOW_LIBS)" \
 	  CLOCK_WORK=$(BREAKDOWN_DIR)/clock_power CLOCK_OUT=$(BREAKDOWN_DIR)/clock_power.txt python3 scripts/clock_power.py
 	@rm -f $(BREAKDOWN_DIR)/workload.vcd
+	@$(MAKE) breakdown-unit-power
+
+# UNITS OF THE SYNTHESIZED CELLS
+# The netlist is written flat, and the names that gatesyn makes up carry no module. Synthesis runs
+# once more from the same sources into a folder of its own and writes the netlist a second time
+# with the path of its kept module in each made-up name. That run must give the synthesized
+# netlist byte for byte, or the names would belong to another netlist.
+BREAKDOWN_PATHS := $(BREAKDOWN_DIR)/units/$(TOP)_paths.v
+
+$(BREAKDOWN_PATHS): $(SYNTH_NETLIST) tools/synth.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	EDA_NO_STAMP=1 SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_TOP=$(TOP) SYNTH_CORE=$(if $(CORE),$(CORE)/) \
+	  gatesyn -e "set argv [list $(@D) constraints/func.sdc $(RTL_FILES)]" "source tools/synth.tcl" \
+	  "write_netlist -flat -paths $(@D)/paths.v" > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	cmp $(@D)/$(TOP).v $(SYNTH_NETLIST)
+	mv $(@D)/paths.v $@
+
+# STANDARD-CELL POWER BY UNIT
+# Measured as the own idle power check measures it, on the same runs of the bench, and held to
+# that check's figures.
+breakdown-unit-power: $(BREAKDOWN_PATHS) $(BREAKDOWN_DIR)/files.f
+	env $(CHECK_ENV) CHECK_SDC=constraints/func.sdc CHECK_LIBS="$(TYPICAL_LIBS)" CHECK_WORK=$(BREAKDOWN_DIR)/unit_power \
+	  python3 scripts/unit_power.py --work $(BREAKDOWN_DIR)/unit_power --out $(BREAKDOWN_DIR)/unit_power.txt \
+	  --synthesized $(SYNTH_NETLIST) --with-paths $(BREAKDOWN_PATHS) --core "$(CORE)" --top $(TOP) \
+	  --spef "$(BREAKDOWN_SPEF)" --signoff-report $(BREAKDOWN_SIGNOFF)/report.json --layout-def $(CHECK_DEF) \
+	  --check-log "$(BREAKDOWN_CHECK_LOG)" --power "$(LAYPNR) scripts/unit_power.tcl" \
+	  --run idle idle_from_ns idle_to_ns "$(BREAKDOWN_SIM) +test=idle" \
+	  --run full load_from_ns load_to_ns "$(BREAKDOWN_SIM) +test=workload"
+
+# The comparison must fail on a copy of the own check's log whose full-load figure is 1 % higher.
+BREAKDOWN_FAULT_DIR := $(BREAKDOWN_DIR)/faults
+
+breakdown-faults:
+	@mkdir -p $(BREAKDOWN_FAULT_DIR)
+	@python3 tests/faults/unit_power.py "$(BREAKDOWN_CHECK_LOG)" $(BREAKDOWN_FAULT_DIR)/idle_power.log
+	@$(MAKE) breakdown-unit-power BREAKDOWN_DIR=$(BREAKDOWN_FAULT_DIR) BREAKDOWN_SPEF="$(BREAKDOWN_SPEF)" \
+	  BREAKDOWN_CHECK_LOG=$(BREAKDOWN_FAULT_DIR)/idle_power.log > $(BREAKDOWN_FAULT_DIR)/unit_power.make.log 2>&1; \
+	verdict=$$(grep -E '^(PASS|FAIL) unit_power:' $(BREAKDOWN_FAULT_DIR)/unit_power.make.log | tail -1); \
+	case "$$verdict" in \
+	  "FAIL unit_power: cannot run"*|PASS*|"") echo "fault unit_power missed: $${verdict:-no verdict}"; exit 1;; \
+	  *) echo "fault unit_power caught: $$verdict";; \
+	esac
+
+.PHONY: breakdown-unit-power breakdown-faults
 
 # FAULTS
 # Each check must fail on its bad input in tests/faults with a figure, not

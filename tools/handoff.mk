@@ -3,17 +3,21 @@
 #
 # RELEASES
 # HANDOFF_LAYOUT_DIR holds the final.odb, .def, .v and .gds of the release, and HANDOFF_SIGNOFF is a
-# whole sign-off run of that same layout.
-HANDOFF_RELEASE ?= 1.2
+# whole sign-off run of that same layout. Each level is released under a number of its own.
+HANDOFF_RELEASE_spa := 1.2
+HANDOFF_RELEASE_spa4 := 2.0
+HANDOFF_RELEASE ?= $(HANDOFF_RELEASE_$(LEVEL))
 HANDOFF_LAYOUT_DIR ?= $(PNR_DIR)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
 HANDOFF_DIR ?= $(BUILD)/handoff
 
-# Pins and outline have stayed as released in 1.0, so the LEF must equal that of release 1.1, rebuilt
-# from its release commit, but for the line that names the release. The pins' antenna figures count
-# the gates, diffusion and wires behind each pin in the layout, which a new layout changes, so they
-# are compared apart and their differences only counted.
-HANDOFF_FROZEN_LEF ?= $(RELEASE_1_1_LEF)
+# The pins and outline of spa have stayed as released in 1.0, so its LEF must equal that of release
+# 1.1, rebuilt from its release commit, but for the line that names the release. The pins' antenna
+# figures count the gates, diffusion and wires behind each pin in the layout, which a new layout
+# changes, so they are compared apart and their differences only counted. spa4 has no earlier
+# release, and its LEF is held to its own layout alone.
+HANDOFF_FROZEN_LEF_spa := $(RELEASE_1_1_LEF)
+HANDOFF_FROZEN_LEF ?= $(HANDOFF_FROZEN_LEF_$(LEVEL))
 HANDOFF_REVISION := $(if $(HANDOFF_RELEASE),$(TOP) release $(HANDOFF_RELEASE))
 
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
@@ -92,7 +96,7 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_INPUTS) $(HA
 	$(call run_handoff,$*,HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SPEF=$< HANDOFF_SDC=$(HANDOFF_LOGS)/model_func.sdc)
 
 # SHIFT MODE
-# Library spa_shift_CORNER, cell spa, so that the parent binds the same instance in either mode.
+# Library TOP_shift_CORNER, cell TOP, so that the parent binds the same instance in either mode.
 $(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_INPUTS) $(HANDOFF_LOGS)/model_shift.sdc
 	$(call run_handoff,shift_$*,HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SPEF=$< HANDOFF_SDC=$(HANDOFF_LOGS)/model_shift.sdc)
 
@@ -124,7 +128,7 @@ handoff_corner = $(1) $(HANDOFF_RC_$(1)) "$(HANDOFF_LIBS_$(1))" $(HANDOFF_DIR)/$
 
 check-handoff-lef:
 	@$(RUN_CHECK) handoff_lef $(HANDOFF_CHECK_DIR)/handoff_lef.log python3 scripts/check_lef.py \
-	  --lef $(HANDOFF_LEF) --def $(PNR_DIR)/final.def --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --top $(TOP)
+	  --lef $(HANDOFF_LEF) --def $(HANDOFF_LAYOUT_DIR)/final.def --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --top $(TOP)
 
 check-handoff-sdc:
 	@$(RUN_CHECK) handoff_sdc $(HANDOFF_CHECK_DIR)/handoff_sdc.log python3 scripts/check_sdc.py \
