@@ -82,10 +82,19 @@ ci:
 	  "spa: sign-off, early" "$(MAKE) LEVEL=spa early"
 
 # RELEASE
-# The whole sign-off of spa with the release bars, which leave nothing open,
-# then the hand-off views from its extraction, with their checks. The views
-# are built whatever the verdict, and the target fails if either step did.
+# Release 2.0 is spa4: its whole sign-off with the release bars, which leave
+# nothing open, and the own checks, then the hand-off views from that run's
+# extraction with their checks, and the breakdowns. The views are built
+# whatever the verdict, and the target fails if any step did.
 release:
+	@status=0; \
+	$(MAKE) signoff-level LEVEL=spa4 SIGNOFF_ARGS="--release" || status=1; \
+	$(MAKE) handoff LEVEL=spa4 || status=1; \
+	$(MAKE) breakdown LEVEL=spa4 || status=1; \
+	exit $$status
+
+# Release 1.2 is spa, judged and handed off the same way.
+release-1.2:
 	@status=0; \
 	$(MAKE) signoff-level LEVEL=spa SIGNOFF_ARGS="--release" || status=1; \
 	$(MAKE) handoff LEVEL=spa || status=1; \
@@ -120,7 +129,7 @@ pins: $(RELEASE_1_1_LEF)
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: all synth place equivalence early bench model signoff release ci clean release-1.0 release-1.1 pins FORCE
+.PHONY: all synth place equivalence early bench model signoff release release-1.2 ci clean release-1.0 release-1.1 pins FORCE
 
 # UNIT TEST
 # The window keeps frames from the sample port away from the butterfly's
