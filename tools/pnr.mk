@@ -150,8 +150,11 @@ SETUP_MARGIN := 0.1
 HOLD_MARGIN := 0.1
 
 # Sign-off reads 12 % more wire capacitance at the slow corner than the
-# router's extraction, so slew and load limits keep a wider margin.
-LIMIT_MARGIN := 20
+# router's extraction, so slew and load limits keep a wider margin. At a macro
+# pin of spa4's BIST bus the stage ahead of the last one drives a long wire
+# from a small inverter, and its slower edge adds to the gap: sign-off read
+# 0.578 ns where the flow read 0.475 ns, 22 % more. spa4 keeps 30 %.
+LIMIT_MARGIN := $(if $(CORE),30,20)
 
 # The ECO on the routed layout judges hold against extracted wires, where
 # sign-off read 13 ps less at the fast corner than the flow.
