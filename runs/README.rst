@@ -207,3 +207,12 @@ Records of the decisive runs are beside this file.
      - 0
      - 43,322 synthesized, 50,669 placed / 809,043
      - ``spa4_first_pass.rst``
+   * - spa4 slew margin
+     - a7488d1
+     - GDS of ``spa4`` with a 30% slew and load margin in the repairs, whole sign-off against the record, own checks
+     - +0.658 / 0 (sign-off +0.404)
+     - +0.089 slow, +0.067 fast (sign-off +0.076 fast)
+     - none
+     - 0
+     - 43,322 synthesized, 50,917 placed / 814,152
+     - ``spa4_bist_slew.rst``
