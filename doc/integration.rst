@@ -10,26 +10,129 @@ controller on its south side. Ports, registers and the outcome of every
 conflict are defined in the interface specification. These notes give what
 the SoC team needs beyond it.
 
-The current release is 1.2 (commit 3425979), a new layout of the function
-of release 1.1 (commit 05a3fde) in the outline and with the pins of 1.1.
-Figures that change with the layout come from the release run of 1.2
-(``runs/release_1_2.rst``), from its sign-off reports, the own checks that
-ran with it and ``make handoff``. Releases 1.0 and 1.1 are rebuilt from
-their own commits (``make release-1.0``, ``make release-1.1``).
+The current releases are 2.0, the four-lane block ``spa4`` (commit
+b5cbd03), and 1.2, the two-lane block ``spa`` (commit 3425979). Release
+1.2 is a new layout of the function of release 1.1 (commit 05a3fde) in the
+outline and with the pins of 1.1. Figures that change with the layout come
+from each release's run (``runs/release_2_0.rst``, ``runs/release_1_2.rst``),
+from its sign-off reports, the own checks that ran with it and ``make
+handoff``. Unless a section names ``spa4``, the sections after Release 2.0
+give the figures of ``spa``. Releases 1.0 and 1.1 are rebuilt from their own
+commits (``make release-1.0``, ``make release-1.1``).
 
-Four-lane block spa4
---------------------
+Release 2.0
+-----------
 
 ``spa4`` is the four-lane build of the same RTL, for the front end's full
-80 MS/s, in a die of its own of 2,083.68 x 1,610.28 um. Its ports, clocks,
-resets, modes, port budgets, pin edges and pin order are those of ``spa``,
-and ``ID`` reads 0x5350_4202. Every pin keeps its distance from the centre
-of its edge, so the west and east pins stand 15.12 um further north and the
-south pins 19.20 um further east than on ``spa`` (``flow/pins_spa4.tcl``).
-Its views carry the cell name ``spa4``, so both blocks can stand in one
-library. It is not released: its RTL is frozen after a first pass through
-sign-off (specification, Four-lane level spa4), and no hand-off views of it
-are built yet.
+80 MS/s. It is a block of its own beside ``spa``, with the cell name
+``spa4``, so both can stand in one library. Its views come from ``make
+release`` (``build/spa4/handoff/``) and are described under Hand-off views,
+with ``spa4`` in place of ``spa`` in each file name.
+
+What stays the same as in ``spa``:
+
+- the ports, their widths and directions, the registers and their fields,
+  the modes, the resets and their lengths, and the outcome of every
+  conflict (interface specification);
+- the clocks (``clk`` at 7.52 ns, ``aclk`` at twice that from the same
+  source, edges aligned at the pins), the port budgets with their driver
+  and load, and the 0.5 ns allowed between the port registers of a clock;
+- the pin edges and pin order, the layers (Metal1 to TopMetal1, nothing on
+  TopMetal2) and the supply straps on TopMetal1;
+- the BIST protocol and its cycle table (Memory test), and the scan
+  protocol with 8 chains on the same ports.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``spa`` (release 1.2)
+     - ``spa4`` (release 2.0)
+   * - die, LEF size
+     - 2,044.80 x 1,580.04 um
+     - 2,083.68 x 1,610.28 um (3,355,308 um2)
+   * - pin positions
+     - as in 1.1
+     - each pin keeps its distance from the centre of its edge, so the west
+       and east pins stand 15.12 um further north and the south pins
+       19.20 um further east
+   * - supply straps
+     - 33 ``VDD`` and 34 ``VSS`` on TopMetal1, y = 11.12 to 1,568.92 um
+     - 34 ``VDD`` and 35 ``VSS`` on TopMetal1, y = 11.12 to 1,599.16 um
+   * - ``ID``
+     - 0x5350_4102
+     - 0x5350_4202 (bits 11:8 give log2 of the lane count)
+   * - sample rate, pair budget
+     - 40 MS/s, one pair every 1,702 cycles (1,440 budget)
+     - 80 MS/s, one pair every 851 cycles (720 budget)
+   * - pair cycles on the workload (``PAIR_CYCLES``)
+     - 1,090
+     - 663 (model 652)
+   * - readout after a dwell's last sample (beam switch)
+     - at most 830 cycles (6.24 us), gap of 840 cycles
+     - at most 647 cycles (4.87 us), gap of 650 cycles
+   * - standard-cell power, full load / idle (own check, typical)
+     - 35.94 / 0.547 mW
+     - 39.65 / 0.576 mW (1.45%)
+   * - of which clock network, full load
+     - 11.59 mW
+     - 11.38 mW
+   * - macros, full load (estimate)
+     - 3.30 mW
+     - 8.57 mW
+   * - power on the workload, typical (sign-off)
+     - 50.98 mW
+     - 60.29 mW (about 50 mA at 1.20 V)
+   * - latest clock arrival, slow, 5% late derate (own check)
+     - 1.574 ns ``clk``, 1.553 ns ``aclk``
+     - 1.567 ns ``clk``, 1.574 ns ``aclk``
+   * - scan chains
+     - 981, 982, 981, 982, 981, 982, 27 and 28 flops (5,944)
+     - 1,025, 1,026, 1,026, 1,025, 1,026, 1,026, 27 and 28 flops (6,209), so a
+       full load takes 1,026 shift cycles (982 in ``spa``)
+   * - static IR drop, VDD / VSS
+     - 0.068% / 0.050%
+     - 0.076% / 0.050%
+
+The sample port must deliver one sample every 1.66 cycles of ``clk`` on
+average (80 MS/s), and ``PAIR_CYCLES`` shows the engine's busy cycles per
+pair against the four-lane budget of 720. The workload's pairs took 663,
+so the engine keeps up with 57 cycles per pair to spare. The front end's
+sample registers have 2.7 ns of insertion at the slow corner, and both
+clocks of ``spa4`` reach their registers by 1.574 ns with derates, so the
+SoC balances them with delay ahead of the pins as for ``spa``. The insertion
+ranges that the ``spa4`` Liberty models state are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` (ns)
+     - ``aclk`` (ns)
+   * - slow
+     - 0.930 to 1.574
+     - 1.465 to 1.506
+   * - typical
+     - 0.602 to 1.014
+     - 0.912 to 0.937
+   * - fast
+     - 0.416 to 0.699
+     - 0.617 to 0.632
+
+These are without derates. The low end of the ``clk`` range is that of the
+macro clock pins, which are fed ahead of the registers because the macros'
+input hold times are long.
+
+The BIST pins keep their 4.1 ns budgets both ways. In the ``spa4`` models
+(``check-handoff-liberty`` in the release run) the 144 BIST input bits
+leave at least 0.653 ns of the budget at slow (at ``bist_en``), 1.675 ns at
+typical and 2.237 ns at fast, and the 64 outputs at least 1.100, 1.955 and
+2.447 ns (at ``bist_dout[38]``). The cycle table of Memory test holds for
+``spa4`` too. Inside the block the BIST bus reaches all eight macros from one
+register stage. Its worst macro pin slew is 0.458 ns against the macros'
+0.595 ns at the slow corner (``runs/spa4_bist_slew.rst``).
 
 Release 1.2
 -----------
@@ -122,7 +225,9 @@ reworked.
 Views
 -----
 
-``make handoff`` writes the views of release 1.2 into ``build/spa/handoff/``.
+``make handoff`` writes the views of release 1.2 into ``build/spa/handoff/``,
+and ``make handoff LEVEL=spa4`` those of release 2.0 into
+``build/spa4/handoff/`` (``make release`` builds them after its sign-off).
 It needs a whole sign-off run of the same layout first (``make signoff``,
 which leaves it in ``build/spa/signoff/full``), because the SPEF files are that
 run's extraction and the port budgets in the written SDC files are resolved
@@ -242,7 +347,11 @@ passed and all twelve spoiled copies were caught. The functional SDC gave
 the sign-off's worst setup slack at slow and hold slack at every corner
 within 10 ps, and the LEF equalled that of 1.1, rebuilt from its release
 commit, in every line but the release comment and the pins' antenna
-figures.
+figures. On release 2.0 (release run on a clean checkout of b5cbd03) every
+item passed and all eleven spoiled copies were caught. The functional SDC
+gave the sign-off's worst slack at every judged corner to 0.0 ps. The LEF of
+``spa4`` carries ``# spa4 release 2.0`` as its second line, and it was
+checked against its own layout only, since ``spa4`` has no earlier release.
 
 KLayout writes the date into the library and every cell of the GDS, so a
 GDS streamed again from the same DEF differs from the released file in

@@ -916,7 +916,8 @@ and 757,789 um2 of macros.
 
 The outline is frozen with it: die 2,083.68 x 1,610.28 um (3,355,308 um2),
 core 2,063.52 x 1,587.60 um at (10.08, 11.34), 1.3:1 at 45.95% starting
-utilization. ``signoff/spa4.toml`` bounds the die area, and the placed check
+utilization. The locked limits of ``spa4`` bound the die area at 3,355,400
+um2 as a goal of the outline, and the placed check
 holds the die and core to these numbers. A later RTL change of ``spa4``
 needs a reason from a report, a review or a failing test, named in its
 commit message.

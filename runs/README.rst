@@ -216,3 +216,12 @@ Records of the decisive runs are beside this file.
      - 0
      - 43,322 synthesized, 50,917 placed / 814,152
      - ``spa4_bist_slew.rst``
+   * - release 2.0
+     - b5cbd03
+     - ``make release`` on a clean checkout: ``spa4`` to GDS, whole sign-off with the release bars, own checks, hand-off, breakdowns; ``make signoff`` of both levels beside it
+     - +0.404 / 0 (sign-off, slow)
+     - +0.076 fast (sign-off)
+     - none
+     - 0
+     - 43,322 synthesized, 50,917 placed / 814,152
+     - ``release_2_0.rst``
