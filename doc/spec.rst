@@ -895,7 +895,11 @@ Three findings of the 1.2 layout are settled at their cause in ``spa4``, and
   would take one scan flip-flop for each pin, about 1,000 more (58,800 um2),
   need delay cells for hold at the macros whose clock leads, and change the
   BIST latency of the interface specification (design review, P1). The
-  buffers serve BIST nets only, which have no functional timing.
+  buffers serve BIST nets only, which have no functional timing. The
+  sign-off read the worst of these pins 22% above the flow, because the
+  stage ahead of the last one also gives it a slower edge, so from release
+  2.0 the repairs of ``spa4`` keep 30% of each slew and load limit in hand
+  in place of 20% (worst pin 0.458 ns against 0.595 ns).
 
 All three are settings of ``spa4``'s flow, with no RTL change, so the
 synthesis and layout of ``spa`` stay those of release 1.2.
