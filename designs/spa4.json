@@ -20,6 +20,7 @@
     "rtl/spa_power.sv",
     "rtl/spa_accum.sv",
     "rtl/spa_readout.sv",
+    "rtl/spa_revision.sv",
     "rtl/spa_regs.sv",
     "rtl/spa_status.sv",
     "rtl/spa_bist.sv",

@@ -153,12 +153,24 @@ module spa_regs #(
     end
   end
 
+  // REVISION
+  // Since release 2.1 the revision byte of ID reaches the read path through a net of its own, so
+  // that the four-lane layout can drive each bit from a tie cell of its own, which a change of
+  // metal and vias alone can flip. The value is that of ID_VALUE.
+  logic [7:0] revision;
+
+  spa_revision #(
+    .VALUE (ID_VALUE[7:0])
+  ) u_revision (
+    .value (revision)
+  );
+
   // READ CHANNEL
   assign read_accept = read_ready && axi_arvalid;
 
   always_comb begin
     case (read_index)
-      ID:          read_value = ID_VALUE;
+      ID:          read_value = {ID_VALUE[31:8], revision};
       CTRL:        read_value = {31'd0, ctrl_enable};
       READOUT:     read_value = {30'd0, readout_last_beam};
       STATUS:      read_value = status;
