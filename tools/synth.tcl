@@ -43,7 +43,9 @@ set_clock_gating -cells sg13g2_slgcp_1
 # same names (gatesyn ref --names slang), because eqcheck pairs no array
 # register across the two styles.
 set_keep_hierarchy -all -across
-read_rtl -arrays bits -top $top {*}$rtl_files
+# The revision byte of ID stays a box in a derivative level (REVISION TIES).
+set boxes [expr {$::env(SYNTH_CORE) ne "" ? {-blackbox spa_revision} : {}}]
+read_rtl -arrays bits -top $top {*}$boxes {*}$rtl_files
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
@@ -52,6 +54,43 @@ write_hints $out_dir/${top}_hints
 
 # OUTPUTS
 write_netlist -flat $out_dir/$top.v
+
+# REVISION TIES
+# Since release 2.1 a derivative level keeps the revision byte of ID as a box
+# through synthesis, so that the read logic takes its bits as signals. Each
+# bit then gets a tie cell of its own, of the value that the box holds, named
+# after the box and the bit. The layout sets a spare tie of the other value
+# beside each, so that metal and vias alone can change the revision.
+proc tie_revision {netlist} {
+  set file [open $netlist r]
+  set text [read $file]
+  close $file
+  set pattern {\n  spa_revision #\(\.VALUE\(8'h([0-9a-f]{2})\)\) \\(\S+) +\(\n    \.value\(\{ ([^\}]+) \}\)\n  \);}
+  if {[regexp -all $pattern $text] != 1} {
+    error "the netlist holds [regexp -all $pattern $text] revision boxes, 1 expected"
+  }
+  regexp $pattern $text box value name nets
+  set nets [lreverse [split [string map {, ""} $nets]]]
+  if {[llength $nets] != 8} {
+    error "the revision box drives [llength $nets] nets, 8 expected"
+  }
+  set ties ""
+  foreach net $nets bit {0 1 2 3 4 5 6 7} {
+    if {([scan $value %x] >> $bit) & 1} {
+      append ties "\n  sg13g2_tiehi \\$name.tie_$bit  (\n    .L_HI($net)\n  );"
+    } else {
+      append ties "\n  sg13g2_tielo \\$name.tie_$bit  (\n    .L_LO($net)\n  );"
+    }
+  }
+  set text [string map [list $box $ties] $text]
+  set file [open $netlist w]
+  puts -nonewline $file $text
+  close $file
+  puts "revision 0x$value: 8 tie cells in place of the box $name"
+}
+if {$::env(SYNTH_CORE) ne ""} {
+  tie_revision $out_dir/$top.v
+}
 write_register_record -flat $out_dir/registers.tsv
 report_cell_usage -flat > $out_dir/cell_usage.txt
 report_estimate -path_count 20 > $out_dir/estimate.txt
@@ -70,6 +109,9 @@ foreach cell [get_cells -hierarchical *] {
   set cut [string first / $name]
   set unit [expr {$cut < 0 ? "spa" : [string range $name 0 [expr {$cut - 1}]]}]
   set kind [get_property $cell ref_name]
+  if {$kind eq "spa_revision"} {
+    continue
+  }
   set registers [regexp {^sg13g2_s?df} $kind]
   set macros [get_property $cell is_macro]
   if {![dict exists $units $unit]} {
