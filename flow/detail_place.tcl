@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage gpl
+open_stage $::env(PLACE_FROM)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # LEGALIZATION
