@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] wires.tcl]
 
 # From the clock tree on, each stage times the slow corner and the fast one together. The slow
 # libraries serve hold too, because hold into the macros binds there.

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 open_stage stitch
+estimate_corner_wires
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -169,7 +170,7 @@ detailed_placement
 check_placement
 
 # Port budgets count from the mean arrival of the built tree.
-read_sdc $::env(PNR_SDC)
+read_flow_sdc
 
 # REPORT
 estimate_parasitics -placement

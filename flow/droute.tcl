@@ -16,8 +16,7 @@ detailed_route -output_drc [file join $reports route_drc.rpt] -droute_end_iter 6
 # Some routes come out longer than their global routes promised. Nets within the margin of a slew
 # or load limit on the extracted wires get a stronger driver or a repeater, and only these nets
 # are routed again.
-set_extraction_rules_file $::env(RCX_RULES)
-extract_parasitics -for_timing
+extract_routed_wires
 global_route -start_incremental
 repair_design -slew_margin $::env(LIMIT_MARGIN) -cap_margin $::env(LIMIT_MARGIN)
 detailed_placement

@@ -268,8 +268,7 @@ proc net_pins {} {
 }
 
 # ROUTED VIOLATIONS
-set_extraction_rules_file $::env(RCX_RULES)
-extract_parasitics -for_timing
+extract_routed_wires
 write_summary_report routed
 write_endpoint_report routed setup
 write_endpoint_report routed hold
@@ -421,7 +420,7 @@ close $check
 set antennas [check_antennas -report_file [file join $reports eco_antenna.rpt]]
 
 # RESULT
-extract_parasitics -for_timing
+extract_routed_wires
 write_summary_report after
 write_endpoint_report after setup
 write_endpoint_report after hold

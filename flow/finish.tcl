@@ -20,8 +20,7 @@ write_verilog -remove_cells {sg13g2_fill_*} [file join $::env(PNR_DIR) final.v]
 
 # TIMING ON EXTRACTED WIRES
 # Functional mode, so scan_en is held at 0 again.
-set_extraction_rules_file $::env(RCX_RULES)
-extract_parasitics -for_timing
+extract_routed_wires
 report_corner_slacks [file join $reports final_summary.rpt]
 report_checks -path_delay max -group_path_count 5 -digits 3 > [file join $reports final_setup.rpt]
 report_checks -path_delay min -group_path_count 5 -digits 3 > [file join $reports final_hold.rpt]

@@ -18,8 +18,16 @@ proc read_layouts {} {
 proc open_stage {name} {
   read_libraries
   read_db [file join $::env(PNR_DIR) $name.odb]
-  read_sdc $::env(PNR_SDC)
+  read_flow_sdc
   source $::env(RC_FILE)
+}
+
+# FLOW_MAX_SLEW, where set, bounds every net's slew in the repairs beyond the libraries' limits.
+proc read_flow_sdc {} {
+  read_sdc $::env(PNR_SDC)
+  if {[info exists ::env(FLOW_MAX_SLEW)] && $::env(FLOW_MAX_SLEW) ne ""} {
+    set_max_transition $::env(FLOW_MAX_SLEW) [current_design]
+  }
 }
 
 proc save_stage {name} {
