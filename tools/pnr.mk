@@ -31,6 +31,19 @@ PIN_TABLE := flow/pins$(if $(CORE),_$(LEVEL)).tcl
 CAPTURE_FLOP := $(if $(CORE),sg13g2_sdfrbpq_2)
 RESET_TIE_GROUP := $(if $(CORE),8,0)
 
+# In spa4 a small cell must not drive a long net with a slow edge: there the
+# delay follows the load most closely, so the sign-off's wires, a few percent
+# off the flow's, moved the worst path of release 2.0 by 0.25 ns (a buf_1
+# with 1.14 ns of slew) and that of the first 2.1 layout by 0.25 ns (a
+# nand2_1 and an a21oi_1 with 1.3 and 1.6 ns). Every net is held to 1.1 ns at
+# the slow corner, 0.77 ns with the repairs' 30 % margin.
+FLOW_MAX_SLEW := $(if $(CORE),1.1)
+
+# Since release 2.1 spa4 places spare cells and the revision byte's spare
+# ties after global placement. spa keeps the layout of release 1.2.
+SPARES := $(if $(CORE),1)
+PLACE_FROM := $(if $(SPARES),spares,gpl)
+
 PNR_ENV := PNR_DIR=$(PNR_DIR) \
   LEVEL=$(LEVEL) \
   TOP=$(TOP) \
@@ -46,6 +59,9 @@ PNR_ENV := PNR_DIR=$(PNR_DIR) \
   SLOW_LIBS="$(SLOW_LIBS)" \
   RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
   PLACE_DENSITY=$(PLACE_DENSITY) \
+  PLACE_FROM=$(PLACE_FROM) \
+  SPARES=$(SPARES) \
+  FLOW_MAX_SLEW=$(FLOW_MAX_SLEW) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   FLOORPLAN_HOOK=tools/floorplan_hook.tcl
 
@@ -78,14 +94,20 @@ $(PNR_DIR)/pdn.odb: $(STAMPS)/pdn.sha
 	$(call run_stage,flow/pdn.tcl,pdn)
 
 STAMP_FILES_gpl = $(PNR_DIR)/pdn.odb flow/global_place.tcl $(PNR_SCRIPTS)
-STAMP_TEXT_gpl = $(PLACE_DENSITY) $(DONT_USE_CELLS)
+STAMP_TEXT_gpl = $(PLACE_DENSITY) $(DONT_USE_CELLS) $(FLOW_MAX_SLEW)
 $(STAMPS)/gpl.sha: $(PNR_DIR)/pdn.odb
 $(PNR_DIR)/gpl.odb: $(STAMPS)/gpl.sha
 	$(call run_stage,flow/global_place.tcl,global_place)
 
-STAMP_FILES_place = $(PNR_DIR)/gpl.odb flow/detail_place.tcl $(PNR_SCRIPTS)
-STAMP_TEXT_place = $(DONT_USE_CELLS)
-$(STAMPS)/place.sha: $(PNR_DIR)/gpl.odb
+STAMP_FILES_spares = $(PNR_DIR)/gpl.odb flow/spares.tcl $(PNR_SCRIPTS)
+$(STAMPS)/spares.sha: $(PNR_DIR)/gpl.odb
+$(PNR_DIR)/spares.odb: $(STAMPS)/spares.sha
+	$(call run_stage,flow/spares.tcl,spares)
+	@cat $(PNR_DIR)/reports/spares.rpt
+
+STAMP_FILES_place = $(PNR_DIR)/$(PLACE_FROM).odb flow/detail_place.tcl $(PNR_SCRIPTS)
+STAMP_TEXT_place = $(DONT_USE_CELLS) $(FLOW_MAX_SLEW)
+$(STAMPS)/place.sha: $(PNR_DIR)/$(PLACE_FROM).odb
 $(PNR_DIR)/place.odb: $(STAMPS)/place.sha
 	$(call run_stage,flow/detail_place.tcl,detail_place)
 
@@ -108,9 +130,12 @@ check-placed: $(PNR_DIR)/place.odb
 	$(PNR_ENV) CHECK_INPUT=$(PNR_DIR)/place.odb $(LAYPNR) scripts/check_placed.tcl
 	@$(MAKE) --no-print-directory check-placed-faults
 
+# The revision ties' fault applies where the spares are.
+PLACED_FAULTS := $(filter-out $(if $(SPARES),,tests/faults/revision_ties.tcl),$(wildcard tests/faults/*.tcl))
+
 check-placed-faults: $(PNR_DIR)/place.odb
 	@mkdir -p $(PNR_DIR)/faults
-	@for fault in tests/faults/*.tcl; do \
+	@for fault in $(PLACED_FAULTS); do \
 	  name=$$(basename $$fault .tcl); \
 	  $(PNR_ENV) FAULT_DEF=$(PNR_DIR)/faults/$$name.def $(LAYPNR) $$fault > $(PNR_DIR)/faults/$$name.make.log 2>&1 \
 	    || { cat $(PNR_DIR)/faults/$$name.make.log; exit 1; }; \
@@ -160,6 +185,14 @@ LIMIT_MARGIN := $(if $(CORE),30,20)
 # sign-off read 13 ps less at the fast corner than the flow.
 ECO_HOLD_MARGIN := 0.02
 
+# Sign-off extracts with the technology LEF's via resistance and scales the
+# rules' nominal capacitance by 1.12 at the slow corner and 0.88 at the fast
+# one. spa4's stages from the clock tree on time their wires the same way,
+# estimated and extracted: on nominal wires the flow read its worst setup
+# path of release 2.0 0.30 ns better than sign-off, most of it at small cells
+# driving long nets. spa keeps the wires of its release.
+WIRE_CORNERS := $(if $(CORE),slow 1.12 fast 0.88)
+
 ROUTE_ENV := $(PNR_ENV) \
   FAST_LIBS="$(FAST_LIBS)" \
   RCX_RULES=$(RCX_RULES) \
@@ -168,8 +201,9 @@ ROUTE_ENV := $(PNR_ENV) \
   SETUP_MARGIN=$(SETUP_MARGIN) \
   HOLD_MARGIN=$(HOLD_MARGIN) \
   LIMIT_MARGIN=$(LIMIT_MARGIN) \
-  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-ROUTE_SCRIPTS := $(PNR_SCRIPTS) flow/corners.tcl
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  WIRE_CORNERS="$(WIRE_CORNERS)"
+ROUTE_SCRIPTS := $(PNR_SCRIPTS) flow/corners.tcl flow/wires.tcl
 
 # run_route_stage,SCRIPT,LOG
 define run_route_stage
@@ -181,42 +215,44 @@ define run_route_stage
 endef
 
 STAMP_FILES_stitch = $(PNR_DIR)/place.odb flow/scan_stitch.tcl $(PNR_SCRIPTS)
-STAMP_TEXT_stitch = $(DONT_USE_CELLS)
+STAMP_TEXT_stitch = $(DONT_USE_CELLS) $(FLOW_MAX_SLEW)
 $(STAMPS)/stitch.sha: $(PNR_DIR)/place.odb
 $(PNR_DIR)/stitch.odb: $(STAMPS)/stitch.sha
 	$(call run_route_stage,flow/scan_stitch.tcl,scan_stitch)
 
 STAMP_FILES_cts = $(PNR_DIR)/stitch.odb flow/cts.tcl $(ROUTE_SCRIPTS)
-STAMP_TEXT_cts = $(CTS_MAX_SKEW) $(MACRO_CLOCK_LEAD) $(FAST_LIBS)
+STAMP_TEXT_cts = $(CTS_MAX_SKEW) $(MACRO_CLOCK_LEAD) $(FAST_LIBS) $(WIRE_CORNERS) $(FLOW_MAX_SLEW)
 $(STAMPS)/cts.sha: $(PNR_DIR)/stitch.odb
 $(PNR_DIR)/cts.odb: $(STAMPS)/cts.sha
 	$(call run_route_stage,flow/cts.tcl,cts)
 
 STAMP_FILES_repair = $(PNR_DIR)/cts.odb flow/repair.tcl $(ROUTE_SCRIPTS)
-STAMP_TEXT_repair = $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIMIT_MARGIN)
+STAMP_TEXT_repair = $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIMIT_MARGIN) $(WIRE_CORNERS) $(FLOW_MAX_SLEW)
 $(STAMPS)/repair.sha: $(PNR_DIR)/cts.odb
 $(PNR_DIR)/repair.odb: $(STAMPS)/repair.sha
 	$(call run_route_stage,flow/repair.tcl,repair)
 
 STAMP_FILES_groute = $(PNR_DIR)/repair.odb flow/groute.tcl $(ROUTE_SCRIPTS)
-STAMP_TEXT_groute = $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIMIT_MARGIN)
+STAMP_TEXT_groute = $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIMIT_MARGIN) $(WIRE_CORNERS) $(FLOW_MAX_SLEW)
 $(STAMPS)/groute.sha: $(PNR_DIR)/repair.odb
 $(PNR_DIR)/groute.odb: $(STAMPS)/groute.sha
 	$(call run_route_stage,flow/groute.tcl,groute)
 
 STAMP_FILES_droute = $(PNR_DIR)/groute.odb flow/droute.tcl $(ROUTE_SCRIPTS)
+STAMP_TEXT_droute = $(WIRE_CORNERS) $(FLOW_MAX_SLEW)
 $(STAMPS)/droute.sha: $(PNR_DIR)/groute.odb
 $(PNR_DIR)/droute.odb: $(STAMPS)/droute.sha
 	$(call run_route_stage,flow/droute.tcl,droute)
 
 STAMP_FILES_eco = $(PNR_DIR)/droute.odb flow/eco.tcl $(ROUTE_SCRIPTS)
-STAMP_TEXT_eco = $(SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(LIMIT_MARGIN)
+STAMP_TEXT_eco = $(SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(LIMIT_MARGIN) $(WIRE_CORNERS) $(FLOW_MAX_SLEW)
 $(STAMPS)/eco.sha: $(PNR_DIR)/droute.odb
 $(PNR_DIR)/eco.odb: $(STAMPS)/eco.sha
 	$(call run_route_stage,flow/eco.tcl,eco)
 	@tail -n +3 $(PNR_DIR)/reports/eco_summary.rpt
 
 STAMP_FILES_final = $(PNR_DIR)/eco.odb flow/finish.tcl $(ROUTE_SCRIPTS)
+STAMP_TEXT_final = $(WIRE_CORNERS) $(FLOW_MAX_SLEW)
 $(STAMPS)/final.sha: $(PNR_DIR)/eco.odb
 $(PNR_DIR)/final.odb: $(STAMPS)/final.sha
 	$(call run_route_stage,flow/finish.tcl,finish)
