@@ -345,6 +345,49 @@ verdict scan_flops [expr {[llength $plain] == 0 && $flops > 0}] "$flops flops, [
 verdict scan_enable [expr {[llength $wrong_enable] == 0}] "[llength $wrong_enable] flops off scan_en [lrange $wrong_enable 0 2]"
 verdict scan_chains [expr {$stitched == 0}] "$stitched flops stitched, chains come after global placement"
 
+# REVISION TIES
+# Where the spares are, each bit of the revision byte has its tie, which drives the read logic, and a
+# tie of the other value without a load in the next site of the same row.
+if {$::env(SPARES) ne ""} {
+  set pairs 0
+  set ties 0
+  set faults {}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set live [$block findInst [core_name u_regs.u_revision.tie_$bit]]
+    set spare [$block findInst [core_name u_regs.u_revision.spare_$bit]]
+    incr ties [expr {($live ne "NULL") + ($spare ne "NULL")}]
+    if {$live eq "NULL" || $spare eq "NULL"} {
+      lappend faults "bit $bit lacks a tie"
+      continue
+    }
+    set masters [lsort [list [[$live getMaster] getName] [[$spare getMaster] getName]]]
+    set live_net [[lindex [$live getITerms] end] getNet]
+    foreach iterm [$live getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set live_net [$iterm getNet]
+      }
+    }
+    set spare_loads 0
+    foreach iterm [$spare getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        incr spare_loads
+      }
+    }
+    set a [$live getBBox]
+    set b [$spare getBBox]
+    if {$masters ne {sg13g2_tiehi sg13g2_tielo}} {
+      lappend faults "bit $bit ties $masters"
+    } elseif {$live_net eq "NULL" || [llength [$live_net getITerms]] < 2 || $spare_loads > 0} {
+      lappend faults "bit $bit spare tie in use or live tie unloaded"
+    } elseif {[$a yMin] != [$b yMin] || ([$a xMax] != [$b xMin] && [$b xMax] != [$a xMin])} {
+      lappend faults "bit $bit ties not side by side"
+    } else {
+      incr pairs
+    }
+  }
+  verdict revision_ties [expr {$ties == 16 && $pairs == 8}] "$ties revision ties, $pairs of 8 bits with both side by side [lrange $faults 0 2]"
+}
+
 # ROUTING LAYERS
 # Signals stay at or below TopMetal1 and nothing is drawn on TopMetal2, which carries the parent's grid.
 set top_level [[$tech findLayer TopMetal1] getRoutingLevel]

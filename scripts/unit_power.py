@@ -42,6 +42,7 @@ LAYOUT_KINDS = [
     ("layout: ties", {"tie"}),
     ("layout: antenna diodes", {"antenna"}),
     ("layout: ECO logic", {"eco logic"}),
+    ("layout: spare cells", {"spare"}),
 ]
 FILL = re.compile(r"sg13g2_(fill|decap)\w*")
 MADE_UP = re.compile(r"_\d+_")

@@ -20,6 +20,7 @@ set core_height [microns [$core dy]]
 set core_area [expr {$core_width * $core_height}]
 set macro_area 0.0
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -27,6 +28,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {![$master isFiller] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
     set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^spare_|u_revision\.spare_} [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
 
@@ -56,6 +60,7 @@ if {$synth_cells == 0} {
 
 # FIGURES
 set start_pct [expr {100.0 * ($synth_area + $macro_area) / $core_area}]
+set spares_pct [expr {100.0 * ($synth_area + $spare_area + $macro_area) / $core_area}]
 set final_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set aspect [expr {$core_width / $core_height}]
 puts [format "utilization: core %.2f x %.2f um, %.3f : 1" $core_width $core_height $aspect]
@@ -71,6 +76,10 @@ if {abs($aspect - $target_aspect) > 0.01 * $target_aspect} {
 }
 set summary [format "starting %.2f %% (%.0f %% wanted), %.2f %% in the layout, core %.3f : 1" \
   $start_pct $target_pct $final_pct $aspect]
+if {$spare_area > 0} {
+  puts [format "utilization: spare cells %.0f um2, starting %.2f %% with them" $spare_area $spares_pct]
+  set summary [format "%s, starting %.2f %% with the spare cells" $summary $spares_pct]
+}
 if {[llength $misses] > 0} {
   puts "FAIL utilization: $summary; [join $misses {; }]"
   exit 1
