@@ -16,6 +16,7 @@ STAGES = [
     ("scan", "scan.odb", "scan.log"),
     ("pdn", "pdn.odb", "pdn.log"),
     ("gpl", "gpl.odb", "global_place.log"),
+    ("spares", "spares.odb", "spares.log"),
     ("place", "place.odb", "detail_place.log"),
     ("stitch", "stitch.odb", "scan_stitch.log"),
     ("cts", "cts.odb", "cts.log"),
@@ -74,6 +75,8 @@ def plain(name):
 
 
 def group_of(name, master):
+    if re.fullmatch(r"spare_\d+_[a-z0-9]+_\d+|spare_\d+_flop|(.+\.)?u_regs\.u_revision\.spare_\d+", name):
+        return "spare", "spare cells and the revision byte's spare ties, for fixes in metal"
     if re.fullmatch(r"reset_tie_\d+", name):
         return "reset tie", f"reset pins of flops without a reset, up to {RESET_TIE_GROUP or 'a group'} on each"
     if re.fullmatch(r"sg13g2_tie(hi|lo)", master):
@@ -193,6 +196,7 @@ FLOW_LINES = {
                            ["gates_regated", "scan_removed"]),
     "capture flops": (r"capture flops\s+(\d+) resized", ["capture_flops"]),
     "reset ties": (r"reset ties\s+(\d+)", ["reset_ties"]),
+    "spare cells": (r"spare cells\s+(\d+)", ["spare_cells"]),
 }
 SETUP_ROW = re.compile(r"\s*(\w+)\s*\|\s*(\d+)\s*\|\s*(\d+)\s*\|\s*(\d+)\s*\|\s*(\d+)\s*\|\s*(\d+)\s*\|"
                        r"\s*[+-][0-9.]+%\s*\|\s*(-?[0-9.]+)\s*\|\s*(-?[0-9.]+)\s*\|\s*(\d+)\s*\|\s*(\S+)\s*")
@@ -289,6 +293,7 @@ def name_checks(added_groups, figures, captured):
         ("aclk delay", added_groups["aclk_delay"], count("aclk_buffers"), "aclk_buffers" in figures),
         ("reset ties", added_groups["reset tie"], count("reset_ties"), count("reset_ties") > 0),
         ("capture registers", captured, count("capture_flops"), count("capture_flops") > 0),
+        ("spare cells", added_groups["spare"], count("spare_cells"), count("spare_cells") > 0),
     ]
     for label, named, logged, present in pairs:
         if present:
@@ -313,7 +318,9 @@ def area_text(value):
 
 def steps_from_settings():
     folder = pathlib.Path(setting("ADDED_LAYOUT"))
-    steps = [(name, folder / database, folder / "logs" / log) for name, database, log in STAGES]
+    spares = setting("ADDED_SPARES", required=False)
+    steps = [(name, folder / database, folder / "logs" / log) for name, database, log in STAGES
+             if spares or name != "spares"]
     for word in setting("ADDED_AFTER", required=False).split():
         name, _, path = word.partition("=")
         if not name or not path:

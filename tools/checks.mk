@@ -11,9 +11,10 @@ CHECK_DEF ?= $(CHECK_LAYOUT).def
 CHECK_GDS ?= $(CHECK_LAYOUT).gds
 CHECK_SYNTH ?= $(SYNTH_NETLIST)
 CHECK_CLOCK_SDC ?= constraints/func.sdc
-CHECK_KEYS := scan_flush reset_x clock_tree idle_power utilization topmetal2 placed $(if $(filter spa,$(LEVEL)),release_def)
+CHECK_KEYS := scan_flush reset_x clock_tree idle_power utilization topmetal2 placed $(if $(filter spa,$(LEVEL)),release_def) \
+  $(if $(SPARES),spares)
 CHECK_TARGETS := check-scan-flush check-reset-x check-clock-tree check-idle-power check-utilization check-topmetal2 \
-  check-placed-layout $(if $(filter spa,$(LEVEL)),check-release-def)
+  check-placed-layout $(if $(filter spa,$(LEVEL)),check-release-def) $(if $(SPARES),check-spares)
 RUN_CHECK := scripts/run_check.sh
 
 # Only the final layout must be routed. A placed one is timed on estimated wires.
@@ -99,6 +100,12 @@ check-utilization:
 	@$(RUN_CHECK) utilization $(CHECK_DIR)/utilization.log env $(CHECK_ENV) CHECK_SYNTH=$(CHECK_SYNTH) \
 	  $(LAYPNR) scripts/utilization.tcl
 
+# SPARE CELLS
+# Counts, ties, clocks and chains of the spare cells, their distance from the registers of the control
+# units, and the revision byte's pairs of ties.
+check-spares:
+	@$(RUN_CHECK) spares $(CHECK_DIR)/spares.log env $(CHECK_ENV) $(LAYPNR) scripts/check_spares.tcl
+
 # TOPMETAL2
 check-topmetal2:
 	@$(RUN_CHECK) topmetal2 $(CHECK_DIR)/topmetal2.log python3 scripts/topmetal2.py \
@@ -142,7 +149,7 @@ $(BREAKDOWN_DIR)/files.f: FORCE
 breakdown: $(PNR_DIR)/final.odb $(BREAKDOWN_DIR)/files.f
 	@mkdir -p $(BREAKDOWN_DIR)
 	LAYPNR="$(LAYPNR)" ADDED_SYNTH=$(SYNTH_NETLIST) ADDED_LAYOUT=$(PNR_DIR) ADDED_WORK=$(BREAKDOWN_DIR)/added_cells \
-	  ADDED_CORE=$(CORE) ADDED_CAPTURE_FLOP=$(CAPTURE_FLOP) ADDED_RESET_TIE_GROUP=$(RESET_TIE_GROUP) \
+	  ADDED_CORE=$(CORE) ADDED_CAPTURE_FLOP=$(CAPTURE_FLOP) ADDED_RESET_TIE_GROUP=$(RESET_TIE_GROUP) ADDED_SPARES=$(SPARES) \
 	  ADDED_OUT=$(BREAKDOWN_DIR)/added_cells.txt python3 tools/added_cells.py
 	$(BREAKDOWN_SIM) +test=workload +dump=$(BREAKDOWN_DIR)/workload.vcd > $(BREAKDOWN_DIR)/workload.sim.log 2>&1
 	env $(CHECK_ENV) CHECK_SDC=constraints/func.sdc CLOCK_COMMAND="$(LAYPNR)" \
@@ -232,6 +239,10 @@ endif
 	$(call expect_failure,utilization,check-utilization CHECK_DEF=$(FAULT_DIR)/utilization.def)
 	@python3 tests/faults/topmetal2.py $(FAULT_DIR)/topmetal2.gds
 	$(call expect_failure,topmetal2,check-topmetal2 CHECK_GDS=$(FAULT_DIR)/topmetal2.gds)
+ifneq ($(SPARES),)
+	@python3 tests/faults/spares.py $(CHECK_DEF) $(FAULT_DIR)/spares.def
+	$(call expect_failure,spares,check-spares CHECK_DEF=$(FAULT_DIR)/spares.def)
+endif
 ifeq ($(LEVEL),spa)
 	@sed '1s/^/# spoiled copy\n/' $(CHECK_DEF) > $(FAULT_DIR)/release_def.def
 	$(call expect_failure,release_def,check-release-def CHECK_DEF=$(FAULT_DIR)/release_def.def)
@@ -271,4 +282,4 @@ signoff-level:
 	$(call signoff_level,$(TOP),$(SIGNOFF_CONFIG),$(FINAL_LAYOUT),$(SIGNOFF_DIR),\
 	  $(if $(filter spa,$(LEVEL)),$(RELEASE_1_1_LEF)) synth $(FINAL_LAYOUT).def $(FINAL_LAYOUT).v $(FINAL_LAYOUT).gds,)
 
-.PHONY: checks checks-faults signoff signoff-spa signoff-spa4 signoff-level breakdown check-release-def $(CHECK_TARGETS)
+.PHONY: checks checks-faults signoff signoff-spa signoff-spa4 signoff-level breakdown check-release-def check-spares $(CHECK_TARGETS)
