@@ -270,8 +270,8 @@ define signoff_level
 endef
 
 # Both levels are judged side by side, each by itself with make signoff-level
-# LEVEL=NAME. For spa the layout of release 1.1, against which its freeze is
-# judged, is rebuilt from its release commit first.
+# LEVEL=NAME. The layout against which a level's freeze is judged, release
+# 1.1 for spa and 2.0 for spa4, is rebuilt from its release commit first.
 signoff:
 	@$(MAKE) -j 2 signoff-spa signoff-spa4
 
@@ -280,6 +280,6 @@ signoff-spa signoff-spa4: signoff-%:
 
 signoff-level:
 	$(call signoff_level,$(TOP),$(SIGNOFF_CONFIG),$(FINAL_LAYOUT),$(SIGNOFF_DIR),\
-	  $(if $(filter spa,$(LEVEL)),$(RELEASE_1_1_LEF)) synth $(FINAL_LAYOUT).def $(FINAL_LAYOUT).v $(FINAL_LAYOUT).gds,)
+	  $(if $(filter spa,$(LEVEL)),$(RELEASE_1_1_LEF)) $(if $(filter spa4,$(LEVEL)),$(RELEASE_2_0_DEF)) synth $(FINAL_LAYOUT).def $(FINAL_LAYOUT).v $(FINAL_LAYOUT).gds,)
 
 .PHONY: checks checks-faults signoff signoff-spa signoff-spa4 signoff-level breakdown check-release-def check-spares $(CHECK_TARGETS)

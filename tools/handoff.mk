@@ -5,7 +5,7 @@
 # HANDOFF_LAYOUT_DIR holds the final.odb, .def, .v and .gds of the release, and HANDOFF_SIGNOFF is a
 # whole sign-off run of that same layout. Each level is released under a number of its own.
 HANDOFF_RELEASE_spa := 1.2
-HANDOFF_RELEASE_spa4 := 2.0
+HANDOFF_RELEASE_spa4 := 2.1
 HANDOFF_RELEASE ?= $(HANDOFF_RELEASE_$(LEVEL))
 HANDOFF_LAYOUT_DIR ?= $(PNR_DIR)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
@@ -14,9 +14,10 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 # The pins and outline of spa have stayed as released in 1.0, so its LEF must equal that of release
 # 1.1, rebuilt from its release commit, but for the line that names the release. The pins' antenna
 # figures count the gates, diffusion and wires behind each pin in the layout, which a new layout
-# changes, so they are compared apart and their differences only counted. spa4 has no earlier
-# release, and its LEF is held to its own layout alone.
+# changes, so they are compared apart and their differences only counted. The LEF of spa4 must
+# equal that of release 2.0 in the same way.
 HANDOFF_FROZEN_LEF_spa := $(RELEASE_1_1_LEF)
+HANDOFF_FROZEN_LEF_spa4 := $(RELEASE_2_0_LEF)
 HANDOFF_FROZEN_LEF ?= $(HANDOFF_FROZEN_LEF_$(LEVEL))
 HANDOFF_REVISION := $(if $(HANDOFF_RELEASE),$(TOP) release $(HANDOFF_RELEASE))
 
