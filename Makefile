@@ -23,6 +23,8 @@ PLACED_DEF := $(BUILD)/pnr/place.def
 PLACED_NETLIST := $(BUILD)/pnr/place.v
 RELEASE_DIR ?= build/releases
 RELEASE_1_1_LEF := $(RELEASE_DIR)/1.1/build/eco1/handoff/spa.lef
+RELEASE_2_0_DEF := $(RELEASE_DIR)/2.0/build/spa4/pnr/final.def
+RELEASE_2_0_LEF := $(RELEASE_DIR)/2.0/build/spa4/handoff/spa4.lef
 
 .DEFAULT_GOAL := all
 
@@ -119,6 +121,16 @@ release-1.1:
 $(RELEASE_1_1_LEF):
 	$(MAKE) release-1.1
 
+# Release 2.0 is spa4 as laid out at b5cbd03. Release 2.1 keeps its ports,
+# pins and outline, and its LEF.
+release-2.0:
+	scripts/build_release.sh b5cbd03278fc10e73a0ae28c3d30523360b9d563 $(RELEASE_DIR)/2.0 build/spa4/pnr/final.def \
+	  5980a06ee13718d98de9856df76c55fe33c214d2ff537d6b6c0dd40139a12495 \
+	  "make LEVEL=spa4 route gds" "make LEVEL=spa4 build/spa4/handoff/spa4.lef"
+
+$(RELEASE_2_0_DEF) $(RELEASE_2_0_LEF):
+	$(MAKE) release-2.0
+
 # PINS
 # The floorplan places every pin from a table written from the routed DEF of
 # release 1.1. spa4 takes that table moved to its die.
@@ -129,7 +141,7 @@ pins: $(RELEASE_1_1_LEF)
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: all synth place equivalence early bench model signoff release release-1.2 ci clean release-1.0 release-1.1 pins FORCE
+.PHONY: all synth place equivalence early bench model signoff release release-1.2 ci clean release-1.0 release-1.1 release-2.0 pins FORCE
 
 # UNIT TEST
 # The window keeps frames from the sample port away from the butterfly's

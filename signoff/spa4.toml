@@ -16,6 +16,18 @@ gds = "$layout.gds"
 # OUTLINE
 # The frozen outline's die area goal stands in the locked limits, so it is not repeated here.
 
+# FREEZE
+# Release 2.1 is a new layout of release 2.0, whose routed layout make
+# release-2.0 rebuilds from its release commit. Its logic is not kept: the
+# revision byte is a signal to synthesis since 2.1, so the whole netlist is
+# synthesized anew (6,218 registers with another cone against 2.0). None of
+# the kept items sees a cell, so the spare cells and revision ties need no
+# exception, and the sign-off refuses one that matches no change.
+[frozen]
+start = "build/releases/2.0/build/spa4/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.1 replaces 2.0 at the SoC without a change at its ports, pins or outline"
+
 # MODES
 [[mode]]
 name = "func"
