@@ -84,10 +84,11 @@ ci:
 	  "spa: sign-off, early" "$(MAKE) LEVEL=spa early"
 
 # RELEASE
-# Release 2.0 is spa4: its whole sign-off with the release bars, which leave
-# nothing open, and the own checks, then the hand-off views from that run's
-# extraction with their checks, and the breakdowns. The views are built
-# whatever the verdict, and the target fails if any step did.
+# Release 2.1 is spa4 with spare cells and a revision byte set in metal: its
+# whole sign-off with the release bars, which leave nothing open, its freeze
+# against release 2.0 among them, and the own checks, then the hand-off views
+# from that run's extraction with their checks, and the breakdowns. The views
+# are built whatever the verdict, and the target fails if any step did.
 release:
 	@status=0; \
 	$(MAKE) signoff-level LEVEL=spa4 SIGNOFF_ARGS="--release" || status=1; \

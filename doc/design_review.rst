@@ -371,3 +371,72 @@ the higher activity was not estimated.
        specification gives this. The FIFO's overflow assertion runs in
        every run.
      - ``a_fifo_no_overflow`` in every run on ``spa4``
+
+Review of the release 2.1 plan
+------------------------------
+
+The plan of release 2.1 (spare cells, a revision byte set in metal, the
+rehearsal of a metal-only fix and the worst setup path of 2.0) was read
+against the requirements and the release 2.0 sources across operation,
+modes and budgets before any change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare scan flip-flops with SCE and SCD tied fail the placed check
+       ``scan_enable``. On a chain they stop the shift, and off the chains
+       the scan flush count no longer matches the netlist.
+     - serious
+     - Only D and RESET_B are tied. SCE is on ``scan_en``, SCD takes the
+       flop's own Q until the chains are stitched, and the stitching takes
+       the spares with the other flops of their domain.
+     - the placed checks ``scan_enable`` and ``scan_chains``, the own check
+       ``spares`` (chains) and the scan flush of the release run
+   * - S2
+     - A tied clock stops the scan stitching (no known clock) and leaves
+       registers unconstrained. A ``clk`` spare over the register file
+       cannot serve a fix there, because the register file answers while
+       ``clk`` is gated.
+     - serious
+     - Each spare flip-flop takes the tree of the domain that its cluster
+       serves: ``aclk`` within 180 um of the register file, the gated
+       ``clk`` elsewhere. Behind the root gate they draw no idle power.
+     - the own checks ``clock_tree``, ``idle_power`` and ``spares``
+       (clock of each spare), and the sign-off's ``constrained``
+   * - S3
+     - The scan stage removes every unloaded ``sg13g2_tiehi`` that is not a
+       reset tie, so the spare high tie beside each revision bit that reads
+       0 would disappear, and flipping that bit would need a new cell,
+       which fails ``base_layers``.
+     - serious
+     - The spare ties are added after global placement, long after that
+       stage, and both ties of every bit are ``dont_touch``.
+     - the placed check ``revision_ties`` (16 ties, side by side) with its
+       fault, and the rehearsal
+   * - S4
+     - The configuration of ``spa4`` holds one ``[frozen]`` table, which
+       compares with 2.0, so ``base_layers`` against 2.1 never runs. LVS
+       compares the layout with the ECO's own netlist, so a wrong bit
+       still passes, and the locked bench expects revision 0x02.
+     - serious
+     - The rehearsal has a configuration of its own with ``[frozen]`` from
+       the 2.1 layout keeping ``base_layers``, and a patch that sets
+       revision 0x03 in a copy of the RTL and the bench, judged by ``rtl``,
+       ``equiv``, the bench and the gate-level bench besides DRC, LVS and
+       timing.
+     - the rehearsal's run record
+   * - S5
+     - A fix of the worst path's class in the shared constraints or repair
+       settings moves the routed DEF of ``spa`` off release 1.2's SHA-256,
+       and its release check fails.
+     - serious
+     - The change is made in ``spa4``'s settings only (``WIRE_CORNERS``,
+       ``FLOW_MAX_SLEW``), which are empty for ``spa``.
+     - the own check ``release_def`` in ``make signoff``

@@ -925,3 +925,87 @@ um2 as a goal of the outline, and the placed check
 holds the die and core to these numbers. A later RTL change of ``spa4``
 needs a reason from a report, a review or a failing test, named in its
 commit message.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 2.1 ``spa4`` carries spare cells, so that a defect found after
+its base layers are made can be fixed by a change of metal and vias alone.
+They serve fixes to control logic, which change a decode, an enable or a
+state bit, rather than the datapath. Each cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``sg13g2_inv_1``
+     - 2
+     - a missing or wrong inversion
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - any small function, with the inverters
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - one more term in an AND-OR or OR-AND, in a single stage
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a polarity that depends on a signal, a parity
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a choice between an old and a new value
+   * - ``sg13g2_buf_4``
+     - 1
+     - the load that a fix adds on a long net
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - a missing pipeline stage or state bit, with reset and scan
+
+That is 11 logic cells and one flip-flop in a cluster. Their inputs are tied
+low by tie cells of the cluster, at most eight pins on a tie as the fanout
+limit asks. The outputs of the logic cells are left open, and the logic
+cells and ties are ``dont_touch``, so that no repair removes or resizes them.
+The flip-flop has D tied low and RESET_B tied high. Its SCE is on
+``scan_en`` and it sits on a scan chain, so that the shift and the scan flush
+cover it and every register stays on a clock. Flip-flops of clusters within
+180 um of the register file's registers take ``aclk``, because the register
+file answers while ``clk`` is gated. All others take the gated ``clk``
+behind the root gate, so they draw no idle power. The clock tree builder
+treats them as any other register.
+
+The clusters are placed after global placement, on a coarse grid of 360 um
+over the standard-cell area and a fine grid of 180 um over the box of the
+control registers (register file, pass sequencer, accumulator control and
+readout, without their data buses), which covers most of the middle of the
+die. A grid point inside a macro, within 20 um of one or of a halo, or inside
+a bank strip in front of the macro pins moves to the nearest free place
+within 90 um, and legalization spreads the cells of a cluster around it. No
+cluster lies in a macro strip or a halo.
+
+A fix that takes a spare L um away adds about 2L of wire, and each half is
+driven by a cell of size 1. At the slow corner such a cell adds 4.3 ps for
+each fF of load (``sg13g2_nand2_1``, 108 to 180 fF), and a signal wire has
+0.173 fF/um, so each um of L costs about 1.5 ps. With 30% more for the
+sign-off's slow capacitance (1.12 times the nominal) and the slower edges
+behind the wire, a fix can afford 0.5 ns of the 7.52 ns period for wire at
+L = 250 um. Every register of the control units must therefore lie within
+250 um (Manhattan) of a spare of each kind. The own check ``spares`` measures
+this on the routed layout, together with the counts, ties, clocks, chains and
+placement above: at least 1% of the placed standard cells as spare logic
+cells and at least 32 spare flip-flops.
+
+Revision byte
+~~~~~~~~~~~~~
+
+Bits 7:0 of ``ID`` are the revision. From release 2.1 they reach the read
+logic from the module ``spa_revision`` (``rtl/spa_revision.sv``), which holds
+the value 0x02 of ``ID_VALUE``. Synthesis of ``spa4`` keeps it as a box, so
+that the read logic takes the eight bits as signals, and then drives each bit
+from a tie cell of its own (``u_core.u_regs.u_revision.tie_N``). Placement
+sets a tie of the other value (``u_core.u_regs.u_revision.spare_N``) in the
+next site of the same row. Both ties of every bit are ``dont_touch``. A later
+stepping flips a bit by moving its net from one tie to the other, in metal
+and vias only, and software tells the steppings apart by the revision. In
+``spa`` the module is folded into the read logic as before, and its netlist
+is that of release 1.2. ``spa4`` of release 2.1 reads 0x5350_4202.
