@@ -12,7 +12,15 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
 report_parasitic_annotation -report_unannotated
 
 # UNLOADED DRIVERS
-# A driver whose net has no load has no wire, so it has no parasitics either.
+# A driver whose net has no load has no wire, so it has no parasitics either, nor has an output
+# left open, such as those of the spare cells.
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+      puts "unloaded driver: [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
     continue
