@@ -23,7 +23,7 @@ spa4,bench_idle_to_ns,25558
 spa4,bench_load_from_ns,2682
 spa4,bench_load_to_ns,104751
 spa4,bench_pair_cycles,663
-spa4,cell_area_um2,809043
+spa4,cell_area_um2,850950
 spa4,core_area_um2,3.27604e+06
 spa4,die_area_um2,3.35531e+06
 spa4,excepted_endpoints,1972
@@ -35,4 +35,4 @@ spa4,power_mw,60.0934
 spa4,setup_slack_ns,0.334093
 spa4,synth_cells,43322
 spa4,timed_endpoints,30788
-spa4,wire_length_um,4.20073e+06
+spa4,wire_length_um,4.39623e+06
