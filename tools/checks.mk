@@ -172,7 +172,8 @@ $(BREAKDOWN_PATHS): $(SYNTH_NETLIST) tools/synth.tcl
 	mkdir -p $(@D)
 	EDA_NO_STAMP=1 SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_TOP=$(TOP) SYNTH_CORE=$(if $(CORE),$(CORE)/) \
 	  gatesyn -e "set argv [list $(@D) constraints/func.sdc $(RTL_FILES)]" "source tools/synth.tcl" \
-	  "write_netlist -flat -paths $(@D)/paths.v" > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	  "write_netlist -flat -paths $(@D)/paths.v" $(if $(CORE),"tie_revision $(@D)/paths.v") \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	cmp $(@D)/$(TOP).v $(SYNTH_NETLIST)
 	mv $(@D)/paths.v $@
 

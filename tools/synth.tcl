@@ -70,12 +70,15 @@ proc tie_revision {netlist} {
     error "the netlist holds [regexp -all $pattern $text] revision boxes, 1 expected"
   }
   regexp $pattern $text box value name nets
-  set nets [lreverse [split [string map {, ""} $nets]]]
+  set nets [lreverse [regexp -all -inline {[^\s,]+} $nets]]
   if {[llength $nets] != 8} {
     error "the revision box drives [llength $nets] nets, 8 expected"
   }
   set ties ""
   foreach net $nets bit {0 1 2 3 4 5 6 7} {
+    if {[string index $net 0] eq "\\"} {
+      append net " "
+    }
     if {([scan $value %x] >> $bit) & 1} {
       append ties "\n  sg13g2_tiehi \\$name.tie_$bit  (\n    .L_HI($net)\n  );"
     } else {
