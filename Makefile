@@ -43,6 +43,7 @@ include tools/pnr.mk
 include tools/handoff.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/rehearsal.mk
 
 # STAGES
 synth: $(SYNTH_NETLIST)
