@@ -88,7 +88,7 @@ $(REHEARSAL_PNR)/final.gds: $(REHEARSAL_PNR)/final.def flow/gds.py
 # SIGN-OFF
 # The frozen check compares the ECO's layout with the routed DEF of 2.1, and
 # the other checks judge the layout and the patched sources.
-REHEARSAL_CHECKS := frozen,goals,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rtl,equiv,bench,gatesim
+REHEARSAL_CHECKS := frozen,placement,goals,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rtl,equiv,bench,gatesim
 
 rehearsal-layout: $(REHEARSAL_PNR)/final.gds $(REHEARSAL_PNR)/final.v
 
