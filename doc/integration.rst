@@ -10,15 +10,98 @@ controller on its south side. Ports, registers and the outcome of every
 conflict are defined in the interface specification. These notes give what
 the SoC team needs beyond it.
 
-The current releases are 2.0, the four-lane block ``spa4`` (commit
-b5cbd03), and 1.2, the two-lane block ``spa`` (commit 3425979). Release
-1.2 is a new layout of the function of release 1.1 (commit 05a3fde) in the
-outline and with the pins of 1.1. Figures that change with the layout come
-from each release's run (``runs/release_2_0.rst``, ``runs/release_1_2.rst``),
-from its sign-off reports, the own checks that ran with it and ``make
-handoff``. Unless a section names ``spa4``, the sections after Release 2.0
-give the figures of ``spa``. Releases 1.0 and 1.1 are rebuilt from their own
-commits (``make release-1.0``, ``make release-1.1``).
+The current releases are 2.1, the four-lane block ``spa4`` (commit
+2e3df4a), and 1.2, the two-lane block ``spa`` (commit 3425979). Release
+2.1 is a new layout of ``spa4`` with the function, ports, pins and outline of
+release 2.0 (commit b5cbd03), and release 1.2 a new layout of the function
+of release 1.1 (commit 05a3fde) in the outline and with the pins of 1.1.
+Figures that change with the layout come from each release's run
+(``runs/release_2_1.rst``, ``runs/release_1_2.rst``), from its sign-off
+reports, the own checks that ran with it and ``make handoff``. Unless a
+section names ``spa4``, the sections after Release 2.0 give the figures of
+``spa``. Releases 2.0, 1.1 and 1.0 are rebuilt from their own commits
+(``make release-2.0``, ``make release-1.1``, ``make release-1.0``).
+
+Release 2.1
+-----------
+
+Release 2.1 carries spare cells over the core of ``spa4`` and a revision
+byte that a change of metal and vias can set, so that a defect found after
+the base layers are made can be fixed in metal alone, and software can tell
+the steppings apart. The function is that of 2.0.
+
+What changes at the SoC:
+
+- Nothing at the ports and pins. The LEF equals that of 2.0 but for its
+  release line and the pins' antenna figures (``check-handoff-lef-frozen``
+  in the release run), and the sign-off's freeze against the 2.0 layout
+  found no change of ports, pins, pin order or outline.
+- ``ID`` still reads 0x5350_4202.
+- The timing views, since the block is laid out anew. The clock insertion
+  at the slow corner with derates grows to 1.841 ns (``clk``) and 1.754 ns
+  (``aclk``) from 1.567 and 1.574 ns, so the SoC balances the clocks of
+  ``spa4`` again from the 2.1 Liberty models. Their insertion ranges without
+  derates are 1.080 to 1.821 ns (``clk``) and 1.663 to 1.674 ns (``aclk``) at
+  slow, 0.690 to 1.168 and 1.039 to 1.049 ns at typical, and 0.465 to 0.793
+  and 0.699 to 0.710 ns at fast. The BIST inputs keep at least 0.307 ns of
+  their 4.1 ns budget at slow (at ``bist_en``), and the outputs 1.423 ns.
+- The scan chains also hold the 74 spare flip-flops: 1,037 flops on each of
+  chains 0 to 5, 30 and 31 on chains 6 and 7 (6,283), so a full load takes
+  1,037 shift cycles (1,026 in 2.0).
+- Power and area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - standard-cell power, full load / idle (own check, typical)
+     - 39.65 / 0.576 mW
+     - 40.12 / 0.547 mW (1.36%)
+   * - of which spare cells, full load / idle
+     - none
+     - 0.202 / 0.009 mW
+   * - power on the workload, typical (sign-off)
+     - 60.29 mW
+     - 60.92 mW
+   * - standard-cell area
+     - 814,152 um2
+     - 850,950 um2, of which 15,100 um2 spare cells
+   * - die
+     - 2,083.68 x 1,610.28 um
+     - unchanged
+
+How a metal fix is made
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix is first made in the RTL as a patch, on a copy of the sources, and
+shown by the testbench and synthesis of the patched copy. Its logic change
+is then mapped onto spare cells. Every register of the register file, pass
+sequencer, accumulator control and readout has a spare of each kind within
+250 um (specification, Spare cells), and each cluster holds inverters,
+NAND2, NOR2, AOI21, OAI21, XOR2, MUX2, a buffer of drive 4 and a scan
+flip-flop with reset, on ``aclk`` over the register file and on the gated
+``clk`` elsewhere. The ECO stage (``flow/metal_eco.tcl``) works on the
+routed database of the release. It reconnects pins, routes only the nets
+that it touched, cures antennas with metal alone, and stops if any cell or
+fill cell changed its master, place or orientation. The result is judged by
+a sign-off configuration of its own, whose ``[frozen]`` table starts from
+the release's routed layout and keeps ``base_layers``, ports, pins and
+outline, with ``rtl`` and ``equiv`` against the patched sources and the
+bench and gate-level bench on the patched bench. Only Metal1 and the layers
+above it, with their vias, change. ``make LEVEL=spa4 rehearsal`` runs the
+whole sequence for the revision change below
+(``runs/rehearsal_revision_0x03.rst``).
+
+How the revision tells the steppings apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits 7:0 of ``ID`` are the revision. Each bit is driven by a tie cell of its
+own, and a tie of the other value stands in the next site of the same row.
+A metal fix moves the net of each bit that must change to the other tie, so
+software reads the stepping from ``ID``. Release 2.1 reads 0x02. The first
+metal stepping would read 0x03, which flips bit 0, as rehearsed.
 
 Release 2.0
 -----------
@@ -26,8 +109,10 @@ Release 2.0
 ``spa4`` is the four-lane build of the same RTL, for the front end's full
 80 MS/s. It is a block of its own beside ``spa``, with the cell name
 ``spa4``, so both can stand in one library. Its views come from ``make
-release`` (``build/spa4/handoff/``) and are described under Hand-off views,
-with ``spa4`` in place of ``spa`` in each file name.
+release`` (``build/spa4/handoff/``, those of release 2.1 since then) and are
+described under Hand-off views, with ``spa4`` in place of ``spa`` in each
+file name. The figures of this section are those of release 2.0, and
+Release 2.1 gives what moved since.
 
 What stays the same as in ``spa``:
 

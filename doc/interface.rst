@@ -160,7 +160,9 @@ on a write and read as stated.
      - 0x5350_4102 (``spa``), 0x5350_4202 (``spa4``)
      - block identifier. Bits 11:8 are log2 of the butterfly lanes: 1 in the
        two-lane block ``spa``, 2 in the four-lane block ``spa4``. Bits 7:0 are
-       the revision: 0x02 from release 1.1, 0x01 in release 1.0.
+       the revision: 0x02 from release 1.1, 0x01 in release 1.0. In ``spa4``
+       from release 2.1 each revision bit is set in metal, so a later
+       stepping made in metal alone reads a revision of its own.
    * - 0x04
      - ``CTRL``
      - aclk

@@ -225,3 +225,48 @@ Records of the decisive runs are beside this file.
      - 0
      - 43,322 synthesized, 50,917 placed / 814,152
      - ``release_2_0.rst``
+   * - spa4 sign-off wires
+     - c273f2d with the wire setting of 1ee460d
+     - GDS of the 2.0 netlist with the sign-off's wire scaling and via resistance, ``--only slack,electrical``
+     - +0.314 / 0 (sign-off +0.404)
+     - +0.125 slow, +0.042 fast (sign-off +0.047 fast)
+     - none
+     - 0
+     - 43,322 synthesized, 50,944 placed / 814,437
+     - ``spa4_worst_path.rst``
+   * - spa4 2.1, first spares
+     - 1ee460d (flow), before the slew bound
+     - GDS with spare cells and sign-off wires, ``--only slack,electrical``
+     - +0.189 / 0 (sign-off +0.434)
+     - +0.194 slow, +0.060 fast
+     - 780 edges at global route, 0 after routing
+     - 0
+     - 43,277 synthesized, 52,678 placed / 837,349
+     - ``spa4_worst_path.rst``
+   * - spa4 2.1, slew bound
+     - 1ee460d
+     - GDS, ``--only slack,electrical`` (fast BIST pin slew 0.382 of 0.38 ns at sign-off)
+     - +0.387 / 0 (sign-off +0.438)
+     - +0.214 slow, +0.065 fast
+     - 280 edges at global route, 0 after routing
+     - 0
+     - 43,277 synthesized, 53,465 placed / 848,691
+     - ``spa4_worst_path.rst``
+   * - release 2.1
+     - 2e3df4a
+     - ``make release`` on a clean checkout: ``spa4`` to GDS, whole sign-off with the release bars and the freeze against 2.0, own checks, hand-off, breakdowns; ``make signoff`` of both levels beside it
+     - +0.092 / 0 (sign-off +0.223)
+     - +0.236 slow, +0.051 fast (sign-off +0.061 fast)
+     - 218 edges at global route, 0 after routing
+     - 0
+     - 43,277 synthesized, 54,335 placed / 850,950
+     - ``release_2_1.rst``
+   * - rehearsal 0x03
+     - 2e3df4a (record 2a21dff)
+     - metal-only ECO on the 2.1 database, sign-off of frozen, DRC, LVS, timing, rtl, equiv, bench, gate-level bench
+     - +0.092 / 0 (sign-off +0.223)
+     - +0.236 slow, +0.051 fast
+     - 1 net rerouted
+     - 0
+     - 0 cells changed
+     - ``rehearsal_revision_0x03.rst``
