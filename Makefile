@@ -114,11 +114,46 @@ release-1.0:
 	  9089355c3971cb43888f1b7c759c1f7fe132d7bf18150ded5e6df3e839cc3601 \
 	  route gds
 
+#
+# The 1.1 ECO starts from the list of registers whose next state or reset its
+# patch changes. The release commit finds them by one search of the
+# equivalence checker, which gives the list only when it decides every point,
+# and that search can leave points undecided (runs/release_1_1_rebuild.rst).
+# The rebuild therefore takes the list as a committed input,
+# eco/release_1_1_endpoints.txt, in place of that search (make's -o keeps the
+# commit's rule for it from running); the routed DEF's SHA-256 shows the list
+# right. make release-1.1-endpoints is its generator: the same search in an
+# export of its own, which rewrites the file only when every point is decided.
+RELEASE_1_1_COMMIT := 05a3fdebbd7eb35d637dfcd3040c24e730f49316
+RELEASE_1_1_ENDPOINTS := eco/release_1_1_endpoints.txt
+RELEASE_1_1_KEEP := -o build/eco1/endpoints/endpoints.txt
+
 release-1.1:
-	scripts/build_release.sh 05a3fdebbd7eb35d637dfcd3040c24e730f49316 $(RELEASE_DIR)/1.1 build/eco1/pnr/final.def \
+	scripts/build_release.sh $(RELEASE_1_1_COMMIT) $(RELEASE_DIR)/1.1 build/eco1/pnr/final.def \
 	  a3e87e094bff1921c374492089988422d2144edc7a3515b167f5a2c484c9631c \
 	  route "signoff run -j 4 signoff/spa.toml --only parasitics --out build/signoff/full" \
-	  eco-layout build/eco1/handoff/spa.lef
+	  "mkdir -p build/eco1/endpoints && grep -v '^#' $(abspath $(RELEASE_1_1_ENDPOINTS)) > build/eco1/endpoints/endpoints.txt" \
+	  "make $(RELEASE_1_1_KEEP) eco-layout" "make $(RELEASE_1_1_KEEP) build/eco1/handoff/spa.lef"
+
+release-1.1-endpoints:
+	rm -rf $(RELEASE_DIR)/1.1-endpoints
+	mkdir -p $(RELEASE_DIR)/1.1-endpoints
+	git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(RELEASE_DIR)/1.1-endpoints
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(RELEASE_DIR)/1.1-endpoints eco-endpoints
+	python3 scripts/endpoint_list.py $(RELEASE_1_1_COMMIT) $(RELEASE_DIR)/1.1-endpoints/build/eco1/endpoints \
+	  $(RELEASE_1_1_ENDPOINTS)
+
+# The generator must refuse a search that left points undecided: a copy of its
+# report with the figures of a search cut short by load (14,420 undecided).
+release-1.1-endpoints-fault:
+	rm -rf $(RELEASE_DIR)/1.1-endpoints-fault
+	cp -r $(RELEASE_DIR)/1.1-endpoints/build/eco1/endpoints $(RELEASE_DIR)/1.1-endpoints-fault
+	python3 -c 'import json, sys; p = sys.argv[1]; r = json.load(open(p)); r["diagnosis"]["undecided"] = 14420; \
+	  json.dump(r, open(p, "w"))' $(RELEASE_DIR)/1.1-endpoints-fault/report.json
+	! python3 scripts/endpoint_list.py $(RELEASE_1_1_COMMIT) $(RELEASE_DIR)/1.1-endpoints-fault \
+	  $(RELEASE_DIR)/1.1-endpoints-fault/list.txt > $(RELEASE_DIR)/1.1-endpoints-fault/fault.log 2>&1
+	grep '14420 points undecided' $(RELEASE_DIR)/1.1-endpoints-fault/fault.log
+	test ! -e $(RELEASE_DIR)/1.1-endpoints-fault/list.txt
 
 $(RELEASE_1_1_LEF):
 	$(MAKE) release-1.1
@@ -143,7 +178,7 @@ pins: $(RELEASE_1_1_LEF)
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: all synth place equivalence early bench model signoff release release-1.2 ci clean release-1.0 release-1.1 release-2.0 pins FORCE
+.PHONY: all synth place equivalence early bench model signoff release release-1.2 ci clean release-1.0 release-1.1 release-1.1-endpoints release-1.1-endpoints-fault release-2.0 pins FORCE
 
 # UNIT TEST
 # The window keeps frames from the sample port away from the butterfly's
