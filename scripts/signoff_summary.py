@@ -106,14 +106,25 @@ def main():
     pending_path.write_text("".join(f"{key:<{width}}{text}\n" for key, text in sorted(rows.items())))
 
     # SUMMARY
+    # The last line names the failures that the pending list held before this
+    # run (a check counts as held when all its failing items have rows) apart
+    # from those that it did not hold, which are new.
     failures = [key for key, state, _, _ in results if state == "FAIL"]
+    held = [key for key, state, _, items in results
+            if state == "FAIL" and (key in old or (items and all(item in old for item in items)))]
+    new = [key for key in failures if key not in held]
     signed = not failures and verdict == "PASS"
     lines = [f"{options.name}: {'SIGNED OFF' if signed else 'NOT SIGNED OFF'}",
              f"sign-off command: SIGNOFF {verdict or 'gave no report'}", ""]
     width = max(len(key) for key, _, _, _ in results) + 2
     for key, state, figure, _ in results:
         lines.append(f"{key:<{width}}{state:<6}{figure}")
-    lines += ["", f"{len(failures)} failures, listed in {pending_path}" if failures else "nothing pending"]
+    if failures:
+        lines += ["", f"{len(failures)} failures: {len(held)} on the pending list {pending_path} before this run"
+                  + (f" ({', '.join(held)})" if held else "")
+                  + f"; {len(new)} not on it" + (f" ({', '.join(new)}), now added" if new else "")]
+    else:
+        lines += ["", "nothing pending"]
     summary = "\n".join(lines) + "\n"
     pathlib.Path(options.summary).parent.mkdir(parents=True, exist_ok=True)
     pathlib.Path(options.summary).write_text(summary)
