@@ -270,3 +270,12 @@ Records of the decisive runs are beside this file.
      - 0
      - 0 cells changed
      - ``rehearsal_revision_0x03.rst``
+   * - rebuild of release 1.1
+     - c3012b9
+     - ``make signoff`` on a fresh clone: release 1.1 from its committed endpoint list, 2.0, both levels to GDS and judged; ``make release-1.0``, ``-1.1``, ``-2.0``, ``-1.2`` each on a fresh clone
+     - +0.092 / 0 (sign-off +0.223), as 2.1
+     - +0.236 slow, +0.051 fast, as 2.1
+     - as 2.1 and 1.2
+     - 0
+     - as 2.1 and 1.2
+     - ``release_1_1_rebuild.rst``
