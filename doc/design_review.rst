@@ -440,3 +440,99 @@ modes and budgets before any change.
      - The change is made in ``spa4``'s settings only (``WIRE_CORNERS``,
        ``FLOW_MAX_SLEW``), which are empty for ``spa``.
      - the own check ``release_def`` in ``make signoff``
+
+Review of the release 2.2 plan
+------------------------------
+
+The plan of release 2.2 (``STATUS.DATA_LOST`` and revision 0x03, made in
+metal alone on the 2.1 layout) was read against the requirements and the
+release 2.1 sources across operation, modes and budgets before any change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The placed checks read the flow's placed database, which a metal-only
+       stage never writes. Pointed at the routed database of the ECO, their
+       scan item fails because every flip-flop is already stitched, and a
+       placed database built from the changed RTL is not the released
+       layout.
+     - serious
+     - The placed checks judge the placed database of 2.1, and the frozen
+       ``base_layers`` shows that the ECO changed no cell of it. The release
+       record of 2.2 says so.
+     - the own checks of the release run, with the frozen check
+       (``base_layers``)
+   * - T2
+     - Once revision bit 0 moves to its spare tie, the own check ``spares``
+       finds a revision tie that drives nothing and a spare tie that drives
+       the bit, and the placed check ``revision_ties`` a spare tie in use, so
+       both fail the release run.
+     - serious
+     - Both checks accept exactly one live tie of each pair, the other
+       without load, and compare the live value with the revision of the
+       sources judged (0x02 for 2.1, 0x03 for 2.2).
+     - the own checks of 2.1 and of 2.2 in ``make signoff``
+   * - T3
+     - The plan changed the RTL and bench at the head. The head then no
+       longer rebuilds the 2.1 database that the ECO starts from, the
+       netlist of ``spa`` leaves release 1.2, and the locked 2.1 bench fails
+       the lock check in CI.
+     - serious
+     - The flag, the reference model, the bench and the revision go in
+       ``eco/`` as a patch of a copy of the sources. Release 2.2 has a sign-off
+       configuration of its own with the locked limits and ``[frozen]``
+       against the 2.1 layout built at the head, and the bench at the head
+       stays locked.
+     - the sign-off's ``lock`` check, and the SHA-256 of the routed DEFs of
+       2.1 and 1.2 in ``make signoff``
+   * - T4
+     - The design file of ``spa4`` lists 12 bench runs, the most that the
+       design check takes, so a new run fails it.
+     - moderate
+     - The new cases go into existing runs, and the scoreboard compares bit
+       18 with the model on every read of ``STATUS``. ``PAIR_DROPS`` at
+       saturation goes into ``make bench-saturation``.
+     - the design and bench checks on the patched copy
+   * - T5
+     - The plan left the flag clear while ``ENABLE`` is 0. An up frame
+       waits, ``ENABLE`` is cleared, and the next frame start, though
+       refused, frees the up frame, which ``PAIR_DROPS`` counts. The flag
+       then disagrees with the counter, and a bench written from that rule
+       fails correct RTL.
+     - serious
+     - Every counted drop sets the flag, one at a refused frame start
+       included (interface specification, Frame counting). Two cases clear
+       ``ENABLE``, one after a committed pair (the flag stays 0) and one
+       while an up frame waits (the flag sets).
+     - the bench on the patched copy
+   * - T6
+     - Spares taken without regard to their neighbours can leave control
+       registers without a near spare of a kind for a later stepping.
+     - minor
+     - The fix takes the spares whose loss leaves the fewest control
+       registers without their nearest spare of a kind, and the release
+       record of 2.2 gives the distances after the fix.
+     - the own check ``spares`` on the 2.2 layout
+   * - T7
+     - The new read path changes the Liberty views at ``axi_rdata[18]``, and
+       the rerouted nets may change the pins' antenna figures in the LEF, so
+       views taken as those of 2.1 would mislead the SoC.
+     - minor
+     - The hand-off of 2.2 writes its own views and compares them with
+       those of 2.1, and the integration notes say what may differ.
+     - the hand-off's comparison of the Liberty views and the LEF with 2.1
+   * - T8
+     - The ECO stage stops without saving when a cell changes. A stopped
+       stage counts as a crash, so a fault that shows only the stop cannot
+       tell the stage's own check from a crash.
+     - minor
+     - The stage's fault is shown as the command and the message with
+       which the stage stops.
+     - the fault target of the ECO stage

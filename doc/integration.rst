@@ -10,17 +10,58 @@ controller on its south side. Ports, registers and the outcome of every
 conflict are defined in the interface specification. These notes give what
 the SoC team needs beyond it.
 
-The current releases are 2.1, the four-lane block ``spa4`` (commit
-2e3df4a), and 1.2, the two-lane block ``spa`` (commit 3425979). Release
-2.1 is a new layout of ``spa4`` with the function, ports, pins and outline of
-release 2.0 (commit b5cbd03), and release 1.2 a new layout of the function
-of release 1.1 (commit 05a3fde) in the outline and with the pins of 1.1.
-Figures that change with the layout come from each release's run
-(``runs/release_2_1.rst``, ``runs/release_1_2.rst``), from its sign-off
+The current releases are 2.2, the four-lane block ``spa4``, and 1.2, the
+two-lane block ``spa`` (commit 3425979). Release 2.2 is a metal-only
+stepping of release 2.1 (commit 2e3df4a), which is a new layout of ``spa4``
+with the function, ports, pins and outline of release 2.0 (commit b5cbd03).
+Release 1.2 is a new layout of the function of release 1.1 (commit 05a3fde)
+in the outline and with the pins of 1.1. Figures that change with the
+layout come from each release's run (``runs/release_2_2.rst``,
+``runs/release_2_1.rst``, ``runs/release_1_2.rst``), from its sign-off
 reports, the own checks that ran with it and ``make handoff``. Unless a
 section names ``spa4``, the sections after Release 2.0 give the figures of
 ``spa``. Releases 2.0, 1.1 and 1.0 are rebuilt from their own commits
 (``make release-2.0``, ``make release-1.1``, ``make release-1.0``).
+
+Release 2.2
+-----------
+
+Release 2.2 is the first stepping of ``spa4`` made in metal alone. Its base
+layers are those of release 2.1, and only Metal1 and the layers above it,
+with their vias, change (see How a metal fix is made). It adds one status
+flag and reads a revision of its own. Its timing, power and spare figures
+come from the release record of 2.2.
+
+What changes at the SoC:
+
+- ``STATUS`` bit 18, ``DATA_LOST``, a sticky flag that every drop counted
+  by ``FRAME_DROPS`` or ``PAIR_DROPS`` sets and a ``CLEAR`` write clears
+  (interface specification, Registers). Software sees lost data in one
+  read of ``STATUS``.
+- ``ID`` reads 0x5350_4203 (revision 0x03).
+- The Liberty views, through the read path of ``axi_rdata[18]``, which now
+  carries the flag. The arc from ``aclk`` to ``axi_rdata[18]`` and the
+  setup of the read path may move. The clock tree keeps its cells and nets.
+- The netlist, SPEF and GDS, for the changed nets. The scan chains keep the
+  flip-flops, order and lengths of 2.1, but the flag's flip-flop now has
+  logic in front of it, so test patterns must come from the 2.2 netlist.
+
+Nothing changes at the ports, pins or outline. The LEF equals that of 2.1
+but for its release line and possibly the pins' antenna figures, which
+count the wire behind each pin and can move with the rerouted nets. The
+supplies, clocks, modes, port budgets, reset lengths and test pins are
+those of 2.1.
+
+Software tells the steppings apart by ``ID`` bits 7:0, which read 0x02 in
+2.1 and 0x03 in 2.2. Bit 18 of ``STATUS`` reads 0 in 2.1 and in ``spa``,
+so a driver trusts it only where the revision is 0x03, and otherwise
+compares ``FRAME_DROPS`` and ``PAIR_DROPS`` with their last values.
+
+The fix uses one spare flip-flop and some of the spare logic cells, and
+revision bit 0 now takes its high tie, with the low tie beside it left
+without load, so every revision bit can still be flipped. For the spares
+left for a later stepping, by kind, and their distances to the control
+registers after the fix, see the release record of 2.2.
 
 Release 2.1
 -----------
@@ -90,9 +131,11 @@ a sign-off configuration of its own, whose ``[frozen]`` table starts from
 the release's routed layout and keeps ``base_layers``, ports, pins and
 outline, with ``rtl`` and ``equiv`` against the patched sources and the
 bench and gate-level bench on the patched bench. Only Metal1 and the layers
-above it, with their vias, change. ``make LEVEL=spa4 rehearsal`` runs the
-whole sequence for the revision change below
-(``runs/rehearsal_revision_0x03.rst``).
+above it, with their vias, change. The stage takes a change list, one line
+a pin with its reason (``eco/release_2_2_changes.txt`` for release 2.2), and
+``make release`` runs the whole sequence for 2.2. The first run of the stage
+was a rehearsal of the revision change alone
+(``runs/rehearsal_revision_0x03.rst``), which release 2.2 now contains.
 
 How the revision tells the steppings apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -311,8 +354,10 @@ Views
 -----
 
 ``make handoff`` writes the views of release 1.2 into ``build/spa/handoff/``,
-and ``make handoff LEVEL=spa4`` those of release 2.0 into
-``build/spa4/handoff/`` (``make release`` builds them after its sign-off).
+``make handoff LEVEL=spa4`` those of release 2.1 into
+``build/spa4/handoff/``, and ``make LEVEL=spa4 release-2.2-handoff`` those
+of release 2.2 into ``build/spa4/release_2_2/handoff/`` (``make release``
+builds them after its sign-off).
 It needs a whole sign-off run of the same layout first (``make signoff``,
 which leaves it in ``build/spa/signoff/full``), because the SPEF files are that
 run's extraction and the port budgets in the written SDC files are resolved

@@ -157,12 +157,14 @@ on a write and read as stated.
      - ``ID``
      - aclk
      - RO
-     - 0x5350_4102 (``spa``), 0x5350_4202 (``spa4``)
+     - 0x5350_4102 (``spa`` 1.2), 0x5350_4202 (``spa4`` 2.1),
+       0x5350_4203 (``spa4`` 2.2)
      - block identifier. Bits 11:8 are log2 of the butterfly lanes: 1 in the
        two-lane block ``spa``, 2 in the four-lane block ``spa4``. Bits 7:0 are
-       the revision: 0x02 from release 1.1, 0x01 in release 1.0. In ``spa4``
-       from release 2.1 each revision bit is set in metal, so a later
-       stepping made in metal alone reads a revision of its own.
+       the revision: 0x03 in ``spa4`` 2.2, 0x02 in ``spa4`` 2.0 and 2.1 and
+       in ``spa`` from release 1.1, 0x01 in release 1.0. In ``spa4`` from
+       release 2.1 each revision bit is set in metal, so a stepping made in
+       metal alone reads a revision of its own.
    * - 0x04
      - ``CTRL``
      - aclk
@@ -258,14 +260,33 @@ on a write and read as stated.
    * - 17
      - ``ACC_SATURATED``
      - sticky: an accumulator bin saturated
+   * - 18
+     - ``DATA_LOST``
+     - sticky: ``FRAME_DROPS`` or ``PAIR_DROPS`` counted a drop (``spa4``
+       from release 2.2)
+
+Bits not listed read 0. ``DATA_LOST`` is new in release 2.2 of ``spa4``.
+In ``spa4`` 2.1 and in ``spa`` 1.2 bit 18 reads 0, and software tells
+the steppings of ``spa4`` apart by ``ID`` bits 7:0 (0x02 in 2.1, 0x03 in
+2.2). The flag lets software see lost data in one read of ``STATUS``:
+
+- It is set at the edge of ``clk`` at which ``FRAME_DROPS`` or
+  ``PAIR_DROPS`` counts a drop, including a drop at a frame start refused
+  while ``ENABLE`` is 0 (see Frame counting) and one that finds its counter
+  at 0xFFFF, where the counter stays.
+- A ``CLEAR`` write clears it, as it clears ``BF_OVERFLOW`` and
+  ``ACC_SATURATED``. A drop in the cycle of ``clk`` in which the clear acts
+  leaves it set.
+- It is 0 after the compute reset, as the counters are.
 
 Frame counting
 ~~~~~~~~~~~~~~
 
 A frame that starts while ``ENABLE`` is 0, or while the compute domain is
-in reset or in BIST, is ignored and not counted. Such a frame start still
-ends the frame before it (cut short if it had fewer than 256 samples) and
-frees a waiting up frame, so no up frame is held while frames are disabled.
+in reset or in BIST, is ignored and not counted. A frame start refused
+because ``ENABLE`` is 0 still ends the frame before it (cut short, and
+counted, if it had fewer than 256 samples) and frees a waiting up frame,
+which is counted too, so no up frame is held while frames are disabled.
 Every other frame start is counted exactly once: as a frame of a committed
 pair (``PAIRS`` counts the pair), in ``PAIR_DROPS`` or in ``FRAME_DROPS``,
 so frames counted = 2 ``PAIRS`` + ``PAIR_DROPS`` + ``FRAME_DROPS`` once the
@@ -285,6 +306,10 @@ dropped. ``PAIRS`` counts committed pairs.
 
 Two drops at one frame start are counted in consecutive cycles. A slot freed
 at a frame start can be taken by the frame that starts.
+
+In ``spa4`` 2.2 every drop counted here also sets ``STATUS.DATA_LOST``. A
+committed pair leaves the flag as it is, and so does a frame start ignored
+while ``ENABLE`` is 0 that cuts no frame and frees no up frame.
 
 BIST port (``clk``, south)
 --------------------------

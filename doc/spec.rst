@@ -1009,3 +1009,56 @@ stepping flips a bit by moving its net from one tie to the other, in metal
 and vias only, and software tells the steppings apart by the revision. In
 ``spa`` the module is folded into the read logic as before, and its netlist
 is that of release 1.2. ``spa4`` of release 2.1 reads 0x5350_4202.
+
+Release 2.2 in metal
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 is the first stepping of ``spa4`` made in metal alone, on the
+routed layout of release 2.1. It adds the sticky flag ``STATUS.DATA_LOST``
+(bit 18), which every drop that ``FRAME_DROPS`` or ``PAIR_DROPS`` counts
+sets (interface specification, Registers and Frame counting), and its
+revision is 0x03. In the RTL the flag stands in ``spa_status`` beside
+``flag_bf_overflow`` and ``flag_acc_saturated``, on the same reset, as
+``flag_data_lost <= (flag_data_lost && !clear) || frame_drop || pair_drop``,
+and the status word of ``spa`` takes it at bit 18. The head keeps the RTL,
+bench and scripts of 2.1, so that make rebuilds the 2.1 database. The flag,
+the reference model, the bench and the revision are applied from ``eco/``
+to a copy of the sources by make, and the sign-off of 2.2 judges that copy.
+
+The change is mapped onto spare cells of the 2.1 layout:
+
+- The flag takes a spare scan flip-flop on the gated ``clk`` behind the
+  root gate, the clock of the counters and of the other sticky flags. A
+  spare on ``aclk`` beside the register file would see every second edge of
+  ``clk`` only, and miss a drop that lasts one cycle. The flip-flop keeps
+  its clock, its SCE on ``scan_en`` and its place on its scan chain. Its D
+  moves from its low tie to the next-state logic, and its RESET_B from its
+  high tie to the late compute reset that the other sticky flags take.
+- The next-state logic is made of spare inverters, NAND2 and NOR2 gates.
+- Bit 18 of the read data takes the flag, when ``STATUS`` is read, through
+  spare gates joined to the read logic of that bit. The path runs from
+  ``clk`` to ``aclk`` and is timed as synchronous, as for the other sticky
+  flags.
+- Revision bit 0 moves to the spare tie beside it, as rehearsed (see
+  Revision byte), so ``ID`` reads 0x5350_4203.
+
+The ECO stage reconnects only these pins and routes only the nets that
+changed, and antennas are cured by metal alone. Every cell and fill cell
+keeps its master, place and orientation. Every net keeps to the Liberty
+fanout limit of 8, the drop and clear nets that gain a load included. The
+change list in ``eco/`` names each spare taken and each pin and net moved.
+
+Of the spares within reach, the fix takes those whose loss leaves the
+fewest control registers without their nearest spare of a kind, so that a
+later stepping still finds spares within 250 um. The own check ``spares``
+runs on the 2.2 layout, and the release record of 2.2 gives the spares
+left and the distances after the fix, with the slack of the changed paths.
+
+The sign-off configuration of 2.2 (``signoff/spa4_2_2.toml``) takes the
+locked limits of ``spa4``. Its ``[frozen]`` table starts from the 2.1 routed
+layout built at the head and keeps the base layers, the clock tree, ports,
+pins, pin order and outline. The placed checks judge the placed database of
+2.1, which stands for 2.2 because the frozen base layers show every cell
+unchanged. The checks of the revision ties accept exactly one live tie of
+each pair, the other without load, and compare the live value with the
+revision of the sources judged (0x02 for 2.1, 0x03 for 2.2).

@@ -38,66 +38,127 @@ proc wire_shapes {} {
 set places_before [cell_places]
 set shapes_before [wire_shapes]
 
-# REVISION BITS
-proc output_pin {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
+# CHANGE LIST
+# connect INSTANCE PIN NET, disconnect INSTANCE PIN, or place INSTANCE X Y ORIENT, each with its
+# reason. A place line is carried out like any other, so that the base-layer check below stops it.
+proc find_instance {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
   }
-  error "ECO: [$inst getName] has no output"
+  if {$inst eq "NULL"} {
+    error "ECO: no instance $name"
+  }
+  return $inst
 }
 
-set flips [lsort -unique -integer $::env(REVISION_FLIP)]
-if {[llength $flips] == 0} {
-  error "ECO: REVISION_FLIP names no bit"
+proc find_pin {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "ECO: [$inst getName] has no pin $pin"
+  }
+  return $iterm
 }
+
+set changes {}
+set list_file [open $::env(ECO_CHANGES)]
+set line_number 0
+while {[gets $list_file line] >= 0} {
+  incr line_number
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    connect {set count 4}
+    disconnect {set count 3}
+    place {set count 5}
+    default {error "ECO: line $line_number of $::env(ECO_CHANGES) is not a change: $line"}
+  }
+  if {[llength $words] <= $count} {
+    error "ECO: line $line_number of $::env(ECO_CHANGES) gives no reason: $line"
+  }
+  lappend changes [lrange $words 0 [expr {$count - 1}]]
+}
+close $list_file
 
 global_route -start_incremental
 
-# Each bit has two ties side by side. The one that drives the bit's net is live, so a bit flipped
-# once can be flipped back by a later ECO.
-set touched {}
-set flipped {}
-foreach bit $flips {
-  if {$bit < 0 || $bit > 7} {
-    error "ECO: revision bit $bit does not exist"
-  }
-  set pair {}
-  foreach kind {tie spare} {
-    set inst [$block findInst [core_name u_regs.u_revision.${kind}_$bit]]
-    if {$inst eq "NULL"} {
-      error "ECO: no ${kind}_$bit in the revision byte"
+# Spare cells and the revision ties are dont_touch, which also bars a change of their pins, so it is
+# lifted for each edit. A net that the list names and the start lacks must be a new eco_* net.
+set touched [dict create]
+set tapped [dict create]
+set created {}
+set used {}
+foreach change $changes {
+  lassign $change action name
+  set inst [find_instance $name]
+  set guarded [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  switch -- $action {
+    connect {
+      lassign $change - - pin net_name
+      set iterm [find_pin $inst $pin]
+      set old [$iterm getNet]
+      if {$old ne "NULL"} {
+        dict set touched [$old getName] $old
+        $iterm disconnect
+      }
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        if {![string match eco_* $net_name]} {
+          error "ECO: net $net_name is neither in the start nor a new eco_* net"
+        }
+        set net [odb::dbNet_create $block $net_name]
+        lappend created $net_name
+      } elseif {[lsearch -exact $created $net_name] < 0 && ![string match eco_* $net_name]} {
+        dict set tapped $net_name 1
+      }
+      $iterm connect $net
+      dict set touched $net_name $net
     }
-    lappend pair $inst
+    disconnect {
+      lassign $change - - pin
+      set iterm [find_pin $inst $pin]
+      set old [$iterm getNet]
+      if {$old eq "NULL"} {
+        error "ECO: [$inst getName]/$pin is not connected"
+      }
+      dict set touched [$old getName] $old
+      $iterm disconnect
+    }
+    place {
+      lassign $change - - x y orient
+      set units [$block getDbUnitsPerMicron]
+      $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+      $inst setOrient [dict get {N R0 S R180 W R90 E R270 FN MY FS MX FW MYR90 FE MXR90} $orient]
+    }
   }
-  set driven [lmap inst $pair {expr {[[output_pin $inst] getNet] ne "NULL"}}]
-  switch -- $driven {
-    {1 0} {lassign $pair live spare}
-    {0 1} {lassign $pair spare live}
-    default {error "ECO: bit $bit has [tcl::mathop::+ {*}$driven] driven ties, 1 expected"}
+  $inst setDoNotTouch $guarded
+  if {[string match spare_* [$inst getName]] || [string match *u_revision.spare_* [$inst getName]]} {
+    lappend used [$inst getName]
   }
-  set from [[$live getMaster] getName]
-  set to [[$spare getMaster] getName]
-  if {$from eq $to} {
-    error "ECO: both ties of bit $bit are $from"
-  }
+}
+set used [lsort -unique -dictionary $used]
 
-  # Both ties are dont_touch, which also bars a change of their pins, so it is lifted for the move.
-  set live_pin [output_pin $live]
-  set net [$live_pin getNet]
-  $live setDoNotTouch 0
-  $spare setDoNotTouch 0
-  $live_pin disconnect
-  [output_pin $spare] connect $net
-  $live setDoNotTouch 1
-  $spare setDoNotTouch 1
-  lappend touched $net
-  lappend flipped [format "bit %d  net %s  %s %s -> %s %s" $bit [$net getName] \
-    [$live getName] $from [$spare getName] $to]
+# FANOUT
+# The Liberty fanout limit of 8 holds on every net that the list touched, taps and resets included.
+set fanouts {}
+dict for {name net} $touched {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+    }
+  }
+  incr sinks [llength [$net getBTerms]]
+  if {$sinks > 8} {
+    error "ECO: net $name has $sinks loads, over the fanout limit of 8"
+  }
+  lappend fanouts [format "%-24s %d loads" $name $sinks]
 }
 
-foreach net $touched {
+dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -141,12 +202,25 @@ dict for {name shape} $shapes_after {
 
 set report [open [file join $reports metal_eco.rpt] w]
 foreach channel [list stdout $report] {
-  puts $channel [join $flipped "\n"]
+  puts $channel "changes         [llength $changes] ($::env(ECO_CHANGES))"
+  puts $channel "spare cells used [llength $used]"
+  puts $channel "nets tapped     [dict size $tapped]"
+  puts $channel "nets new        [llength $created]"
+  puts $channel "nets touched    [dict size $touched]"
   puts $channel "cells changed   [llength $changed]"
   puts $channel "nets rerouted   [llength $rerouted]"
   puts $channel "router markers  $markers"
   puts $channel "antenna nets    $antennas"
   puts $channel "wiring faults   $opens"
+  foreach name $used {
+    puts $channel "  used $name"
+  }
+  foreach name [lsort -dictionary [dict keys $tapped]] {
+    puts $channel "  tapped $name"
+  }
+  foreach line [lsort -dictionary $fanouts] {
+    puts $channel "  fanout $line"
+  }
   foreach name [lsort -dictionary $changed] {
     puts $channel "  changed $name"
   }
@@ -172,3 +246,15 @@ report_corner_slacks [file join $reports final_summary.rpt]
 report_checks -path_delay max -group_path_count 5 -digits 3 > [file join $reports final_setup.rpt]
 report_checks -path_delay min -group_path_count 5 -digits 3 > [file join $reports final_hold.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $reports final_design_rules.rpt]
+
+# NEW LOGIC
+# Worst setup and hold through the nets that the change list made, at each corner.
+set new_nets [get_nets -quiet eco_*]
+if {[llength $new_nets] > 0} {
+  foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -through $new_nets -group_path_count 3 -digits 3 \
+      -fields {slew cap fanout} > [file join $reports eco_setup_$corner.rpt]
+    report_checks -path_delay min -corner $corner -through $new_nets -group_path_count 3 -digits 3 \
+      -fields {slew cap fanout} > [file join $reports eco_hold_$corner.rpt]
+  }
+}

@@ -10,6 +10,12 @@ bit 0 from its tielo to the tiehi beside it, routing only that net, and
 judged the result against a copy of the sources with the revision patch
 applied. The rehearsal is not a release: the 2.1 layout keeps 0x02.
 
+The rehearsal has since given way to release 2.2 (``release_2_2.rst``),
+whose change list holds the same move of bit 0 beside the flag
+``DATA_LOST``. Its make target, patch and configuration were removed then,
+and the ECO stage now reads a change list. This record keeps the run as it
+was made at 2e3df4a.
+
 What was run
 ------------
 

@@ -346,46 +346,53 @@ verdict scan_enable [expr {[llength $wrong_enable] == 0}] "[llength $wrong_enabl
 verdict scan_chains [expr {$stitched == 0}] "$stitched flops stitched, chains come after global placement"
 
 # REVISION TIES
-# Where the spares are, each bit of the revision byte has its tie, which drives the read logic, and a
-# tie of the other value without a load in the next site of the same row.
+# Where the spares are, each bit of the revision byte has two ties of opposite value in the next sites of
+# one row. Exactly one of them drives the bit's net and the other has no load, and the byte that the
+# live ties give is the revision of the sources.
 if {$::env(SPARES) ne ""} {
   set pairs 0
   set ties 0
+  set revision 0
   set faults {}
   for {set bit 0} {$bit < 8} {incr bit} {
-    set live [$block findInst [core_name u_regs.u_revision.tie_$bit]]
-    set spare [$block findInst [core_name u_regs.u_revision.spare_$bit]]
-    incr ties [expr {($live ne "NULL") + ($spare ne "NULL")}]
-    if {$live eq "NULL" || $spare eq "NULL"} {
+    set first [$block findInst [core_name u_regs.u_revision.tie_$bit]]
+    set second [$block findInst [core_name u_regs.u_revision.spare_$bit]]
+    incr ties [expr {($first ne "NULL") + ($second ne "NULL")}]
+    if {$first eq "NULL" || $second eq "NULL"} {
       lappend faults "bit $bit lacks a tie"
       continue
     }
-    set masters [lsort [list [[$live getMaster] getName] [[$spare getMaster] getName]]]
-    set live_net [[lindex [$live getITerms] end] getNet]
-    foreach iterm [$live getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set live_net [$iterm getNet]
+    set masters [lsort [list [[$first getMaster] getName] [[$second getMaster] getName]]]
+    set live {}
+    foreach inst [list $first $second] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+          lappend live $inst
+        }
       }
     }
-    set spare_loads 0
-    foreach iterm [$spare getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        incr spare_loads
-      }
-    }
-    set a [$live getBBox]
-    set b [$spare getBBox]
+    set a [$first getBBox]
+    set b [$second getBBox]
     if {$masters ne {sg13g2_tiehi sg13g2_tielo}} {
       lappend faults "bit $bit ties $masters"
-    } elseif {$live_net eq "NULL" || [llength [$live_net getITerms]] < 2 || $spare_loads > 0} {
-      lappend faults "bit $bit spare tie in use or live tie unloaded"
+    } elseif {[llength $live] != 1} {
+      lappend faults "bit $bit has [llength $live] ties with loads"
     } elseif {[$a yMin] != [$b yMin] || ([$a xMax] != [$b xMin] && [$b xMax] != [$a xMin])} {
       lappend faults "bit $bit ties not side by side"
     } else {
       incr pairs
+      if {[[[lindex $live 0] getMaster] getName] eq "sg13g2_tiehi"} {
+        set revision [expr {$revision | (1 << $bit)}]
+      }
     }
   }
-  verdict revision_ties [expr {$ties == 16 && $pairs == 8}] "$ties revision ties, $pairs of 8 bits with both side by side [lrange $faults 0 2]"
+  set revision [format "0x%02x" $revision]
+  set expected [format "0x%02x" [expr {"0x$::env(CHECK_REVISION)"}]]
+  if {$pairs == 8 && $revision ne $expected} {
+    lappend faults "live ties give $revision, the sources $expected"
+  }
+  verdict revision_ties [expr {$ties == 16 && $pairs == 8 && $revision eq $expected}] \
+    "$ties revision ties, $pairs of 8 bits with one live tie and its pair side by side, revision $revision [lrange $faults 0 2]"
 }
 
 # ROUTING LAYERS

@@ -64,12 +64,35 @@ proc tie_value {net} {
   if {$driver eq "NULL"} {
     return ""
   }
-  return [dict get {sg13g2_tielo 0 sg13g2_tiehi 1} [[$driver getMaster] getName]]
+  set values {sg13g2_tielo 0 sg13g2_tiehi 1}
+  set master [[$driver getMaster] getName]
+  return [expr {[dict exists $values $master] ? [dict get $values $master] : ""}]
+}
+
+proc spare_in_use {inst kind} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && !($kind eq "flop" && $pin eq "Q")} {
+        return 1
+      }
+    } elseif {$kind eq "flop"} {
+      if {($pin eq "D" && [tie_value $net] ne "0") || ($pin eq "RESET_B" && [tie_value $net] ne "1")} {
+        return 1
+      }
+    } elseif {[$iterm isInputSignal] && [tie_value $net] ne "0"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # SPARE CELLS
 # Names spare_CLUSTER_KIND_INDEX; ties spare_CLUSTER_tielo_N and _tiehi_N.
 set kinds [dict create]
+set used [dict create]
+set used_flops {}
 set logic_count 0
 set flops {}
 set standard_cells 0
@@ -92,25 +115,21 @@ foreach inst [$block getInsts] {
   if {$kind in {tielo tiehi}} {
     continue
   }
+  # A spare that an ECO has taken drives a net, or has a pin off its tie. It is counted apart, and
+  # neither the bounds nor the distances count it.
+  if {[spare_in_use $inst $kind]} {
+    dict lappend used $kind $inst
+    if {$kind eq "flop"} {
+      lappend used_flops $inst
+    }
+    continue
+  }
   dict lappend kinds $kind $inst
   if {$kind eq "flop"} {
     lappend flops $inst
     continue
   }
   incr logic_count
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal]} {
-      if {$net ne "NULL"} {
-        fail "[$inst getName] drives [$net getName]"
-      }
-    } elseif {[tie_value $net] ne "0"} {
-      fail "[$inst getName]/[[$iterm getMTerm] getName] not tied low"
-    }
-  }
 }
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -119,15 +138,10 @@ foreach blockage [$block getBlockages] {
 
 # FLIP-FLOPS
 # D low and RESET_B high from ties, SCE on scan_en, SCD on a chain, and the clock from a port.
+# A flip-flop in use keeps its clock, SCE and chain, and is not counted by domain.
 set domains [dict create clk 0 aclk 0]
-foreach flop $flops {
+foreach flop [concat $flops $used_flops] {
   set name [$flop getName]
-  if {[tie_value [[$flop findITerm D] getNet]] ne "0"} {
-    fail "$name D not tied low"
-  }
-  if {[tie_value [[$flop findITerm RESET_B] getNet]] ne "1"} {
-    fail "$name RESET_B not tied high"
-  }
   if {[source_port [[$flop findITerm SCE] getNet]] ne "scan_en"} {
     fail "$name SCE not on scan_en"
   }
@@ -138,7 +152,7 @@ foreach flop $flops {
   set port [source_port [[$flop findITerm CLK] getNet]]
   if {![dict exists $domains $port]} {
     fail "$name clocked from '$port'"
-  } else {
+  } elseif {$flop in $flops} {
     dict incr domains $port
   }
 }
@@ -146,8 +160,8 @@ foreach flop $flops {
 # PLACEMENT
 # No spare lies in a macro or its halo.
 set halo [dbu 10.0]
-foreach kind [dict keys $kinds] {
-  foreach inst [dict get $kinds $kind] {
+foreach group [list $kinds $used] {
+  foreach inst [concat {*}[dict values $group]] {
     set box [$inst getBBox]
     foreach macro $macro_boxes {
       lassign $macro x1 y1 x2 y2
@@ -163,6 +177,7 @@ foreach kind [dict keys $kinds] {
 # From each register of the control units to the nearest spare of each kind, Manhattan.
 set registers 0
 set worst [dict create]
+set lost [dict create]
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]] ||
       [regexp {^spare_} [$inst getName]]} {
@@ -192,8 +207,20 @@ foreach inst [$block getInsts] {
     if {![dict exists $worst $kind] || $nearest > [lindex [dict get $worst $kind] 0]} {
       dict set worst $kind [list $nearest $name]
     }
+    # A register loses its nearest spare of a kind where a spare in use lay nearer than any free one.
+    if {[dict exists $used $kind]} {
+      foreach spare [dict get $used $kind] {
+        lassign [center $spare] sx sy
+        if {abs($sx - $x) + abs($sy - $y) < $nearest} {
+          dict incr lost $kind
+          break
+        }
+      }
+    }
   }
 }
+set lost_kinds [lmap kind [lsort [dict keys $lost]] {format "%s %d" $kind [dict get $lost $kind]}]
+puts "spares control registers whose nearest spare of a kind is in use: [join [concat {*}[dict values $lost]] +] ([join $lost_kinds ", "])"
 if {$registers < 500} {
   fail "only $registers control registers found"
 }
@@ -225,9 +252,40 @@ if {[dict get $domains aclk] == 0 || [dict get $domains clk] == 0} {
   fail "spare flip-flops on one clock only"
 }
 
+# SPARES IN USE
+# Exactly the spares that the change list of the layout names are in use; without a list, none.
+set listed {}
+if {$::env(CHECK_SPARES_USED) ne ""} {
+  set list_file [open $::env(CHECK_SPARES_USED)]
+  foreach line [split [read $list_file] "\n"] {
+    if {[regexp {^\s*(?:connect|disconnect)\s+(spare_\d+_[a-z0-9]+(?:_\d+)?)\s} $line -> name]} {
+      lappend listed $name
+    }
+  }
+  close $list_file
+}
+set listed [lsort -unique $listed]
+set in_use [lsort [lmap inst [concat {*}[dict values $used]] {$inst getName}]]
+if {$in_use ne $listed} {
+  fail "spares in use ([join $in_use ", "]) are not those of the change list ([join $listed ", "])"
+}
+set used_kinds [lmap kind [lsort [dict keys $used]] {format "%s %d" $kind [llength [dict get $used $kind]]}]
+puts "spares in use: [llength $in_use] ([join $used_kinds ", "])"
+
 # REVISION TIES
-# Each bit's tie drives the read logic, and a tie of the other value without a load lies beside it.
+# Each bit has two ties of opposite value side by side. Exactly one of them drives the bit's net, and
+# the byte that the live ties give is the revision of the sources judged.
+proc load_count {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [expr {[llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]]}]
+    }
+  }
+  return 0
+}
+
 set pairs 0
+set revision 0
 for {set bit 0} {$bit < 8} {incr bit} {
   set tie [$block findInst [expr {$::env(CORE) ne "" ? "$::env(CORE)." : ""}]u_regs.u_revision.tie_$bit]
   set spare [$block findInst [expr {$::env(CORE) ne "" ? "$::env(CORE)." : ""}]u_regs.u_revision.spare_$bit]
@@ -238,20 +296,16 @@ for {set bit 0} {$bit < 8} {incr bit} {
   set masters [lsort [list [[$tie getMaster] getName] [[$spare getMaster] getName]]]
   if {$masters ne {sg13g2_tiehi sg13g2_tielo}} {
     fail "revision bit $bit ties are $masters"
+    continue
   }
-  set live_net [[lindex [$tie getITerms] 0] getNet]
-  foreach iterm [$tie getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set live_net [$iterm getNet]
-    }
+  set loads [list [load_count $tie] [load_count $spare]]
+  if {[lsort -integer $loads] ne [list 0 [lindex [lsort -integer $loads] 1]] || [lindex [lsort -integer $loads] 1] == 0} {
+    fail "revision bit $bit ties drive $loads loads, one tie with loads expected"
+    continue
   }
-  if {$live_net eq "NULL" || [llength [$live_net getITerms]] < 2} {
-    fail "revision bit $bit tie drives nothing"
-  }
-  foreach iterm [$spare getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      fail "revision bit $bit spare tie drives [[$iterm getNet] getName]"
-    }
+  set live [expr {[lindex $loads 0] > 0 ? $tie : $spare}]
+  if {[[$live getMaster] getName] eq "sg13g2_tiehi"} {
+    set revision [expr {$revision | (1 << $bit)}]
   }
   lassign [center $tie] x1 y1
   lassign [center $spare] x2 y2
@@ -262,10 +316,15 @@ for {set bit 0} {$bit < 8} {incr bit} {
     incr pairs
   }
 }
-puts "spares revision ties: $pairs of 8 bits with both ties within $max_revision_gap_um um"
+set revision [format "0x%02x" $revision]
+set expected [format "0x%02x" [expr {"0x$::env(CHECK_REVISION)"}]]
+puts "spares revision ties: $pairs of 8 bits with both ties within $max_revision_gap_um um, live revision $revision, sources $expected"
+if {$revision ne $expected} {
+  fail "revision ties give $revision, the sources $expected"
+}
 
 if {[llength $failures] == 0} {
-  puts "PASS spares: [llength $flops] flip-flops and $logic_count logic cells ([format %.2f $share] %), every control register within $max_distance_um um of each kind, 16 revision ties"
+  puts "PASS spares: [llength $flops] flip-flops and $logic_count logic cells free ([format %.2f $share] %), [llength $in_use] in use as listed, every control register within $max_distance_um um of a free spare of each kind, revision $revision"
   exit 0
 }
 foreach failure [lrange $failures 0 9] {

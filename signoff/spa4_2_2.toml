@@ -1,32 +1,34 @@
 include = "signoff/spa4.limits.toml"
-design = "build/spa4/rehearsal/spa4.json"
+design = "build/spa4/release_2_2/spa4.json"
 
 # aclk is divided from the source of clk and rises with every second edge of
 # it, so paths between the two are timed and none of them is a crossing.
 related_clocks = [["clk", "aclk"]]
 
 [vars]
-layout = "build/spa4/rehearsal/pnr/final"
+layout = "build/spa4/release_2_2/pnr/final"
 
 [files]
-synth = "build/spa4/rehearsal/synth/spa4.v"
+synth = "build/spa4/release_2_2/synth/spa4.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
 # FROZEN
-# Revision 0x03 is made on the routed database of release 2.1 by metal and
-# vias alone, which move one revision bit from its tie to the spare tie beside
-# it. Every cell and fill cell keeps its place, and so do the pins and the
-# outline.
+# Release 2.2 is made on the routed database of release 2.1 by metal and vias
+# alone. Spare cells take the DATA_LOST flag and its read path, and revision
+# bit 0 moves to the spare tie beside it. Every cell and fill cell keeps its
+# master, place and orientation, the clock tree keeps its cells and nets, and
+# the pins and the outline stay.
 [frozen]
 start = "build/spa4/pnr/final.def"
-keep = ["base_layers", "ports", "pins", "outline"]
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
 # ECO SIZE
-# Revision 0x03 flips bit 0 alone, so one net changes its driver. The final
-# netlist leaves out a tie without load, so the spare tie that now drives the
-# bit counts as added and the tie that drove it before as removed. The router
-# may move the wires of a few neighbours to make way.
+# The spare cells that the change list takes were in the 2.1 netlist already, with their inputs on
+# tie nets, so they count as neither added nor removed. The netlists leave out a tie that connects
+# nothing: the spare tie that now drives revision bit 0 counts as added, and the tie that drove it
+# before as removed. The change list touches 23 nets (9 tapped, 8 new, 6 tie nets that lose
+# loads), and the router may move the wires of a few neighbours to make way.
 [[goal]]
 figure = "cells_added"
 max = 1
@@ -45,7 +47,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 10
+max = 30
 
 # MODES
 [[mode]]
