@@ -26,6 +26,10 @@ RELEASE_1_1_LEF := $(RELEASE_DIR)/1.1/build/eco1/handoff/spa.lef
 RELEASE_2_0_DEF := $(RELEASE_DIR)/2.0/build/spa4/pnr/final.def
 RELEASE_2_0_LEF := $(RELEASE_DIR)/2.0/build/spa4/handoff/spa4.lef
 
+# The low byte of ID in sources, which the live revision ties of a layout must give.
+revision_of = $(shell sed -n "s/.*ID_VALUE = .*8'h\([0-9a-f]\{2\}\)};.*/\1/p" $(1))
+REVISION := $(call revision_of,rtl/spa_regs.sv)
+
 .DEFAULT_GOAL := all
 
 # STAMPS
@@ -43,7 +47,8 @@ include tools/pnr.mk
 include tools/handoff.mk
 include tools/sim.mk
 include tools/checks.mk
-include tools/rehearsal.mk
+include tools/release_2_2.mk
+include tools/release_2_2_layout.mk
 
 # STAGES
 synth: $(SYNTH_NETLIST)
@@ -85,12 +90,21 @@ ci:
 	  "spa: sign-off, early" "$(MAKE) LEVEL=spa early"
 
 # RELEASE
-# Release 2.1 is spa4 with spare cells and a revision byte set in metal: its
-# whole sign-off with the release bars, which leave nothing open, its freeze
-# against release 2.0 among them, and the own checks, then the hand-off views
-# from that run's extraction with their checks, and the breakdowns. The views
+# Release 2.2 is the metal-only ECO of spa4 on the 2.1 layout built at the
+# head: its whole sign-off with the release bars, which leave nothing open,
+# its freeze against 2.1 among them, and the own checks on its layout, then
+# the hand-off views from that run's extraction with their checks. The views
 # are built whatever the verdict, and the target fails if any step did.
 release:
+	@status=0; \
+	$(MAKE) LEVEL=spa4 signoff-release-2.2 SIGNOFF_ARGS="--release" || status=1; \
+	$(MAKE) LEVEL=spa4 release-2.2-handoff || status=1; \
+	exit $$status
+
+# Release 2.1 is spa4 with spare cells and a revision byte set in metal, built
+# at the head: its sign-off with the release bars and its freeze against
+# release 2.0, the own checks, the hand-off views and the breakdowns.
+release-2.1:
 	@status=0; \
 	$(MAKE) signoff-level LEVEL=spa4 SIGNOFF_ARGS="--release" || status=1; \
 	$(MAKE) handoff LEVEL=spa4 || status=1; \
@@ -178,7 +192,7 @@ pins: $(RELEASE_1_1_LEF)
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: all synth place equivalence early bench model signoff release release-1.2 ci clean release-1.0 release-1.1 release-1.1-endpoints release-1.1-endpoints-fault release-2.0 pins FORCE
+.PHONY: all synth place equivalence early bench model signoff release release-2.1 release-1.2 ci clean release-1.0 release-1.1 release-1.1-endpoints release-1.1-endpoints-fault release-2.0 pins FORCE
 
 # UNIT TEST
 # The window keeps frames from the sample port away from the butterfly's

@@ -11,6 +11,9 @@ CHECK_DEF ?= $(CHECK_LAYOUT).def
 CHECK_GDS ?= $(CHECK_LAYOUT).gds
 CHECK_SYNTH ?= $(SYNTH_NETLIST)
 CHECK_CLOCK_SDC ?= constraints/func.sdc
+CHECK_RTL_FILES ?= $(RTL_FILES)
+CHECK_BENCH_FILES ?= $(BENCH_FILES)
+CHECK_BENCH_INCLUDE ?= tb
 CHECK_KEYS := scan_flush reset_x clock_tree idle_power utilization topmetal2 placed $(if $(filter spa,$(LEVEL)),release_def) \
   $(if $(SPARES),spares)
 CHECK_TARGETS := check-scan-flush check-reset-x check-clock-tree check-idle-power check-utilization check-topmetal2 \
@@ -47,7 +50,7 @@ check-scan-flush:
 # The RTL runs with the bench's clock gate model, the netlist with the kit's.
 check-reset-x:
 	@mkdir -p $(CHECK_DIR)/reset_x
-	@printf '%s\n' -DFUNCTIONAL -DDUT=$(TOP) $(SIM_MODELS) $(RTL_FILES) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x/rtl.f
+	@printf '%s\n' -DFUNCTIONAL -DDUT=$(TOP) $(SIM_MODELS) $(CHECK_RTL_FILES) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x/rtl.f
 	@printf '%s\n' -DFUNCTIONAL -DDUT=$(TOP) $(NETLIST_MODELS) $(CHECK_NETLIST) scripts/reset_x_tb.sv > $(CHECK_DIR)/reset_x/netlist.f
 	@$(RUN_CHECK) reset_x $(CHECK_DIR)/reset_x.log python3 scripts/reset_x.py --logs $(CHECK_DIR)/reset_x \
 	  --run rtl "poppy sim -f $(CHECK_DIR)/reset_x/rtl.f --top reset_x_tb --seed $(SIM_SEED)" \
@@ -85,8 +88,8 @@ POWER_MAX_CLOCK_MW := $(if $(filter spa,$(LEVEL)),12.6)
 
 check-idle-power:
 	@mkdir -p $(CHECK_DIR)/idle_power
-	@printf '%s\n' -DFUNCTIONAL $(addprefix -D,$(BENCH_DEFINES)) -Itb $(NETLIST_MODELS) $(CHECK_NETLIST) $(BENCH_FILES) scripts/power_dump.sv \
-	  > $(CHECK_DIR)/idle_power/files.f
+	@printf '%s\n' -DFUNCTIONAL $(addprefix -D,$(BENCH_DEFINES)) -I$(CHECK_BENCH_INCLUDE) $(NETLIST_MODELS) $(CHECK_NETLIST) \
+	  $(CHECK_BENCH_FILES) scripts/power_dump.sv > $(CHECK_DIR)/idle_power/files.f
 	@$(RUN_CHECK) idle_power $(CHECK_DIR)/idle_power.log env $(CHECK_ENV) \
 	  CHECK_SDC=constraints/func.sdc CHECK_LIBS="$(TYPICAL_LIBS)" CHECK_WORK=$(CHECK_DIR)/idle_power \
 	  python3 scripts/idle_power.py --work $(CHECK_DIR)/idle_power --corner typical --limit-pct 15 \
@@ -103,8 +106,14 @@ check-utilization:
 # SPARE CELLS
 # Counts, ties, clocks and chains of the spare cells, their distance from the registers of the control
 # units, and the revision byte's pairs of ties.
+# SPARES_USED names the change list of an ECO on the layout, whose spares are in use, and
+# SPARES_REVISION the revision of the sources that the layout was made from.
+SPARES_USED ?=
+SPARES_REVISION ?= $(REVISION)
+
 check-spares:
-	@$(RUN_CHECK) spares $(CHECK_DIR)/spares.log env $(CHECK_ENV) $(LAYPNR) scripts/check_spares.tcl
+	@$(RUN_CHECK) spares $(CHECK_DIR)/spares.log env $(CHECK_ENV) CHECK_REVISION=$(SPARES_REVISION) \
+	  CHECK_SPARES_USED=$(SPARES_USED) $(LAYPNR) scripts/check_spares.tcl
 
 # TOPMETAL2
 check-topmetal2:
@@ -243,6 +252,7 @@ endif
 ifneq ($(SPARES),)
 	@python3 tests/faults/spares.py $(CHECK_DEF) $(FAULT_DIR)/spares.def
 	$(call expect_failure,spares,check-spares CHECK_DEF=$(FAULT_DIR)/spares.def)
+	$(call expect_failure,spares,check-spares SPARES_REVISION=$(shell printf '%02x' $$((0x$(SPARES_REVISION) ^ 1))),spares_revision)
 endif
 ifeq ($(LEVEL),spa)
 	@sed '1s/^/# spoiled copy\n/' $(CHECK_DEF) > $(FAULT_DIR)/release_def.def
@@ -276,8 +286,13 @@ endef
 signoff:
 	@$(MAKE) -j 2 signoff-spa signoff-spa4
 
-signoff-spa signoff-spa4: signoff-%:
-	@$(MAKE) LEVEL=$* signoff-level
+signoff-spa:
+	@$(MAKE) LEVEL=spa signoff-level
+
+# Release 2.2 is judged after 2.1, whose routed database it starts from.
+signoff-spa4:
+	@$(MAKE) LEVEL=spa4 signoff-level
+	@$(MAKE) LEVEL=spa4 signoff-release-2.2
 
 signoff-level:
 	$(call signoff_level,$(TOP),$(SIGNOFF_CONFIG),$(FINAL_LAYOUT),$(SIGNOFF_DIR),\
