@@ -73,11 +73,13 @@ release-2.2-eco-run:
 # shell, after it.
 R22_CHECK_SETTINGS = CHECK_SYNTH=$(R22_SYNTH)/$(TOP).v \
   CHECK_RTL_FILES="$(R22_RTL)" \
-  CHECK_BENCH_FILES="$(R22_BENCH)" \
+  CHECK_BENCH_FILES="$(R22_BENCH_FILES)" \
   CHECK_BENCH_INCLUDE=$(R22_SOURCE)/tb \
   POWER_SIGNOFF=$(R22_SIGNOFF)/full \
   SPARES_USED=$(R22_CHANGES) \
   SPARES_REVISION=$$(sed -n 's/.*ID_VALUE = .*8.h\([0-9a-f][0-9a-f]\)};.*/\1/p' $(R22_SOURCE)/rtl/spa_regs.sv)
+
+R22_BENCH_FILES = $$(python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["files"])' $(R22_DESIGN))
 
 signoff-release-2.2:
 	$(call signoff_level,$(TOP)_2_2,$(R22_CONFIG),$(R22_PNR)/final,$(R22_SIGNOFF),\
