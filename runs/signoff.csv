@@ -36,3 +36,21 @@ spa4,setup_slack_ns,0.334093
 spa4,synth_cells,43322
 spa4,timed_endpoints,30788
 spa4,wire_length_um,4.39623e+06
+spa4_2_2,bench_idle_from_ns,2998
+spa4_2_2,bench_idle_to_ns,25558
+spa4_2_2,bench_load_from_ns,2682
+spa4_2_2,bench_load_to_ns,104751
+spa4_2_2,bench_pair_cycles,663
+spa4_2_2,cell_area_um2,850950
+spa4_2_2,core_area_um2,3.27604e+06
+spa4_2_2,die_area_um2,3.35531e+06
+spa4_2_2,excepted_endpoints,1974
+spa4_2_2,exceptions,8
+spa4_2_2,hold_slack_ns,0.061287
+spa4_2_2,max_delays_ns,27.52
+spa4_2_2,period_ns,7.52
+spa4_2_2,power_mw,60.9248
+spa4_2_2,setup_slack_ns,0.223685
+spa4_2_2,synth_cells,43191
+spa4_2_2,timed_endpoints,30940
+spa4_2_2,wire_length_um,4.39979e+06
