@@ -279,3 +279,12 @@ Records of the decisive runs are beside this file.
      - 0
      - as 2.1 and 1.2
      - ``release_1_1_rebuild.rst``
+   * - release 2.2
+     - 2428fbb (2.1 database of 2e3df4a)
+     - metal-only ECO from ``eco/release_2_2_changes.txt`` on the 2.1 database, GDS, whole sign-off with the record and the own checks; ``make release`` on a fresh clone
+     - +0.092 / 0 (sign-off +0.224); new logic +5.014
+     - +0.237 slow, +0.051 fast (sign-off +0.061 fast); new logic +0.237 fast
+     - 24 nets touched, 23 rerouted
+     - 0
+     - 0 cells changed; 9 spares in use / 850,950
+     - ``release_2_2.rst``
