@@ -434,14 +434,23 @@ twelve spoiled copies were caught::
 The LEF of 2.2 differs from that of 2.1, built at the head, in the release
 line alone (``diff`` of the two files).
 
+``make signoff`` on another fresh clone of 2428fbb, with an empty build
+folder, judged ``spa`` (1.2), ``spa4`` (2.1) and then 2.2 in 154 min 15 s (exit
+2: ``spa`` stays open on its two pending goals)::
+
+    SIGNOFF OPEN spa (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS spa4: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS spa4_2_2: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check of 2.2 passed in that run (summary: nothing pending), and
+its routed DEFs of 2.2, 2.1 and 1.2 had the SHA-256 given above.
+
 Run times: ECO stage 9 s, record run of the sign-off 70 min 22 s (4,222 s,
 beside other runs, all 862 DRC rules), release run 70 min 1 s.
 
 Not run
 -------
 
-- ``make signoff`` on a fresh clone with 2.2 among its levels was started
-  beside the release run; see the README for its outcome.
 - The copy's bench was not run in four-state simulation, its saturation
   run included.
 - No crosstalk, dynamic IR drop or capture-cycle timing, as in 2.1.
