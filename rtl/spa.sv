@@ -535,6 +535,7 @@ module spa
   logic [15:0] pair_cycles_max;
   logic        flag_bf_overflow;
   logic        flag_acc_saturated;
+  logic        flag_data_lost;
   logic [31:0] status;
 
   spa_status u_status (
@@ -565,12 +566,13 @@ module spa
     .pair_cycles_last     (pair_cycles_last),
     .pair_cycles_max      (pair_cycles_max),
     .flag_bf_overflow     (flag_bf_overflow),
-    .flag_acc_saturated   (flag_acc_saturated)
+    .flag_acc_saturated   (flag_acc_saturated),
+    .flag_data_lost       (flag_data_lost)
   );
 
   // STATUS WORD
-  assign status = {14'd0, flag_acc_saturated, flag_bf_overflow, 4'd0, slot_used, bist_active, engine_busy,
-                   readout_beam, 1'b0, readout_active, readout_pending, clear_busy};
+  assign status = {13'd0, flag_data_lost, flag_acc_saturated, flag_bf_overflow, 4'd0, slot_used, bist_active,
+                   engine_busy, readout_beam, 1'b0, readout_active, readout_pending, clear_busy};
 
   spa_regs #(
     .LANES (LANES)

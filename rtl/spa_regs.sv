@@ -41,8 +41,10 @@ module spa_regs #(
 );
 
   // REGISTER MAP
+  // The revision byte of ID counts base-layer sets in bits 7:4 and metal steppings within a set in
+  // bits 3:0: 0x10 is the first stepping of the second base-layer set, after 0x02 and 0x03.
   localparam logic [3:0]  LANES_LOG2 = LANES == 4 ? 4'd2 : 4'd1;
-  localparam logic [31:0] ID_VALUE = {16'h5350, 4'h4, LANES_LOG2, 8'h02};
+  localparam logic [31:0] ID_VALUE = {16'h5350, 4'h4, LANES_LOG2, 8'h10};
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
 

@@ -31,7 +31,8 @@ module spa_status (
   output logic [15:0] pair_cycles_last,
   output logic [15:0] pair_cycles_max,
   output logic        flag_bf_overflow,
-  output logic        flag_acc_saturated
+  output logic        flag_acc_saturated,
+  output logic        flag_data_lost
 );
 
   logic        readout_copy;
@@ -136,9 +137,11 @@ module spa_status (
     if (!rst_n) begin
       flag_bf_overflow <= 1'b0;
       flag_acc_saturated <= 1'b0;
+      flag_data_lost <= 1'b0;
     end else begin
       flag_bf_overflow <= (flag_bf_overflow && !clear) || bf_overflow;
       flag_acc_saturated <= (flag_acc_saturated && !clear) || acc_saturated;
+      flag_data_lost <= (flag_data_lost && !clear) || frame_drop || pair_drop;
     end
   end
 

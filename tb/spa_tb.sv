@@ -128,7 +128,15 @@ module spa_tb;
     .smp_frame_start (smp_frame_start),
     .smp_beam        (smp_beam),
     .smp_down        (smp_down),
-    .smp_bad         (smp_bad)
+    .smp_bad         (smp_bad),
+    .aclk            (aclk),
+    .aresetn         (aresetn),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_araddr      (axi_araddr),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rdata       (axi_rdata)
   );
 
   spa_tb_sink sink (
@@ -269,6 +277,14 @@ module spa_tb;
       fail($sformatf("%s: STATUS.SLOT_USED is %b, expected no slot in use", when, data[11:8]));
   endtask
 
+  // DATA_LOST in a STATUS read of its own, for the cases that it must show
+  task automatic expect_lost(input bit value, input string when);
+    bit [31:0] data;
+    reg_read(ADDR_STATUS, data);
+    if (data[STATUS_DATA_LOST] !== value)
+      fail($sformatf("%s: STATUS %h, expected DATA_LOST %b", when, data, value));
+  endtask
+
   task automatic wait_clear_done(input string when);
     bit [31:0] data;
     int polls;
@@ -369,6 +385,8 @@ module spa_tb;
     reg_read(ADDR_STATUS, data);
     if (data[STATUS_CLEAR_BUSY] !== 1'b1)
       fail($sformatf("STATUS.CLEAR_BUSY is not set at the first read after reset (STATUS %h)", data));
+    if (data[STATUS_DATA_LOST] !== 1'b0)
+      fail($sformatf("STATUS.DATA_LOST is set at the first read after reset (STATUS %h)", data));
     wait_clear_done("startup");
     expect_quiet("after reset");
     expect_reg(ADDR_ID, id_value(), '1, "ID");
@@ -378,6 +396,8 @@ module spa_tb;
   endtask
 
   task automatic finish_run();
+    note($sformatf("DATA_LOST compared in %0d of %0d STATUS reads", board.status_reads - board.status_open,
+                   board.status_reads));
     report_repeats();
     if (errors == 0)
       $display("BENCH PASS");

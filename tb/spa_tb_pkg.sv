@@ -21,6 +21,7 @@ package spa_tb_pkg;
   localparam int STATUS_BIST         = 7;
   localparam int STATUS_BF_OVERFLOW  = 16;
   localparam int STATUS_ACC_SATURATED = 17;
+  localparam int STATUS_DATA_LOST    = 18;
 
   localparam bit [1:0] RESP_OKAY   = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
@@ -40,7 +41,7 @@ package spa_tb_pkg;
 
   // ID bits 11:8 hold log2 of the lane count
   function automatic bit [31:0] id_value();
-    return lanes == 4 ? 32'h5350_4202 : 32'h5350_4102;
+    return lanes == 4 ? 32'h5350_4210 : 32'h5350_4110;
   endfunction
 
   function automatic int pair_budget();

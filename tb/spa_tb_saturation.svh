@@ -128,5 +128,61 @@ task automatic test_saturation();
       fail($sformatf("STATUS %h after CLEAR, expected ACC_SATURATED clear", data));
   end
   check_counters("after the saturation pairs and CLEAR");
+  counter_saturation();
   expect_quiet("after the saturation pairs");
+endtask
+
+// COUNTER SATURATION
+// Each count of PAIR_DROPS takes a complete up frame, so the drop counters
+// are preloaded in their registers. Both at full scale with DATA_LOST clear
+// is a state that no port reaches, since every count sets the flag. It shows
+// that a drop at a saturated counter still sets the flag.
+task automatic preload_drops(input bit [15:0] frame_drops, input bit [15:0] pair_drops);
+  `SPA_CORE.u_status.frame_drops = frame_drops;
+  `SPA_CORE.u_status.pair_drops = pair_drops;
+  board.frame_drops = frame_drops;
+  board.pair_drops = pair_drops;
+endtask
+
+task automatic counter_saturation();
+  // PAIR_DROPS counts up to 0xFFFF and stays there
+  reg_write(ADDR_CLEAR, 32'h1);
+  board.clear_counters();
+  preload_drops(0, 16'hFFFD);
+  expect_lost(0, "with PAIR_DROPS preloaded three below full scale");
+  for (int up = 0; up < 4; up++)
+    send_up(1);
+  send_down(1);
+  source.pause(600);
+  check_counters("after four pair drops from three below full scale");
+  expect_reg(ADDR_PAIR_DROPS, 32'hFFFF, '1, "PAIR_DROPS after four pair drops from three below full scale");
+  expect_lost(1, "with PAIR_DROPS saturated");
+  readout(1);
+
+  // a pair drop at a saturated PAIR_DROPS
+  reg_write(ADDR_CLEAR, 32'h1);
+  board.clear_counters();
+  preload_drops(16'hFFFF, 16'hFFFF);
+  expect_lost(0, "with both drop counters preloaded at full scale");
+  send_up(2);
+  send_up(2);
+  source.pause(20);
+  check_counters("after a pair drop at full scale");
+  expect_lost(1, "after a pair drop with PAIR_DROPS at full scale");
+  send_down(2);
+  source.pause(600);
+  readout(2);
+
+  // a frame drop at a saturated FRAME_DROPS
+  reg_write(ADDR_CLEAR, 32'h1);
+  board.clear_counters();
+  preload_drops(16'hFFFF, 0);
+  expect_lost(0, "with FRAME_DROPS preloaded at full scale");
+  make_drops(1);
+  source.pause(20);
+  check_counters("after a frame drop at full scale");
+  expect_reg(ADDR_FRAME_DROPS, 32'hFFFF, '1, "FRAME_DROPS after a frame drop at full scale");
+  expect_lost(1, "after a frame drop with FRAME_DROPS at full scale");
+  reg_write(ADDR_CLEAR, 32'h1);
+  board.clear_counters();
 endtask

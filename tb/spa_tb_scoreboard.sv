@@ -8,7 +8,15 @@ module spa_tb_scoreboard (
   input  logic        smp_frame_start,
   input  logic [1:0]  smp_beam,
   input  logic        smp_down,
-  input  logic        smp_bad
+  input  logic        smp_bad,
+  input  logic        aclk,
+  input  logic        aresetn,
+  input  logic        axi_arvalid,
+  input  logic        axi_arready,
+  input  logic [7:0]  axi_araddr,
+  input  logic        axi_rvalid,
+  input  logic        axi_rready,
+  input  logic [31:0] axi_rdata
 );
 
   import spa_tb_pkg::*;
@@ -16,6 +24,10 @@ module spa_tb_scoreboard (
   // Cycles before an AXI acceptance in which a completed pair may still be
   // unseen by frame control (sample input register and toggle copy).
   localparam int SEEN_SLACK = 8;
+
+  // Cycles from the sample that causes a drop to the edge from which
+  // STATUS.DATA_LOST must show it (input register, drop pulse, flag).
+  localparam int LOST_SLACK = 8;
 
   // CONTROL FROM THE TEST
   bit listening = 0;                     // frame starts are taken by the block
@@ -28,6 +40,11 @@ module spa_tb_scoreboard (
   longint frame_drops = 0;
   longint pair_drops = 0;
   longint overflows = 0;
+
+  // EXPECTED DATA_LOST
+  bit     data_lost = 0;
+  longint lost_from = 0;                 // reads accepted before this edge may show the previous value
+  bit     lost_known = 1;                // 0 while the test cannot tell which drops were counted
 
   // FRAME BEING FILLED
   bit        filling = 0;
@@ -76,15 +93,33 @@ module spa_tb_scoreboard (
       drop_current();
     filling = 0;
     if (up_waiting)
-      pair_drops++;
+      count_pair_drop();
     up_waiting = 0;
   endfunction
 
   function automatic void drop_current();
-    frame_drops++;
+    count_frame_drop();
     dropped = 1;
     if (down && has_partner)
-      pair_drops++;
+      count_pair_drop();
+  endfunction
+
+  // Every counted drop sets DATA_LOST, a drop at a saturated counter too
+  function automatic void count_frame_drop();
+    frame_drops++;
+    lost_set();
+  endfunction
+
+  function automatic void count_pair_drop();
+    pair_drops++;
+    lost_set();
+  endfunction
+
+  function automatic void lost_set();
+    if (!data_lost) begin
+      data_lost = 1;
+      lost_from = cycle + LOST_SLACK;
+    end
   endfunction
 
   function automatic void frame_start();
@@ -98,19 +133,19 @@ module spa_tb_scoreboard (
     // pairing with the previous frame start
     partner_found = up_waiting && smp_down && up_beam == smp_beam;
     if (up_waiting && !partner_found)
-      pair_drops++;
+      count_pair_drop();
     up_waiting = 0;
     if (smp_down && !partner_found) begin
-      frame_drops++;
+      count_frame_drop();
       return;
     end
 
     // slot
     if (no_slot > 0) begin
       no_slot--;
-      frame_drops++;
+      count_frame_drop();
       if (partner_found)
-        pair_drops++;
+        count_pair_drop();
       return;
     end
 
@@ -185,12 +220,59 @@ module spa_tb_scoreboard (
     no_slot = 0;
   endfunction
 
+  // CLEAR takes effect before its response, and the compute reset at once
   function automatic void clear_counters();
     pairs = 0;
     frame_drops = 0;
     pair_drops = 0;
     overflows = 0;
+    lost_settle(0);
   endfunction
+
+  // While the test cannot tell which drops are counted
+  function automatic void lost_unknown();
+    lost_known = 0;
+  endfunction
+
+  function automatic void lost_settle(input bit value);
+    data_lost = value;
+    lost_from = cycle;
+    lost_known = 1;
+  endfunction
+
+  // STATUS READS
+  // DATA_LOST of every STATUS read is compared with the flag as predicted at
+  // the edge that accepts the read. Address bits 1:0 are ignored.
+  bit     status_owed = 0;
+  bit     lost_compared;
+  bit     lost_expected;
+  longint status_accepted;
+  int     status_reads = 0;
+  int     status_open = 0;               // reads inside a window, not compared
+
+  always begin
+    @(posedge aclk);
+    #(7 * quarter);
+    if (!aresetn)
+      status_owed = 0;
+    else begin
+      if (status_owed && axi_rvalid && axi_rready) begin
+        status_owed = 0;
+        status_reads++;
+        if (!lost_compared)
+          status_open++;
+        else if (axi_rdata[STATUS_DATA_LOST] !== lost_expected)
+          fail_kind("DATA_LOST", $sformatf("STATUS read accepted at edge %0d gives %h, DATA_LOST expected %b",
+                                           status_accepted, axi_rdata, lost_expected));
+      end
+      if (axi_arvalid && axi_arready) begin
+        status_owed = axi_araddr[7:2] == ADDR_STATUS[7:2];
+        status_accepted = cycle + 1;
+        lost_expected = data_lost;
+        lost_compared = lost_known && status_accepted >= lost_from;
+      end
+    end
+  end
 
   // READOUT CHECK
   // Callers queue a finished readout and wait, so the check has one caller.

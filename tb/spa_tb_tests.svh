@@ -435,15 +435,21 @@ task automatic test_axi();
   end
   expect_reg(ADDR_CTRL, 32'h1, '1, "CTRL after unmapped writes");
 
-  // counters, then CLEAR with bit 0 low and high
+  // counters and DATA_LOST, then CLEAR with bit 0 low and high
+  expect_lost(0, "before any drop");
   make_drops(5);
   source.pause(20);
   check_counters("after five dropped frames");
+  expect_lost(1, "after five dropped frames");
+  expect_lost(1, "at a second read after five dropped frames");
   reg_write(ADDR_CLEAR, 32'hFFFF_FFFE);
   check_counters("after CLEAR with bit 0 low");
+  expect_lost(1, "after CLEAR with bit 0 low");
   reg_write(ADDR_CLEAR, 32'h1);
   board.clear_counters();
   check_counters("after CLEAR");
+  expect_lost(0, "after CLEAR");
+  drop_beside_clear();
 
   // a readout takes effect before the write response
   request_readout(32'hFFFF_FFF2);
@@ -479,13 +485,76 @@ task automatic test_axi();
   board.clear_counters();
   expect_reg(ADDR_FRAME_DROPS, 32'h0, '1, "FRAME_DROPS read right after CLEAR");
 
-  // saturation of a counter
+  // saturation of a counter, with a frame start on every sample, and a
+  // drop after the CLEAR that follows
+  source.set_rate(1, 1);
   make_drops(65540);
   source.pause(20);
   check_counters("after 65540 dropped frames");
+  expect_lost(1, "with FRAME_DROPS saturated");
+  reg_write(ADDR_CLEAR, 32'h1);
+  board.clear_counters();
+  expect_lost(0, "after CLEAR of a saturated FRAME_DROPS");
+  make_drops(1);
+  source.pause(20);
+  check_counters("after a drop behind the CLEAR of a saturated FRAME_DROPS");
+  expect_lost(1, "after a drop behind the CLEAR of a saturated FRAME_DROPS");
+  source.set_rate(sample_rate(), 10000);
   reg_write(ADDR_CLEAR, 32'h1);
   board.clear_counters();
   expect_quiet("at the end");
+endtask
+
+// A drop counted in the cycle of a clear stays counted, and DATA_LOST stays
+// set. A one-sample down frame, which is dropped, is presented a swept
+// number of cycles after a CLEAR write, so that the drop is counted before,
+// in and after the cycle in which the clear acts. Each step starts with the
+// flag set by an earlier drop. The counter tells which side the drop fell
+// on, and the sweep must see both sides.
+task automatic drop_beside_clear();
+  frame_t samples;
+  bit [31:0] drops;
+  bit [1:0] resp;
+  bit done;
+  bit cleared;
+  int kept_from;
+  foreach (samples[n])
+    samples[n] = 0;
+  cleared = 0;
+  kept_from = -1;
+  source.set_rate(1, 1);
+  for (int delay = 0; delay < 12; delay++) begin
+    make_drops(1);
+    source.pause(20);
+    aclk_point();
+    board.lost_unknown();
+    fork
+      axi.write(ADDR_CLEAR, 32'h1, resp, done, 0, 0, 4'hF, 1);
+      begin
+        cycles(delay);
+        board.listening = 0;
+        source.send_frame(0, 1, samples, 1);
+        board.listening = 1;
+      end
+    join
+    source.pause(20);
+    reg_read(ADDR_FRAME_DROPS, drops);
+    board.clear_counters();
+    board.frame_drops = drops;
+    board.lost_settle(drops != 0);
+    expect_lost(drops != 0, $sformatf("with FRAME_DROPS %0d after a drop %0d cycles behind a CLEAR", drops, delay));
+    if (drops == 0 && kept_from < 0)
+      cleared = 1;
+    if (drops != 0 && kept_from < 0)
+      kept_from = delay;
+  end
+  if (!cleared || kept_from < 0)
+    fail($sformatf("no drop fell before the clear's cycle and one in it (first kept at a delay of %0d)", kept_from));
+  else
+    note($sformatf("a drop presented %0d cycles behind a CLEAR write is counted in the clear's cycle", kept_from));
+  source.set_rate(sample_rate(), 10000);
+  reg_write(ADDR_CLEAR, 32'h1);
+  board.clear_counters();
 endtask
 
 // Down frames with no up frame before them, one sample each
@@ -512,12 +581,17 @@ task automatic test_errors();
   if ($countones(data[11:8]) != 2)
     fail($sformatf("STATUS.SLOT_USED is %b while a pair runs, expected two slots", data[11:8]));
   drain("one pair");
+  expect_lost(0, "after a committed pair");
 
-  // two up frames, then the down of the second
+  // two up frames, then the down of the second: a pair drop alone sets
+  // DATA_LOST, which holds over reads
   send_up(0);
   send_up(0);
   send_down(0);
   drain("up, up, down");
+  expect_reg(ADDR_FRAME_DROPS, 0, '1, "FRAME_DROPS after up, up, down");
+  expect_lost(1, "after an up frame freed by the next up frame");
+  expect_lost(1, "at a second read after an up frame freed by the next up frame");
 
   // beam change inside a pair, then a down with no up before it
   send_up(1);
@@ -562,12 +636,34 @@ task automatic test_errors();
   drain("stopped samples");
   readout_all();
 
+  // ENABLE low after a committed pair: no up frame waits, so the frames
+  // then are ignored, nothing is counted and DATA_LOST stays 0
+  reg_write(ADDR_CLEAR, 1);
+  board.clear_counters();
+  send_pair(2);
+  drain("a pair before ENABLE low");
+  reg_write(ADDR_CTRL, 0);
+  board.enabled = 0;
+  send_up(2);
+  send_pair(3);
+  reg_write(ADDR_CTRL, 1);
+  board.enabled = 1;
+  drain("frames with ENABLE low after a committed pair");
+  expect_lost(0, "after frames with ENABLE low behind a committed pair");
+  readout(2);
+
   // frames with ENABLE low are ignored and not counted, but a frame start
-  // still frees a waiting up frame and cuts a short frame
+  // still frees a waiting up frame, which PAIR_DROPS counts and which sets
+  // DATA_LOST, and cuts a short frame
   send_up(2);
   reg_write(ADDR_CTRL, 0);
   board.enabled = 0;
+  expect_lost(0, "with an up frame waiting and ENABLE low");
   send_up(2, 256, 10);
+  source.pause(20);
+  expect_reg(ADDR_PAIR_DROPS, 1, '1, "PAIR_DROPS after a refused frame start freed the waiting up frame");
+  expect_reg(ADDR_FRAME_DROPS, 0, '1, "FRAME_DROPS after a refused frame start freed the waiting up frame");
+  expect_lost(1, "after a refused frame start freed the waiting up frame");
   send_pair(2);
   reg_write(ADDR_CTRL, 1);
   board.enabled = 1;
@@ -1410,9 +1506,12 @@ task automatic test_resets();
   startup();
 
   // rst_n alone in mid-traffic with a readout running: register domain
-  // answers for ID and CTRL, compute registers wait for the release
+  // answers for ID and CTRL, compute registers wait for the release. A
+  // dropped frame sets DATA_LOST first, which the reset must clear.
   send_pair(0);
+  make_drops(1);
   source.pause(900);
+  expect_lost(1, "before rst_n in mid-traffic");
   sink.ready_percent = 30;
   request_readout(0);
   cycles(150);
@@ -1441,6 +1540,7 @@ task automatic test_resets();
   source.pause(10);
   send_pair(2);
   wait_clear_done("after rst_n in mid-traffic");
+  expect_lost(0, "after rst_n in mid-traffic");
   source.pause(600);
   readout_all();
   check_counters("after rst_n in mid-traffic");
@@ -1618,6 +1718,7 @@ task automatic test_resets_random();
     delay = random_range(0, 12);
     sink.ready_percent = random_range(20, 100);
     board.listening = 0;
+    board.lost_unknown();
     sink.accept_all = 1;
     fork
       begin
