@@ -248,7 +248,10 @@ proc row_at {x y} {
 
 # Each bit of the revision byte comes from a tie cell of its own. A tie of the other value stands
 # beside it, so that metal and vias alone can change the bit. Neither may be removed or resized.
+# Global placement can put two ties on one site, and legalization moves no firm cell, so a pair
+# that would overlap one placed before it is moved right along its row.
 set revision_ties 0
+set taken {}
 for {set bit 0} {$bit < 8} {incr bit} {
   set tie [$block findInst [core_name u_regs.u_revision.tie_$bit]]
   if {$tie eq "NULL"} {
@@ -261,6 +264,17 @@ for {set bit 0} {$bit < 8} {incr bit} {
   set site_width [[$row getSite] getWidth]
   set y [[$row getBBox] yMin]
   set x [expr {[[$row getBBox] xMin] + ($x - [[$row getBBox] xMin]) / $site_width * $site_width}]
+  set width [expr {[[$tie getMaster] getWidth] + [[$spare getMaster] getWidth]}]
+  while {[lsearch -exact [lmap span $taken {
+    lassign $span other_y other_x1 other_x2
+    expr {$other_y == $y && $x < $other_x2 && $other_x1 < $x + $width}
+  }] 1] >= 0} {
+    incr x $site_width
+  }
+  if {$x + $width > [[$row getBBox] xMax]} {
+    error "no room in the row for the revision ties of bit $bit"
+  }
+  lappend taken [list $y $x [expr {$x + $width}]]
   foreach inst [list $tie $spare] {
     $inst setOrient [$row getOrient]
     $inst setLocation $x $y
