@@ -1,7 +1,7 @@
 # LEVELS
-# spa is the two-lane block of release 1.2, and spa4 its four-lane build in an
-# outline of its own. Each level builds into a folder of its own from the same
-# scripts: make route LEVEL=spa4. In spa4 the core is the instance u_core.
+# spa is the two-lane level and spa4 the four-lane one, each in an outline of
+# its own. Both build from the same RTL and scripts, each into a folder of its
+# own: make route LEVEL=spa4. In spa4 the core is the instance u_core.
 LEVEL ?= spa
 TOP := $(LEVEL)
 DESIGN := $(if $(filter spa,$(LEVEL)),design.json,designs/$(LEVEL).json)
@@ -23,7 +23,6 @@ PLACED_DEF := $(BUILD)/pnr/place.def
 PLACED_NETLIST := $(BUILD)/pnr/place.v
 RELEASE_DIR ?= build/releases
 RELEASE_1_1_LEF := $(RELEASE_DIR)/1.1/build/eco1/handoff/spa.lef
-RELEASE_2_0_DEF := $(RELEASE_DIR)/2.0/build/spa4/pnr/final.def
 RELEASE_2_0_LEF := $(RELEASE_DIR)/2.0/build/spa4/handoff/spa4.lef
 
 # The low byte of ID in sources, which the live revision ties of a layout must give.
@@ -47,8 +46,6 @@ include tools/pnr.mk
 include tools/handoff.mk
 include tools/sim.mk
 include tools/checks.mk
-include tools/release_2_2.mk
-include tools/release_2_2_layout.mk
 
 # STAGES
 synth: $(SYNTH_NETLIST)
@@ -89,34 +86,54 @@ ci:
 	  "spa: equivalence" "$(MAKE) LEVEL=spa equivalence" \
 	  "spa: sign-off, early" "$(MAKE) LEVEL=spa early"
 
-# RELEASE
-# Release 2.2 is the metal-only ECO of spa4 on the 2.1 layout built at the
-# head: its whole sign-off with the release bars, which leave nothing open,
-# its freeze against 2.1 among them, and the own checks on its layout, then
-# the hand-off views from that run's extraction with their checks. The views
-# are built whatever the verdict, and the target fails if any step did.
-release:
-	@status=0; \
-	$(MAKE) LEVEL=spa4 signoff-release-2.2 SIGNOFF_ARGS="--release" || status=1; \
-	$(MAKE) LEVEL=spa4 release-2.2-handoff || status=1; \
-	exit $$status
+# RELEASES
+# The head builds no released layout. Every release is rebuilt from its own
+# commit, exported into a folder of its own under build/releases
+# (scripts/build_release.sh), and judged by its routed DEF's SHA-256. Its
+# sign-off verdicts stay those of its release record.
+releases: release-2.2 release-2.0 release-1.2 release-1.1 release-1.0
 
-# Release 2.1 is spa4 with spare cells and a revision byte set in metal, built
-# at the head: its sign-off with the release bars and its freeze against
-# release 2.0, the own checks, the hand-off views and the breakdowns.
-release-2.1:
-	@status=0; \
-	$(MAKE) signoff-level LEVEL=spa4 SIGNOFF_ARGS="--release" || status=1; \
-	$(MAKE) handoff LEVEL=spa4 || status=1; \
-	$(MAKE) breakdown LEVEL=spa4 || status=1; \
-	exit $$status
+# Release 2.2 is the metal-only ECO on the routed database of 2.1, so its run
+# lays out 2.1 first and checks that DEF on the way.
+RELEASE_2_2_COMMIT := 2428fbbc5a11bd3d9956529442099a3629547dd6
+RELEASE_2_2_DEF := $(RELEASE_DIR)/2.2/build/spa4/release_2_2/pnr/final.def
+RELEASE_2_1_SHA := 71c1cc35707b09c9889d800afa7c66fb63ddb0b291615578b06997283e9d3bc4
 
-# Release 1.2 is spa, judged and handed off the same way.
+release-2.2:
+	scripts/build_release.sh $(RELEASE_2_2_COMMIT) $(RELEASE_DIR)/2.2 build/spa4/release_2_2/pnr/final.def \
+	  d72a557efca7d225996cd8fb4939876f9f57ab2da4b09a07d4bc12cba76299a7 \
+	  "make LEVEL=spa4 route" \
+	  "$(abspath scripts/release_def.sh) build/spa4/pnr/final.def $(RELEASE_2_1_SHA)" \
+	  "make LEVEL=spa4 release-2.2-layout"
+
+release-2.1: release-2.2
+
+$(RELEASE_2_2_DEF):
+	$(MAKE) release-2.2
+
+# The release check must refuse a DEF that differs from the release by one line.
+release-def-fault: $(RELEASE_2_2_DEF)
+	sed '1s/^/# spoiled copy\n/' $(RELEASE_DIR)/2.2/build/spa4/pnr/final.def > $(RELEASE_DIR)/2.1-spoiled.def
+	! scripts/release_def.sh $(RELEASE_DIR)/2.1-spoiled.def $(RELEASE_2_1_SHA) > $(RELEASE_DIR)/2.1-spoiled.log
+	grep '^FAIL release_def: .* the release has $(RELEASE_2_1_SHA)' $(RELEASE_DIR)/2.1-spoiled.log
+
+# The head's RTL and bench against those of release 2.2, which stand in the
+# patched copy that the 2.2 export makes.
+RELEASE_2_2_SOURCE := $(RELEASE_DIR)/2.2/build/spa4/release_2_2/src
+
+diff-2.2: $(RELEASE_2_2_DEF)
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(RELEASE_DIR)/2.2 LEVEL=spa4 build/spa4/release_2_2/spa4.json > /dev/null
+	for folder in rtl tb; do \
+	  diff -ru $(RELEASE_2_2_SOURCE)/$$folder $$folder > build/diff_2_2_$$folder.txt; \
+	  test $$? -le 1 || exit 1; \
+	  echo "$$folder: $$(grep -c '^[-+][^-+]' build/diff_2_2_$$folder.txt) lines changed, build/diff_2_2_$$folder.txt"; \
+	done
+
+# Release 1.2 is the two-lane level spa as laid out at its release commit.
 release-1.2:
-	@status=0; \
-	$(MAKE) signoff-level LEVEL=spa SIGNOFF_ARGS="--release" || status=1; \
-	$(MAKE) handoff LEVEL=spa || status=1; \
-	exit $$status
+	scripts/build_release.sh 3425979017ed1982b763bab3ba33bcd57b4df806 $(RELEASE_DIR)/1.2 build/pnr/final.def \
+	  1616600f046761db4507576a725bbe3b00cddc96c3291f7ea1e61315b0261b90 \
+	  route
 
 # EARLIER RELEASES
 # Releases 1.0 and 1.1 are rebuilt from their own commits, each in a folder
@@ -172,14 +189,14 @@ release-1.1-endpoints-fault:
 $(RELEASE_1_1_LEF):
 	$(MAKE) release-1.1
 
-# Release 2.0 is spa4 as laid out at b5cbd03. Release 2.1 keeps its ports,
-# pins and outline, and its LEF.
+# Release 2.0 is spa4 as laid out at b5cbd03. Releases 2.1 and 2.2 keep its
+# ports, pins and outline, and its LEF.
 release-2.0:
 	scripts/build_release.sh b5cbd03278fc10e73a0ae28c3d30523360b9d563 $(RELEASE_DIR)/2.0 build/spa4/pnr/final.def \
 	  5980a06ee13718d98de9856df76c55fe33c214d2ff537d6b6c0dd40139a12495 \
 	  "make LEVEL=spa4 route gds" "make LEVEL=spa4 build/spa4/handoff/spa4.lef"
 
-$(RELEASE_2_0_DEF) $(RELEASE_2_0_LEF):
+$(RELEASE_2_0_LEF):
 	$(MAKE) release-2.0
 
 # PINS
@@ -192,7 +209,7 @@ pins: $(RELEASE_1_1_LEF)
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: all synth place equivalence early bench model signoff release release-2.1 release-1.2 ci clean release-1.0 release-1.1 release-1.1-endpoints release-1.1-endpoints-fault release-2.0 pins FORCE
+.PHONY: all synth place equivalence early bench model signoff releases release-2.2 release-2.1 release-def-fault diff-2.2 release-1.2 ci clean release-1.0 release-1.1 release-1.1-endpoints release-1.1-endpoints-fault release-2.0 pins FORCE
 
 # UNIT TEST
 # The window keeps frames from the sample port away from the butterfly's

@@ -17,16 +17,15 @@ gds = "$layout.gds"
 # The frozen outline's die area goal stands in the locked limits, so it is not repeated here.
 
 # FREEZE
-# Release 2.1 is a new layout of release 2.0, whose routed layout make
-# release-2.0 rebuilds from its release commit. Its logic is not kept: the
-# revision byte is a signal to synthesis since 2.1, so the whole netlist is
-# synthesized anew (6,218 registers with another cone against 2.0). None of
-# the kept items sees a cell, so the spare cells and revision ties need no
-# exception, and the sign-off refuses one that matches no change.
+# The head's layout replaces release 2.2 on all layers and must fit the SoC in its place, so its
+# ports, pins and outline are judged against the routed layout of 2.2, which make release-2.2
+# rebuilds from its release commit. The netlist is synthesized anew, with the function of 2.2 in
+# the RTL and revision 0x10. None of the kept items sees a cell, so the spare cells and revision
+# ties need no exception, and the sign-off refuses one that matches no change.
 [frozen]
-start = "build/releases/2.0/build/spa4/pnr/final.def"
+start = "build/releases/2.2/build/spa4/release_2_2/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.1 replaces 2.0 at the SoC without a change at its ports, pins or outline"
+reason = "the head's layout of spa4 replaces release 2.2 at the SoC without a change at its ports, pins or outline"
 
 # MODES
 [[mode]]
