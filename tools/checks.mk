@@ -14,10 +14,9 @@ CHECK_CLOCK_SDC ?= constraints/func.sdc
 CHECK_RTL_FILES ?= $(RTL_FILES)
 CHECK_BENCH_FILES ?= $(BENCH_FILES)
 CHECK_BENCH_INCLUDE ?= tb
-CHECK_KEYS := scan_flush reset_x clock_tree idle_power utilization topmetal2 placed $(if $(filter spa,$(LEVEL)),release_def) \
-  $(if $(SPARES),spares)
+CHECK_KEYS := scan_flush reset_x clock_tree idle_power utilization topmetal2 placed $(if $(SPARES),spares)
 CHECK_TARGETS := check-scan-flush check-reset-x check-clock-tree check-idle-power check-utilization check-topmetal2 \
-  check-placed-layout $(if $(filter spa,$(LEVEL)),check-release-def) $(if $(SPARES),check-spares)
+  check-placed-layout $(if $(SPARES),check-spares)
 RUN_CHECK := scripts/run_check.sh
 
 # Only the final layout must be routed. A placed one is timed on estimated wires.
@@ -126,13 +125,6 @@ check-topmetal2:
 check-placed-layout:
 	@$(RUN_CHECK) placed $(CHECK_DIR)/placed.log scripts/placed_check.sh $(MAKE) --no-print-directory check-placed
 
-# RELEASED LAYOUT
-# spa is built as released in 1.2, so its routed DEF keeps that release's SHA-256.
-RELEASE_1_2_DEF_SHA := 1616600f046761db4507576a725bbe3b00cddc96c3291f7ea1e61315b0261b90
-
-check-release-def:
-	@$(RUN_CHECK) release_def $(CHECK_DIR)/release_def.log scripts/release_def.sh $(CHECK_DEF) $(RELEASE_1_2_DEF_SHA)
-
 checks:
 	@$(MAKE) -k $(CHECK_TARGETS)
 
@@ -217,8 +209,8 @@ breakdown-faults:
 # FAULTS
 # Each check must fail on its bad input in tests/faults with a figure, not
 # because it could not run. Every fault is tried, and the target fails at the
-# end if one was missed. The clock power fault and the release DEF fault
-# apply to spa alone, which has those limits.
+# end if one was missed. The clock power fault applies to spa alone, which
+# has that limit.
 FAULT_DIR := $(CHECK_DIR)/faults
 
 # expect_failure,KEY,TARGET AND SETTINGS[,FAULT NAME]
@@ -254,10 +246,6 @@ ifneq ($(SPARES),)
 	$(call expect_failure,spares,check-spares CHECK_DEF=$(FAULT_DIR)/spares.def)
 	$(call expect_failure,spares,check-spares SPARES_REVISION=$(shell printf '%02x' $$((0x$(SPARES_REVISION) ^ 1))),spares_revision)
 endif
-ifeq ($(LEVEL),spa)
-	@sed '1s/^/# spoiled copy\n/' $(CHECK_DEF) > $(FAULT_DIR)/release_def.def
-	$(call expect_failure,release_def,check-release-def CHECK_DEF=$(FAULT_DIR)/release_def.def)
-endif
 	@test ! -s $(FAULT_DIR)/missed
 
 # SIGN-OFF
@@ -282,20 +270,18 @@ endef
 
 # Both levels are judged side by side, each by itself with make signoff-level
 # LEVEL=NAME. The layout against which a level's freeze is judged, release
-# 1.1 for spa and 2.0 for spa4, is rebuilt from its release commit first.
+# 1.1 for spa and 2.2 for spa4, is rebuilt from its release commit first.
 signoff:
 	@$(MAKE) -j 2 signoff-spa signoff-spa4
 
 signoff-spa:
 	@$(MAKE) LEVEL=spa signoff-level
 
-# Release 2.2 is judged after 2.1, whose routed database it starts from.
 signoff-spa4:
 	@$(MAKE) LEVEL=spa4 signoff-level
-	@$(MAKE) LEVEL=spa4 signoff-release-2.2
 
 signoff-level:
 	$(call signoff_level,$(TOP),$(SIGNOFF_CONFIG),$(FINAL_LAYOUT),$(SIGNOFF_DIR),\
-	  $(if $(filter spa,$(LEVEL)),$(RELEASE_1_1_LEF)) $(if $(filter spa4,$(LEVEL)),$(RELEASE_2_0_DEF)) synth $(FINAL_LAYOUT).def $(FINAL_LAYOUT).v $(FINAL_LAYOUT).gds,)
+	  $(if $(filter spa,$(LEVEL)),$(RELEASE_1_1_LEF)) $(if $(filter spa4,$(LEVEL)),$(RELEASE_2_2_DEF)) synth $(FINAL_LAYOUT).def $(FINAL_LAYOUT).v $(FINAL_LAYOUT).gds,)
 
-.PHONY: checks checks-faults signoff signoff-spa signoff-spa4 signoff-level breakdown check-release-def check-spares $(CHECK_TARGETS)
+.PHONY: checks checks-faults signoff signoff-spa signoff-spa4 signoff-level breakdown check-spares $(CHECK_TARGETS)

@@ -3,10 +3,9 @@
 #
 # RELEASES
 # HANDOFF_LAYOUT_DIR holds the final.odb, .def, .v and .gds of the release, and HANDOFF_SIGNOFF is a
-# whole sign-off run of that same layout. Each level is released under a number of its own.
-HANDOFF_RELEASE_spa := 1.2
-HANDOFF_RELEASE_spa4 := 2.1
-HANDOFF_RELEASE ?= $(HANDOFF_RELEASE_$(LEVEL))
+# whole sign-off run of that same layout. The head's layouts are not releases, and their LEF says
+# so where a release names itself.
+HANDOFF_RELEASE ?=
 HANDOFF_LAYOUT_DIR ?= $(PNR_DIR)
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
 HANDOFF_DIR ?= $(BUILD)/handoff
@@ -19,7 +18,7 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_FROZEN_LEF_spa := $(RELEASE_1_1_LEF)
 HANDOFF_FROZEN_LEF_spa4 := $(RELEASE_2_0_LEF)
 HANDOFF_FROZEN_LEF ?= $(HANDOFF_FROZEN_LEF_$(LEVEL))
-HANDOFF_REVISION := $(if $(HANDOFF_RELEASE),$(TOP) release $(HANDOFF_RELEASE))
+HANDOFF_REVISION := $(TOP) $(if $(HANDOFF_RELEASE),release $(HANDOFF_RELEASE),build of the head, not a release)
 
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_CORNERS := slow typical fast
@@ -140,7 +139,7 @@ check-handoff-sdc:
 
 check-handoff-lef-frozen: $(HANDOFF_FROZEN_LEF)
 	@$(RUN_CHECK) handoff_lef_frozen $(HANDOFF_CHECK_DIR)/handoff_lef_frozen.log python3 scripts/compare_lef.py \
-	  --reference $(HANDOFF_FROZEN_LEF) --lef $(HANDOFF_LEF) --drop '^# $(TOP) release ' --drop '^ *ANTENNA'
+	  --reference $(HANDOFF_FROZEN_LEF) --lef $(HANDOFF_LEF) --drop '^# $(TOP) (release |build of the head)' --drop '^ *ANTENNA'
 
 check-handoff-liberty:
 	@$(RUN_CHECK) handoff_liberty $(HANDOFF_CHECK_DIR)/handoff_liberty.log python3 scripts/check_liberty.py \
