@@ -29,6 +29,69 @@ set_cts_config -sink_clustering_size 8
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW)
 set_propagated_clock [all_clocks]
 
+# STRAY SINKS
+# The tree builder's clusters can hold a register far from the rest. One 205 um from its leaf buffer
+# read 156 ps of clock slew at the typical corner in sign-off, against 150 ps. Where
+# CTS_STRAY_DISTANCE is set, a register farther than that from its leaf buffer moves to the nearest
+# leaf of the same clock net that is nearer and has room under the fanout limit.
+proc leaf_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc distance {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+
+if {[info exists ::env(CTS_STRAY_DISTANCE)] && $::env(CTS_STRAY_DISTANCE) ne ""} {
+  set limit [dbu $::env(CTS_STRAY_DISTANCE)]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_\d+_(.*)$} [$inst getName] -> root] && [$inst findITerm X] ne "NULL"} {
+      dict lappend leaves $root $inst
+    }
+  }
+  set moved 0
+  set kept 0
+  dict for {root buffers} $leaves {
+    foreach buffer $buffers {
+      foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal] || ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set reach [distance $buffer $x $y]
+        if {$reach <= $limit} {
+          continue
+        }
+        set best NULL
+        foreach other $buffers {
+          set other_net [[$other findITerm X] getNet]
+          if {$other ne $buffer && [leaf_sinks $other_net] < 8 && [distance $other $x $y] < $reach} {
+            set reach [distance $other $x $y]
+            set best $other_net
+          }
+        }
+        if {$best eq "NULL"} {
+          incr kept
+          puts "stray sink kept: [[$iterm getInst] getName], [microns $reach] um from [$buffer getName]"
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      }
+    }
+  }
+  puts "stray sinks moved: $moved, kept: $kept"
+}
+
 # LEAF SIZES
 # The tree builder sizes the leaf buffers for a slew well under the sign-off's limit. A leaf buffer
 # of size 4 that drives register clock pins alone takes size 2, which halves its internal power and

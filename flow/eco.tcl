@@ -459,4 +459,34 @@ write_summary $before $after [list \
 if {$markers > 0 || $antennas > 0} {
   error "ECO: $markers router markers and $antennas antenna nets after routing"
 }
+
+# WORSE THAN ROUTED
+# Routing again can detour a net that the ECO never touched: in one run a BIST data net grew from
+# 394 to 1,546 um and its macro pins went from under the limit to 139 % of it. Where the ECO leaves
+# a limit past 100 % and worse than the routed database did, the routed database is saved unchanged,
+# provided that it meets setup and hold at both corners. Otherwise the stage stops.
+set worse {}
+dict for {section share} [dict get $after limit_worst] {
+  if {$share > 100.0 && $share > [dict get $before limit_worst $section]} {
+    lappend worse [format "%s %.0f %% (routed %.0f %%)" $section $share [dict get $before limit_worst $section]]
+  }
+}
+if {[llength $worse] > 0} {
+  foreach corner {slow fast} {
+    foreach side {setup hold} {
+      if {[lindex [dict get $before slacks "$corner $side"] 0] < 0} {
+        error "ECO: limits worse after the ECO ([join $worse {, }]) and $corner $side slack negative before it"
+      }
+    }
+  }
+  set note "ECO refused, limits worse after it: [join $worse {, }]; droute.odb saved unchanged as eco.odb"
+  set report [open [file join $reports eco_summary.rpt] a]
+  puts $report $note
+  close $report
+  puts $note
+  set saved [file join $::env(PNR_DIR) eco.odb]
+  file copy -force [file join $::env(PNR_DIR) droute.odb] $saved
+  file mtime $saved [clock seconds]
+  exit
+}
 save_stage eco

@@ -63,9 +63,11 @@ if {[dict size $control_boxes] != 4} {
 # GRID
 # A coarse grid covers the standard-cell area and a fine one the box of the control registers. A
 # point in a macro, its halo or the core's edge moves to the nearest free place within half a pitch,
-# so that the channels beside the macros get clusters too.
+# so that the channels beside the macros get clusters too. Legalization spreads a cluster's cells
+# up to about 10 um from its point, and the spares check keeps them 10 um clear of every macro, so a
+# point stands 30 um clear.
 set fine_pitch [dbu 180.0]
-set clearance [dbu 20.0]
+set clearance [dbu 30.0]
 set search_step [dbu 10.0]
 set core [$block getCoreArea]
 
