@@ -19,14 +19,15 @@ FAST_LIBS := $(call sign_off_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 # The run writes into a folder of its own. The netlist is copied out only when
 # its content differs, so stages after it see a new date only with new content.
 SYNTH_DIR := $(BUILD)/synth
-STAMP_FILES_synth = $(DESIGN) $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+SYNTH_SDC ?= constraints/func.sdc
+STAMP_FILES_synth = $(DESIGN) $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl
 STAMP_TEXT_synth = $(shell gatesyn --version) $(SLOW_LIBS) $(TOP) $(CORE)
 
 $(SYNTH_DIR)/done: $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)/run
 	mkdir -p $(SYNTH_DIR)/run
 	EDA_NO_STAMP=1 SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_TOP=$(TOP) SYNTH_CORE=$(if $(CORE),$(CORE)/) \
-	  gatesyn tools/synth.tcl $(SYNTH_DIR)/run constraints/func.sdc $(RTL_FILES) \
+	  gatesyn tools/synth.tcl $(SYNTH_DIR)/run $(SYNTH_SDC) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/run/synth.log 2>&1 || { grep -E '^(ERROR|Warning)' $(SYNTH_DIR)/run/synth.log; exit 1; }
 	grep -E '^(Warning|Note: \[FLOW-040\])' $(SYNTH_DIR)/run/synth.log || true
 	cat $(SYNTH_DIR)/run/unit_counts.txt

@@ -3,7 +3,7 @@
 # it and writes its own. Settings reach the scripts through the environment.
 PNR_DIR := $(BUILD)/pnr
 PNR_LOGS := $(PNR_DIR)/logs
-PNR_SDC := constraints/func.sdc
+PNR_SDC ?= constraints/func.sdc
 PNR_SCRIPTS := flow/setup.tcl tools/pnr.mk
 
 # Sign-off reads the flow platform's technology and cell LEFs, whose via rules
@@ -170,6 +170,10 @@ RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 CTS_MAX_SKEW := 0.25
 MACRO_CLOCK_LEAD := 0.5
 
+# In spa4 a register more than this many um from its leaf buffer moves to a nearer leaf
+# (flow/cts.tcl, stray sinks). spa keeps the tree of its release.
+CTS_STRAY_DISTANCE := $(if $(CORE),150)
+
 # Sign-off read setup 0.12 ns worse than the flow's own extraction. Hold into
 # the SRAMs needs margin at the slow corner once the wires are extracted.
 SETUP_MARGIN := 0.1
@@ -199,6 +203,7 @@ ROUTE_ENV := $(PNR_ENV) \
   RCX_RULES=$(RCX_RULES) \
   CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
   MACRO_CLOCK_LEAD=$(MACRO_CLOCK_LEAD) \
+  CTS_STRAY_DISTANCE=$(CTS_STRAY_DISTANCE) \
   SETUP_MARGIN=$(SETUP_MARGIN) \
   HOLD_MARGIN=$(HOLD_MARGIN) \
   LIMIT_MARGIN=$(LIMIT_MARGIN) \
@@ -222,7 +227,7 @@ $(PNR_DIR)/stitch.odb: $(STAMPS)/stitch.sha
 	$(call run_route_stage,flow/scan_stitch.tcl,scan_stitch)
 
 STAMP_FILES_cts = $(PNR_DIR)/stitch.odb flow/cts.tcl $(ROUTE_SCRIPTS)
-STAMP_TEXT_cts = $(CTS_MAX_SKEW) $(MACRO_CLOCK_LEAD) $(FAST_LIBS) $(WIRE_CORNERS) $(FLOW_MAX_SLEW)
+STAMP_TEXT_cts = $(CTS_MAX_SKEW) $(MACRO_CLOCK_LEAD) $(CTS_STRAY_DISTANCE) $(FAST_LIBS) $(WIRE_CORNERS) $(FLOW_MAX_SLEW)
 $(STAMPS)/cts.sha: $(PNR_DIR)/stitch.odb
 $(PNR_DIR)/cts.odb: $(STAMPS)/cts.sha
 	$(call run_route_stage,flow/cts.tcl,cts)
