@@ -46,6 +46,7 @@ include tools/pnr.mk
 include tools/handoff.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/budget.mk
 
 # STAGES
 synth: $(SYNTH_NETLIST)
