@@ -4,38 +4,38 @@ spa,bench_idle_to_ns,25558
 spa,bench_load_from_ns,2682
 spa,bench_load_to_ns,181553
 spa,bench_pair_cycles,1090
-spa,cell_area_um2,753856
-spa,cells_added_after_synthesis,7772
+spa,cell_area_um2,759334
+spa,cells_added_after_synthesis,8285
 spa,core_area_um2,3.15309e+06
 spa,die_area_um2,3.23087e+06
-spa,excepted_endpoints,1972
+spa,excepted_endpoints,1974
 spa,exceptions,8
-spa,hold_slack_ns,0.089168
+spa,hold_slack_ns,0.036519
 spa,max_delays_ns,27.52
 spa,period_ns,7.52
-spa,power_mw,50.9841
-spa,setup_slack_ns,0.529568
-spa,synth_cells,38499
-spa,timed_endpoints,29728
-spa,wire_length_um,3.99295e+06
+spa,power_mw,50.8357
+spa,setup_slack_ns,0.558595
+spa,synth_cells,38635
+spa,timed_endpoints,29720
+spa,wire_length_um,4.05966e+06
 spa4,bench_idle_from_ns,2998
 spa4,bench_idle_to_ns,25558
 spa4,bench_load_from_ns,2682
 spa4,bench_load_to_ns,104751
 spa4,bench_pair_cycles,663
-spa4,cell_area_um2,850950
+spa4,cell_area_um2,854060
 spa4,core_area_um2,3.27604e+06
 spa4,die_area_um2,3.35531e+06
-spa4,excepted_endpoints,1972
+spa4,excepted_endpoints,1974
 spa4,exceptions,8
-spa4,hold_slack_ns,0.083884
+spa4,hold_slack_ns,0.067733
 spa4,max_delays_ns,27.52
 spa4,period_ns,7.52
-spa4,power_mw,60.0934
-spa4,setup_slack_ns,0.334093
-spa4,synth_cells,43322
-spa4,timed_endpoints,30788
-spa4,wire_length_um,4.39623e+06
+spa4,power_mw,61.5167
+spa4,setup_slack_ns,0.513
+spa4,synth_cells,43191
+spa4,timed_endpoints,30930
+spa4,wire_length_um,4.24428e+06
 spa4_2_2,bench_idle_from_ns,2998
 spa4_2_2,bench_idle_to_ns,25558
 spa4_2_2,bench_load_from_ns,2682
