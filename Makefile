@@ -47,6 +47,7 @@ include tools/handoff.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/budget.mk
+include tests/mutants/mutants.mk
 
 # STAGES
 synth: $(SYNTH_NETLIST)
@@ -64,9 +65,9 @@ all: synth place equivalence early bench
 
 # CI
 # Independent steps run side by side, each at four threads: the sources of
-# both levels with coverage and mutants on spa4, the saturation benches and
-# unit tests, and the layout of each level through placement, with
-# equivalence and the placed checks of spa4.
+# both levels with coverage and mutants on spa4, the saturation benches, the
+# unit tests and the tests of the surviving mutants, and the layout of each
+# level through placement, with equivalence and the placed checks of spa4.
 ci:
 	scripts/timed_steps.sh \
 	  "spa4: sign-off of the sources" "$(MAKE) LEVEL=spa4 signoff-function" -- \
@@ -74,6 +75,7 @@ ci:
 	  "spa: saturation bench" "$(MAKE) LEVEL=spa bench-saturation" -- \
 	  "spa4: saturation bench" "$(MAKE) LEVEL=spa4 bench-saturation" \
 	  "butterfly unit tests" "$(MAKE) unit unit-fault" \
+	  "tests of the surviving mutants" "$(MAKE) mutant-tests mutant-tests-fault" \
 	  "saturation bound" "$(MAKE) saturation-bound saturation-bound-fault" \
 	  "issue_gap reset proof" "$(MAKE) LEVEL=spa4 equivalence-issue-gap equivalence-issue-gap-fault" -- \
 	  "spa4: synthesis" "$(MAKE) LEVEL=spa4 synth" \
