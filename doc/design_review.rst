@@ -536,3 +536,88 @@ release 2.1 sources across operation, modes and budgets before any change.
      - The stage's fault is shown as the command and the message with
        which the stage stops.
      - the fault target of the ECO stage
+
+Review of the release 3.0 plan
+------------------------------
+
+The plan of a 150 MHz speed grade of ``spa4``, pin-compatible with 2.2 and
+with the function of 2.2 in its RTL, was read against the requirements and
+the released sources across operation, modes and budgets. Its first step
+folds 2.2 into the head and measures the timing budget. The speed work
+follows and is covered by release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - ``clk`` at 6.667 ns and ``aclk`` at 13.333 ns put the ``aclk`` edge
+       at 13.333 ns and the second ``clk`` edge at 13.334 ns. The timer
+       treats them as separate edges, so every path from ``aclk`` to ``clk``
+       gets a 1 ps window and fails.
+     - serious
+     - ``clk`` at 6.666 ns and ``aclk`` at exactly twice that, 13.332 ns,
+       with the goals on those values.
+     - the budget run's timing (``runs/budget_150.rst``); in release 3.0,
+       the sign-off's timing of the release
+   * - U2
+     - The sign-off takes the bench's period from the first clock of the
+       design file (7.52 ns), and the own power and reset-X benches take a
+       fixed 7.52 ns, so the power figures of a 150 MHz part would come from
+       133 MHz activity, about 13% low.
+     - serious
+     - The design file's clocks, the simulation period of each level and
+       the reset-X bench follow the level's period. The figures that follow
+       from 7.52 ns are listed in the specification (Figures that follow
+       from the clock period).
+     - release 3.0: the release run's power figures against the period
+   * - U3
+     - ``spa4`` is ``spa`` with four lanes, so the 2.2 RTL at the head
+       changes ``spa`` too. A bench that expects the new function fails
+       every run on the 1.2 netlist, and an export of 1.2 has no lock to
+       compare.
+     - serious
+     - Every released layout, 1.2 included, is rebuilt from its commit and
+       judged by its routed DEF's SHA-256. The head's ``spa`` is laid out
+       to GDS and judged by ``make signoff`` as a level of the head.
+     - ``make signoff`` on a clean checkout and ``make releases``
+       (``runs/head_fold_2_2.rst``)
+   * - U4
+     - With ``ID`` 0x5350_4203 on both, software cannot tell the base-layer
+       sets apart, and a metal stepping of each would move to 0x04.
+     - serious
+     - The new base-layer set reads revision 0x10 (bits 7:4 the set, bits
+       3:0 the metal stepping): 0x5350_4210 for ``spa4`` and 0x5350_4110
+       for ``spa``. The fold-in therefore changes the bench, which stays
+       unlocked for it and is locked before the speed work.
+     - the bench's ``ID`` check at both levels, and the diff of the bench
+       against that of 2.2 in ``runs/head_fold_2_2.rst``
+   * - U5
+     - The port budgets are in ns, so every port path loses the whole
+       0.854 ns. The inside time falls to about 3.44 ns (smp), 2.64 (res),
+       2.34 (bist) and 6.30 (axi). Today's worst path, ``bist_en`` into a
+       BIST enable register, uses 2.97 ns and would fail by 0.63 ns. The
+       interface fixes the BIST latency, so a register on ``bist_*`` is not
+       a fix.
+     - serious
+     - The budget table names the port paths and the lane-3 multiplier
+       stage as the floor. ``bist_en`` is to be fixed by a low-fanout branch
+       from its pin buffer to enable registers at the south pins, with no
+       register on a BIST port.
+     - the budget table in ``runs/budget_150.rst``; in release 3.0, the
+       release's worst paths
+   * - U6
+     - The area room of about 19,000 um2 is 2.5% of the synthesized cell
+       area with scan flip-flops. The 2.2 rebuild lays out 2.1 itself, and
+       the spares' 250 um reach, the reset minimum length and the readout
+       gaps are derived from 7.52 ns.
+     - minor
+     - 2.1's SHA-256 is checked inside the 2.2 rebuild. The figures from
+       7.52 ns are restated for the new period in release 3.0.
+     - ``make release-2.2``; the specification's list of figures that
+       follow from the clock period

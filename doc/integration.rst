@@ -18,10 +18,31 @@ Release 1.2 is a new layout of the function of release 1.1 (commit 05a3fde)
 in the outline and with the pins of 1.1. Figures that change with the
 layout come from each release's run (``runs/release_2_2.rst``,
 ``runs/release_2_1.rst``, ``runs/release_1_2.rst``), from its sign-off
-reports, the own checks that ran with it and ``make handoff``. Unless a
-section names ``spa4``, the sections after Release 2.0 give the figures of
-``spa``. Releases 2.0, 1.1 and 1.0 are rebuilt from their own commits
-(``make release-2.0``, ``make release-1.1``, ``make release-1.0``).
+reports, the own checks that ran with it and ``make handoff`` in its
+commit. Unless a section names ``spa4``, the sections after Release 2.0
+give the figures of ``spa``. Every release is rebuilt from its own commit
+(``make releases``) and judged by its routed DEF's SHA-256.
+
+The head
+--------
+
+The head is not a release. Its RTL holds the function of release 2.2 at
+both lane counts and starts the second base-layer set, which reads revision
+0x10: ``ID`` is 0x5350_4210 in ``spa4`` and 0x5350_4110 in ``spa``. Both
+levels are laid out at today's clocks to show the sources sound on layout,
+``spa4`` in the ports, pins and outline of 2.2 (``runs/head_fold_2_2.rst``).
+The next release of ``spa4`` is planned as a 150 MHz speed grade from this
+base (``runs/budget_150.rst``).
+
+Reading the revision byte
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits 7:4 of the revision count base-layer sets and bits 3:0 the metal
+steppings within a set. A driver trusts ``STATUS.DATA_LOST`` where the
+revision is 0x03 or at least 0x10. Elsewhere bit 18 reads 0 and the driver
+compares ``FRAME_DROPS`` and ``PAIR_DROPS`` with their last values. A metal
+stepping of 2.2 would read 0x04 onwards and one of the second set 0x11
+onwards, so no two parts share a revision.
 
 Release 2.2
 -----------
@@ -53,9 +74,8 @@ supplies, clocks, modes, port budgets, reset lengths and test pins are
 those of 2.1.
 
 Software tells the steppings apart by ``ID`` bits 7:0, which read 0x02 in
-2.1 and 0x03 in 2.2. Bit 18 of ``STATUS`` reads 0 in 2.1 and in ``spa``,
-so a driver trusts it only where the revision is 0x03, and otherwise
-compares ``FRAME_DROPS`` and ``PAIR_DROPS`` with their last values.
+2.1 and 0x03 in 2.2. Bit 18 of ``STATUS`` reads 0 in 2.1 and in ``spa``
+1.2 (see Reading the revision byte).
 
 The fix uses one spare flip-flop and seven spare logic cells (three NAND2,
 three NOR2, one inverter), and revision bit 0 now takes its high tie, with
@@ -125,7 +145,8 @@ sequencer, accumulator control and readout has a spare of each kind within
 250 um (specification, Spare cells), and each cluster holds inverters,
 NAND2, NOR2, AOI21, OAI21, XOR2, MUX2, a buffer of drive 4 and a scan
 flip-flop with reset, on ``aclk`` over the register file and on the gated
-``clk`` elsewhere. The ECO stage (``flow/metal_eco.tcl``) works on the
+``clk`` elsewhere. The ECO stage (``flow/metal_eco.tcl`` in the commit of
+release 2.2, 2428fbb) works on the
 routed database of the release. It reconnects pins, routes only the nets
 that it touched, cures antennas with metal alone, and stops if any cell or
 fill cell changed its master, place or orientation. The result is judged by
@@ -135,7 +156,7 @@ outline, with ``rtl`` and ``equiv`` against the patched sources and the
 bench and gate-level bench on the patched bench. Only Metal1 and the layers
 above it, with their vias, change. The stage takes a change list, one line
 a pin with its reason (``eco/release_2_2_changes.txt`` for release 2.2), and
-``make release`` runs the whole sequence for 2.2. The first run of the stage
+``make release`` in that commit runs the whole sequence for 2.2. The first run of the stage
 was a rehearsal of the revision change alone
 (``runs/rehearsal_revision_0x03.rst``), which release 2.2 now contains.
 
@@ -355,18 +376,17 @@ reworked.
 Views
 -----
 
-``make handoff`` writes the views of release 1.2 into ``build/spa/handoff/``,
-``make handoff LEVEL=spa4`` those of release 2.1 into
-``build/spa4/handoff/``, and ``make LEVEL=spa4 release-2.2-handoff`` those
-of release 2.2 into ``build/spa4/release_2_2/handoff/`` (``make release``
-builds them after its sign-off).
+``make handoff`` writes the views of the head's ``spa`` into
+``build/spa/handoff/`` and ``make handoff LEVEL=spa4`` those of its
+``spa4`` into ``build/spa4/handoff/``. Their LEF names no release. The
+views of a release are built the same way in that release's export under
+``build/releases``, after its own sign-off run.
 It needs a whole sign-off run of the same layout first (``make signoff``,
 which leaves it in ``build/spa/signoff/full``), because the SPEF files are that
 run's extraction and the port budgets in the written SDC files are resolved
 against its clock arrivals. The build stops if that run judged a different
 DEF than the layout's ``final.def``. A single view is built by naming its
-file. The views of release 1.0 or 1.1 are built the same way inside that
-release's export under ``build/releases``, after its own ``make signoff``.
+file.
 
 .. list-table::
    :header-rows: 1
@@ -427,9 +447,11 @@ the port budget table below.
 
 The LEF of release 1.2 carries the comment ``# spa release 1.2`` as its second
 line, below the writer's own, as that of 1.1 carries ``# spa release 1.1``.
-The pins and outline are frozen, so the LEF must equal that of 1.1 in every
-other line but the pins' antenna figures. The comparison reads the 1.1 LEF
-that ``make release-1.1`` builds from the 1.1 release commit.
+A LEF of the head carries ``# spa build of the head, not a release`` there.
+The pins and outline are frozen, so the LEF of ``spa`` must equal that of
+1.1 in every other line but the pins' antenna figures, and that of ``spa4``
+the LEF of 2.0. The comparison reads the LEF that ``make release-1.1`` or
+``make release-2.0`` builds from the release commit.
 
 After the views are written, ``make handoff`` runs ``make handoff-checks``.
 Each check reads the views as the SoC gets them.

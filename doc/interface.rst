@@ -157,14 +157,14 @@ on a write and read as stated.
      - ``ID``
      - aclk
      - RO
-     - 0x5350_4102 (``spa`` 1.2), 0x5350_4202 (``spa4`` 2.1),
-       0x5350_4203 (``spa4`` 2.2)
+     - 0x5350_4110 (``spa``), 0x5350_4210 (``spa4``) at the head; see
+       the table below for each release
      - block identifier. Bits 11:8 are log2 of the butterfly lanes: 1 in the
        two-lane block ``spa``, 2 in the four-lane block ``spa4``. Bits 7:0 are
-       the revision: 0x03 in ``spa4`` 2.2, 0x02 in ``spa4`` 2.0 and 2.1 and
-       in ``spa`` from release 1.1, 0x01 in release 1.0. In ``spa4`` from
-       release 2.1 each revision bit is set in metal, so a stepping made in
-       metal alone reads a revision of its own.
+       the revision. Bits 7:4 count base-layer sets and bits 3:0 the
+       steppings made in metal within a set. In ``spa4`` from release 2.1
+       each revision bit is set in metal, so a stepping made in metal alone
+       reads a revision of its own.
    * - 0x04
      - ``CTRL``
      - aclk
@@ -262,13 +262,14 @@ on a write and read as stated.
      - sticky: an accumulator bin saturated
    * - 18
      - ``DATA_LOST``
-     - sticky: ``FRAME_DROPS`` or ``PAIR_DROPS`` counted a drop (``spa4``
-       from release 2.2)
+     - sticky: ``FRAME_DROPS`` or ``PAIR_DROPS`` counted a drop (not in
+       every release, see ``ID`` by release)
 
-Bits not listed read 0. ``DATA_LOST`` is new in release 2.2 of ``spa4``.
-In ``spa4`` 2.1 and in ``spa`` 1.2 bit 18 reads 0, and software tells
-the steppings of ``spa4`` apart by ``ID`` bits 7:0 (0x02 in 2.1, 0x03 in
-2.2). The flag lets software see lost data in one read of ``STATUS``:
+Bits not listed read 0. ``DATA_LOST`` came with release 2.2 of ``spa4``,
+in metal, and is in the RTL of both levels from the second base-layer set
+(revision 0x10). Releases without it read 0 at bit 18, and software tells
+them apart by ``ID`` (table below). The flag lets software see lost data in
+one read of ``STATUS``:
 
 - It is set at the edge of ``clk`` at which ``FRAME_DROPS`` or
   ``PAIR_DROPS`` counts a drop, including a drop at a frame start refused
@@ -278,6 +279,44 @@ the steppings of ``spa4`` apart by ``ID`` bits 7:0 (0x02 in 2.1, 0x03 in
   ``ACC_SATURATED``. A drop in the cycle of ``clk`` in which the clear acts
   leaves it set.
 - It is 0 after the compute reset, as the counters are.
+
+``ID`` by release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID``
+     - Base-layer set
+     - ``DATA_LOST``
+   * - ``spa`` 1.0
+     - 0x5350_4101
+     - first
+     - no
+   * - ``spa`` 1.1, 1.2
+     - 0x5350_4102
+     - first
+     - no
+   * - ``spa4`` 2.0, 2.1
+     - 0x5350_4202
+     - first
+     - no
+   * - ``spa4`` 2.2 (metal stepping of 2.1)
+     - 0x5350_4203
+     - first
+     - yes
+   * - head, ``spa`` (not released)
+     - 0x5350_4110
+     - second
+     - yes
+   * - head, ``spa4`` (not released)
+     - 0x5350_4210
+     - second
+     - yes
+
+No released part reads a revision from 0x10 upwards. A metal stepping of
+2.2 counts on from 0x04 and one of the second set from 0x11, so the two can
+never read the same value.
 
 Frame counting
 ~~~~~~~~~~~~~~
@@ -307,7 +346,7 @@ dropped. ``PAIRS`` counts committed pairs.
 Two drops at one frame start are counted in consecutive cycles. A slot freed
 at a frame start can be taken by the frame that starts.
 
-In ``spa4`` 2.2 every drop counted here also sets ``STATUS.DATA_LOST``. A
+Where the block has ``STATUS.DATA_LOST``, every drop counted here also sets it. A
 committed pair leaves the flag as it is, and so does a frame start ignored
 while ``ENABLE`` is 0 that cuts no frame and frees no up frame.
 

@@ -978,7 +978,7 @@ The clusters are placed after global placement, on a coarse grid of 360 um
 over the standard-cell area and a fine grid of 180 um over the box of the
 control registers (register file, pass sequencer, accumulator control and
 readout, without their data buses), which covers most of the middle of the
-die. A grid point inside a macro, within 20 um of one or of a halo, or inside
+die. A grid point inside a macro, within 30 um of one or of a halo, or inside
 a bank strip in front of the macro pins moves to the nearest free place
 within 90 um, and legalization spreads the cells of a cluster around it. No
 cluster lies in a macro strip or a halo.
@@ -998,17 +998,25 @@ cells and at least 32 spare flip-flops.
 Revision byte
 ~~~~~~~~~~~~~
 
-Bits 7:0 of ``ID`` are the revision. From release 2.1 they reach the read
-logic from the module ``spa_revision`` (``rtl/spa_revision.sv``), which holds
-the value 0x02 of ``ID_VALUE``. Synthesis of ``spa4`` keeps it as a box, so
-that the read logic takes the eight bits as signals, and then drives each bit
-from a tie cell of its own (``u_core.u_regs.u_revision.tie_N``). Placement
-sets a tie of the other value (``u_core.u_regs.u_revision.spare_N``) in the
-next site of the same row. Both ties of every bit are ``dont_touch``. A later
-stepping flips a bit by moving its net from one tie to the other, in metal
-and vias only, and software tells the steppings apart by the revision. In
-``spa`` the module is folded into the read logic as before, and its netlist
-is that of release 1.2. ``spa4`` of release 2.1 reads 0x5350_4202.
+Bits 7:0 of ``ID`` are the revision. Bits 7:4 count base-layer sets and
+bits 3:0 the steppings made in metal within a set. Releases 1.1 to 2.1 read
+0x02 and release 2.2 0x03, all of the first set. The head starts the second
+set at 0x10, so ``ID`` reads 0x5350_4210 in ``spa4`` and 0x5350_4110 in
+``spa``. No released part reads 0x10 or more, and a metal stepping of 2.2
+(0x04 onwards) can never read the value of one of the second set (0x11
+onwards).
+
+From release 2.1 the revision reaches the read logic from the module
+``spa_revision`` (``rtl/spa_revision.sv``), which holds the low byte of
+``ID_VALUE``. Synthesis of ``spa4`` keeps it as a box, so that the read
+logic takes the eight bits as signals, and then drives each bit from a tie
+cell of its own (``u_core.u_regs.u_revision.tie_N``). Placement sets a tie
+of the other value (``u_core.u_regs.u_revision.spare_N``) beside it in the
+same row, moved along the row where two pairs would overlap. Both ties of
+every bit are ``dont_touch``. A later stepping flips a bit by moving its net
+from one tie to the other, in metal and vias only, and software tells the
+steppings apart by the revision. In ``spa`` the module is folded into the
+read logic.
 
 Release 2.2 in metal
 ~~~~~~~~~~~~~~~~~~~~
@@ -1020,10 +1028,12 @@ sets (interface specification, Registers and Frame counting), and its
 revision is 0x03. In the RTL the flag stands in ``spa_status`` beside
 ``flag_bf_overflow`` and ``flag_acc_saturated``, on the same reset, as
 ``flag_data_lost <= (flag_data_lost && !clear) || frame_drop || pair_drop``,
-and the status word of ``spa`` takes it at bit 18. The head keeps the RTL,
-bench and scripts of 2.1, so that make rebuilds the 2.1 database. The flag,
-the reference model, the bench and the revision are applied from ``eco/``
-to a copy of the sources by make, and the sign-off of 2.2 judges that copy.
+and the status word of ``spa`` takes it at bit 18. The commit of 2.2
+(2428fbb) kept the RTL, bench and scripts of 2.1, so that make rebuilt the
+2.1 database there. The flag, the bench and the revision were applied from
+``eco/`` to a copy of the sources, and the sign-off of 2.2 judged that
+copy. The scripts, change list and configuration named below stand in that
+commit.
 
 The change is mapped onto spare cells of the 2.1 layout:
 
@@ -1056,9 +1066,187 @@ left and the distances after the fix, with the slack of the changed paths.
 
 The sign-off configuration of 2.2 (``signoff/spa4_2_2.toml``) takes the
 locked limits of ``spa4``. Its ``[frozen]`` table starts from the 2.1 routed
-layout built at the head and keeps the base layers, the clock tree, ports,
+layout and keeps the base layers, the clock tree, ports,
 pins, pin order and outline. The placed checks judge the placed database of
 2.1, which stands for 2.2 because the frozen base layers show every cell
 unchanged. The checks of the revision ties accept exactly one live tie of
 each pair, the other without load, and compare the live value with the
 revision of the sources judged (0x02 for 2.1, 0x03 for 2.2).
+
+Second base-layer set
+~~~~~~~~~~~~~~~~~~~~~
+
+The head folds release 2.2 into the RTL, as every layout on all layers does
+with the metal fixes before it. ``spa_status`` holds ``flag_data_lost`` and
+the status word takes it at bit 18 at both lane counts, exactly as in the
+patch of 2.2, and the revision is 0x10 (Revision byte). The bench changed by
+the bench part of that patch and the ``ID`` value alone. The reference model
+predicts no register value and is unchanged.
+
+The head's layouts are not releases. ``spa`` is laid out with the flow
+settings of release 1.2 and ``spa4`` with those of 2.1, spare cells and
+revision ties included, both at the clocks above. ``spa4`` keeps the ports,
+pins, pin order and outline of 2.2. Every release is rebuilt from its own
+commit and judged by its routed DEF's SHA-256.
+
+
+Speed grade of 150 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+The next release of ``spa4`` is planned as a 150 MHz speed grade in the
+ports, pins and outline of 2.2, with ``clk`` at 6.666 ns and ``aclk`` at
+exactly twice that, 13.332 ns. Any other pair of values splits their edges
+by a picosecond, and the timer then gives every path from ``aclk`` to
+``clk`` a 1 ps window. The port budgets stand in ns, so each port path
+loses the whole 0.854 ns and keeps about 3.44 ns (``smp``), 2.64 (``res``),
+2.34 (``bist``) and 6.30 (``axi``) inside the block after the uncertainty.
+The interface fixes the BIST latency, so no register may be added on a
+``bist_*`` path, and the pass loop keeps its nine edges. The budget run
+(``runs/budget_150.rst``) measures each class of path against the new
+period with the RTL unchanged.
+
+Macro read budget at 150 MHz
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every DOUT bit of the eight macros is captured by a register beside its
+macro with no logic ahead of it, so a read takes one whole cycle of ``clk``
+for the macro's clock-to-DOUT, the wire to the capture register, its setup
+and the uncertainty. At 6.666 ns this is the tightest fixed path of the
+block, since no synthesis or repair shortens the macro's own delay.
+
+The figures are those of the worst read of each macro type at the slow
+corner (Timing budget of spa4 at 150 MHz, section Macro read budget).
+Clock-to-DOUT is read from the macro's slow Liberty view at the clock pin
+slew and the effective DOUT load that the timer used for that arc, and the
+timer's delay equals it times 1.05 within 3 ps. The first column of each
+macro is the placed 150 MHz netlist of commit 2cfed62 with ideal clocks.
+The second is the routed layout of that commit (routed DEF SHA-256
+733559bb1569bfef5eb7b91eab77057e3890805c0e2e29a5912cafc3cb52e6b9) with
+its built tree and the slow extraction of its sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (ns)
+     - Working bank, no skew
+     - Working bank, with the tree
+     - Accumulator bank, no skew
+     - Accumulator bank, with the tree
+   * - clock pin slew
+     - 0
+     - 0.176
+     - 0
+     - 0.097
+   * - DOUT effective load (pF)
+     - 0.008
+     - 0.011
+     - 0.014
+     - 0.009
+   * - clock to DOUT, Liberty, slow corner
+     - 5.273
+     - 5.343
+     - 5.183
+     - 5.210
+   * - late derate, 5%
+     - 0.263
+     - 0.267
+     - 0.259
+     - 0.261
+   * - DOUT to capture D, wire
+     - 0.001
+     - 0.001
+     - 0.167
+     - 0.265
+   * - capture flop setup
+     - 0.334
+     - 0.328
+     - 0.332
+     - 0.378
+   * - setup uncertainty
+     - 0.230
+     - 0.230
+     - 0.230
+     - 0.230
+   * - macro clock minus capture clock
+     - 0
+     - -0.307
+     - 0
+     - -0.353
+   * - total
+     - 6.101
+     - 5.862
+     - 6.171
+     - 5.991
+   * - slack at 6.666 ns
+     - +0.565
+     - +0.804
+     - +0.495
+     - +0.675
+
+With no skew a read leaves about 0.5 ns of the 6.666 ns period. The
+macros' Liberty gives 5.18 to 5.34 ns over the slews and loads seen, and
+the 5% derate adds 0.26 to 0.27 ns to it.
+
+The floorplan keeps the wire out of the budget. Every macro faces its pin
+edge to its logic, and its capture registers stand in a strip 15 um in
+front of that edge. At a working bank the capture wire carries 8 to 11 fF
+and costs nothing. At an accumulator bank the 64 DOUT pins spread along a
+longer edge and placement does not put each capture register in front of
+its own pin. The wire then costs 0.17 ns at 14 fF in the 150 MHz
+placement. In the routed layout the repair put a ``buf_1`` on the worst
+DOUT net, which drives the 240 um to its register in 0.26 ns and adds
+about 0.05 ns of setup with its slow edge. A register placed at its own
+pin would recover most of that.
+
+The clock tree adds to the budget. The macros' clock pins are fed from an
+earlier branch of the tree, asked to lead the mean arrival of the
+registers by 0.5 ns because hold into the macros needs it. The tree stage
+moves each macro leaf up to the net whose arrival is nearest the lead on
+either side, and in the routed layout the macros' clock pins lead the mean
+arrival by 0.38 ns. After the 5% derates of the two branches and the
+credit for their common part, the lead is 0.31 ns at the working banks and
+0.35 ns at the accumulator banks. A tree built for 150 MHz must take the
+nearest net whose lead is at least 0.5 ns, which gives the reads up to
+0.12 ns back. The paths into the macros lose that lead and keep at least
++2.6 ns at 6.666 ns in the routed layout.
+
+Figures that follow from the clock period
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These figures follow from 7.52 ns and must be restated for 150 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Today
+     - Where it stands
+     - At 6.666 ns
+   * - reach of a spare cell from a control register
+     - 250 um, from 0.5 ns of wire in a 7.52 ns period
+     - Spare cells, and the own check ``spares``
+     - 222 um at the same share of the period
+   * - minimum length of ``rst_n`` and ``aresetn``
+     - 16 cycles of ``clk`` and 8 of ``aclk``, 120.3 ns
+     - interface specification, Resets
+     - the same cycles, 106.7 ns
+   * - beam-switch readout gaps
+     - 840 cycles (6.24 us) for ``spa``, 650 cycles (4.87 us) for ``spa4``
+     - interface specification, Readout
+     - the model's cycle counts again at the new ratio of clock to sample
+       rate, then in us
+   * - pair budget and input per pair
+     - 720 cycles a pair, 851 cycles of input at 80 MS/s
+     - Sizing and throughput, the bench's pair budget
+     - 960 cycles of input at 80 MS/s; the budget from the requirement's
+       rate
+   * - bound on the reset inputs
+     - ``set_max_delay`` 7.52 ns from ``rst_n`` and ``aresetn``
+     - the functional SDC
+     - one cycle of ``clk``, 6.666 ns
+   * - clocks of the design file and simulation period of the benches
+     - 7.52 and 15.04 ns in each level's design file, 7.52 ns in the
+       bench, the simulation settings and the reset-X bench
+     - the design files, the bench package, the own checks
+     - the level's period, so that the bench, the power activity and the
+       sign-off's bench period follow it
