@@ -364,7 +364,7 @@ budgets stay as they are at 150 MHz, so a port path always loses the whole
 Against the earlier layout
 --------------------------
 
-The first issue of this record timed the layout of commit 93ae8ed (routed
+The first version of this record timed the layout of commit 93ae8ed (routed
 DEF e728dad6...fa9f), before the spare clearance and the stray-register
 move. The figures moved as follows:
 
@@ -530,7 +530,7 @@ adds a pipeline stage, so the pass loop keeps its nine edges.
 The first four changes take about 3,100 um2, a sixth of the room, and
 with the copy of the addend register about 8,200 um2. With the first two
 the worst endpoints of E move from -0.215 ns (``bist_*``) and -0.009 ns
-(``res_*``) to about +1.1 and +0.9 ns. The first issue of this record also
+(``res_*``) to about +1.1 and +0.9 ns. The first version of this record also
 proposed a leaf of the port registers at the mean arrival. It is dropped,
 since the clock side of the port paths is the derates: such a leaf would
 gain 0.04 ns at ``res_data[49]`` and nothing at ``acc_men[3]``.
