@@ -13,7 +13,8 @@ report_parasitic_annotation -report_unannotated
 
 # UNLOADED DRIVERS
 # A driver whose net has no load has no wire, so it has no parasitics either, nor has an output
-# left open, such as those of the spare cells.
+# left open, such as those of the spare cells. A clock net counts too: a tree buffer can lose its
+# only load when a macro's leaf moves up the tree.
 foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
@@ -22,7 +23,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getBTerms]] > 0} {
     continue
   }
   set iterms [$net getITerms]
