@@ -31,7 +31,7 @@ spa4,exceptions,8
 spa4,hold_slack_ns,0.067733
 spa4,max_delays_ns,27.52
 spa4,period_ns,7.52
-spa4,power_mw,61.5167
+spa4,power_mw,63.5687
 spa4,setup_slack_ns,0.513
 spa4,synth_cells,43191
 spa4,timed_endpoints,30930
