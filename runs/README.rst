@@ -288,3 +288,21 @@ Records of the decisive runs are beside this file.
      - 0
      - 0 cells changed; 9 spares in use / 850,950
      - ``release_2_2.rst``
+   * - head, release 2.2 folded in
+     - 5008844 to 16f80ac
+     - both levels to GDS at 7.52 ns with revision 0x10; ``make signoff`` on fresh clones; ``make releases``
+     - ``spa`` +0.564 / 0, ``spa4`` +0.558 / 0 (sign-off +0.559 and +0.650)
+     - ``spa`` +0.163 slow, +0.058 fast; ``spa4`` +0.197 slow, +0.052 fast (sign-off +0.037 and +0.059 fast)
+     - 0 after routing
+     - 0
+     - ``spa`` 38,635 synthesized, 46,920 placed / 759,334; ``spa4`` 43,191, 54,676 / 855,814
+     - ``head_fold_2_2.rst``
+   * - budget at 150 MHz
+     - 2cfed62
+     - ``spa4`` synthesized and placed at 6.666 / 13.332 ns; the head's routed layout timed at both periods
+     - placed +0.356 / 0; routed at 6.666 ns -0.205 (18 endpoints)
+     - not timed
+     - not run
+     - not run
+     - 43,424 synthesized
+     - ``budget_150.rst``

@@ -96,9 +96,9 @@ The routed layout, its placed database and its SPEF were copied to
 (``signoff/full/parasitics/slow_1p08V_125C.spef``, SHA-256
 f0973750...4a82) is that of ``make signoff`` on a fresh clone of e76e274.
 That commit lays out the same ``spa4`` as the head, and the clone's routed
-DEF has the SHA-256 above. The sign-off's own setup slack was not compared
-with C, because that run had not written its report when we timed the
-layout.
+DEF has the SHA-256 above. That sign-off read the worst setup slack of the
+layout at +0.650 ns (func, slow), where C reads +0.649 ns, so the timing
+sessions agree with it.
 
 ``budget-150`` found both syntheses up to date and placed both netlists
 again, since the spares stage had changed, in 35 s. The routed timing took
@@ -676,8 +676,6 @@ Not run or open
 - No clock tree, repair or routing was run at 6.666 ns, and no sign-off.
   The routed figures are those of the head's layout, whose repairs aimed
   at 7.52 ns, and column E is arithmetic on three runs.
-- C was not compared with the setup slack of the sign-off run that wrote
-  the SPEF, which had not finished.
 - The early sign-off (``signoff run --early``) was not run on the budget
   placement, so its SDC check of the new periods is still to come.
 - Hold and the fast corner were not timed.
