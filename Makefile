@@ -63,6 +63,37 @@ model:
 
 all: synth place equivalence early bench
 
+# RESET CROSSING
+# No register, macro or clock gate that the early reset leaves alone may take
+# its next state from a register of its clock that the early reset clears
+# between edges (scripts/reset_crossing.py, on the RTL of the level).
+# reset-crossing-fault shows the check failing on two spoiled copies of the
+# RTL: the write ready on the early reset again, and the result stream's
+# handshake taken from the port register.
+RESET_CROSSING_DIR := $(BUILD)/reset_crossing
+RESET_CROSSING_FAULTS := write_ready take
+reset_crossing_expect_write_ready := u_regs.readout_toggle (aclk) takes its next state from u_regs.write_ready
+reset_crossing_expect_take := u_readout.credit_count (clk) takes its next state from u_readout.res_valid
+
+reset-crossing:
+	python3 scripts/reset_crossing.py $(DESIGN) $(TOP) $(RESET_CROSSING_DIR)/rtl
+
+reset-crossing-fault:
+	@for fault in $(RESET_CROSSING_FAULTS); do \
+	  dir=$(RESET_CROSSING_DIR)/fault_$$fault; \
+	  rm -rf $$dir && mkdir -p $$dir/rtl && cp rtl/*.sv $$dir/rtl/ || exit 1; \
+	  patch -s -d $$(realpath $$dir) -p0 < tests/faults/reset_crossing_$$fault.patch || exit 1; \
+	  if python3 scripts/reset_crossing.py $(DESIGN) $(TOP) $$dir/work $$dir/rtl > $$dir/check.log 2>&1; then \
+	    echo "reset-crossing-fault: the check passed on the copy patched with $$fault"; exit 1; fi; \
+	  grep -q '^FAIL reset_crossing: [0-9]* registers' $$dir/check.log || { tail -3 $$dir/check.log; exit 1; }; \
+	  case $$fault in \
+	    write_ready) expect='$(reset_crossing_expect_write_ready)';; \
+	    take) expect='$(reset_crossing_expect_take)';; \
+	  esac; \
+	  grep -qF "$$expect" $$dir/check.log || { echo "reset-crossing-fault: $$fault: no line '$$expect'"; exit 1; }; \
+	  echo "reset-crossing-fault: $$fault: $$(grep '^FAIL' $$dir/check.log)"; \
+	done
+
 # CI
 # Independent steps run side by side, each at four threads: the sources of
 # both levels with coverage and mutants on spa4, the saturation benches, the
@@ -77,7 +108,8 @@ ci:
 	  "butterfly unit tests" "$(MAKE) unit unit-fault" \
 	  "tests of the surviving mutants" "$(MAKE) mutant-tests mutant-tests-fault" \
 	  "saturation bound" "$(MAKE) saturation-bound saturation-bound-fault" \
-	  "issue_gap reset proof" "$(MAKE) LEVEL=spa4 equivalence-issue-gap equivalence-issue-gap-fault" -- \
+	  "issue_gap reset proof" "$(MAKE) LEVEL=spa4 equivalence-issue-gap equivalence-issue-gap-fault" \
+	  "reset crossing" "$(MAKE) LEVEL=spa reset-crossing reset-crossing-fault && $(MAKE) LEVEL=spa4 reset-crossing" -- \
 	  "spa4: synthesis" "$(MAKE) LEVEL=spa4 synth" \
 	  "spa4: placement" "$(MAKE) LEVEL=spa4 place" \
 	  "spa4: placed checks" "$(MAKE) LEVEL=spa4 check-placed" \

@@ -135,8 +135,9 @@ Second review
        false command across.
      - serious
      - As R3: the other domain stops taking the signals before the late
-       reset changes them.
-     - ``test=resets``
+       reset changes them. No register that the early reset leaves alone
+       takes its next state from one that it clears between edges (W2).
+     - ``test=resets``; ``make reset-crossing``
 
 Review of the landed design
 ---------------------------
@@ -621,3 +622,43 @@ follows and is covered by release 3.0.
        7.52 ns are restated for the new period in release 3.0.
      - ``make release-2.2``; the specification's list of figures that
        follow from the clock period
+
+Faults of the head's RTL
+------------------------
+
+Two faults of the RTL that both levels share, found at the head after the
+fold-in of 2.2 (``runs/readout_reset_faults.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - BIST stopped a readout with its bin 255 word held on the port. When
+       that word was taken after the next readout had started, its
+       ``res_last`` ended that readout after four words, and 252 bins were
+       neither sent nor cleared.
+     - serious
+     - A flag marks the word held across the BIST flush until it is taken,
+       and such a word ends no readout.
+     - ``test=bist`` at both lane counts (the held bin 255, then a whole
+       readout of another beam and its clear)
+   * - W2
+     - ``aresetn`` falling in the aperture of the edge that accepts a
+       ``READOUT`` write cleared the write ready between edges, so the
+       command registers, reset only late, could each settle apart: a
+       flipped toggle with beam 3 read out a beam that was never written.
+       The result stream's and the sample port's registers had the same
+       pattern in the compute domain.
+     - serious
+     - The early reset clears only port registers and the up flags. The
+       write channel and the result stream run on copies that the late
+       reset clears, and the early reset as taken at the next edge closes
+       the write ready and clears the sample port's control fields.
+     - ``make reset-crossing`` on the RTL of both levels, with its fault
+       on two spoiled copies

@@ -520,7 +520,9 @@ domains meet are these:
        Later writes get no ready until the compute domain is up again
    * - ``aresetn`` falls
      - the write response is dropped, as for every write in flight at this
-       reset. The request is still taken if the conditions above hold
+       reset. The request is still taken, with the beam written, if the
+       conditions above hold, also when the edge that accepts it is the
+       first after the fall
    * - both resets fall
      - as for ``aresetn``, and the compute reset then clears the request
    * - first access after either reset, or both, ends
@@ -588,7 +590,8 @@ run during a reset.
      - Compute domain (``clk``)
      - Register domain (``aclk``)
    * - ``rst_n`` falls
-     - at once: ``res_valid`` low, samples ignored. Commands from the
+     - at once: ``res_valid`` low. Samples from the second edge of ``clk``
+       on are ignored, and every frame is lost. Commands from the
        register domain and ``bist_en`` still act until, after 8 cycles of
        ``clk``, all compute registers are reset: readout and frames lost,
        counters 0.
@@ -604,7 +607,9 @@ run during a reset.
    * - ``aresetn`` falls
      - within 3 cycles of ``clk``: commands and ``CTRL`` are no longer taken
        from the register domain; ``ENABLE`` keeps its last value
-     - at once: every AXI ready low, no response starts. After 4 cycles of
+     - at once: ``axi_arready`` low, no response starts. At the next edge
+       of ``aclk``: ``axi_awready`` and ``axi_wready`` low; a write that
+       this edge accepts is taken, without a response. After 4 cycles of
        ``aclk``: register-domain registers reset (``CTRL.ENABLE`` = 1)
    * - ``aresetn`` rises
      - within 3 cycles of ``clk`` after the register domain leaves reset,

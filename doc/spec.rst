@@ -502,13 +502,25 @@ and the compute domain acts when its copy differs.
 
 Each reset is applied in two steps (``spa_reset_ctrl``). A reset synchronizer
 (asynchronous assertion, release after two stages) gives the early reset, which
-closes the domain's ports at once and is seen by the other domain through a
-two-stage synchronizer. A shift register on the domain's own clock delays it by
+closes the domain's ports, at once or at the next edge, and is seen by the
+other domain through a two-stage synchronizer. A shift register on the domain's own clock delays it by
 8 cycles of ``clk`` (4 of ``aclk``) into the late reset, which resets every
-other register of the domain. So the other domain has stopped taking this
-domain's outputs before they change, and every register whose output crosses
-is reset on its own clock. On release the late reset follows the early one by
-the same delay. A domain that sees the other in reset holds its copies of the
+other register of the domain on an edge. On release the late reset follows
+the early one by the same delay.
+
+The early reset clears only the port registers (the result stream's output
+register, the AXI read ready and the response and read data registers) and
+the domain's up flag, and it clears them between edges. No other register
+takes its next state from them or from the early reset net. The result
+stream and the write channel run on copies of their port registers that only
+the late reset clears. The first stage of the delay line gives the early
+reset as taken at the next edge: it closes the write ready and clears the
+sample port's control fields there. ``make reset-crossing`` checks this rule
+on the RTL of each level. Every register whose output crosses is reset late,
+on its own clock, and the register domain's copy of the compute domain's
+state has no reset. The other domain sees the early reset two or three of
+its edges later, so a command accepted at the edge after it may still reach
+that domain, and is then taken whole, as written. A domain that sees the other in reset holds its copies of the
 other's commands and configuration, and resynchronizes its toggle copies on
 the other's release without acting on them. The interface specification gives
 what each port does and the minimum length of each reset.

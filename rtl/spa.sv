@@ -64,9 +64,11 @@ module spa
 
   // RESETS
   logic compute_early_n;
+  logic compute_early_edge_n;
   logic compute_late_n;
   logic compute_up;
   logic register_early_n;
+  logic register_early_edge_n;
   logic register_late_n;
   logic register_up;
   logic aclk_up_sync;
@@ -75,23 +77,25 @@ module spa
   spa_reset_ctrl #(
     .DELAY (8)
   ) u_compute_reset (
-    .clk        (clk),
-    .reset_in_n (rst_n),
-    .test_mode  (test_mode),
-    .early_n    (compute_early_n),
-    .late_n     (compute_late_n),
-    .up         (compute_up)
+    .clk          (clk),
+    .reset_in_n   (rst_n),
+    .test_mode    (test_mode),
+    .early_n      (compute_early_n),
+    .early_edge_n (compute_early_edge_n),
+    .late_n       (compute_late_n),
+    .up           (compute_up)
   );
 
   spa_reset_ctrl #(
     .DELAY (4)
   ) u_register_reset (
-    .clk        (aclk),
-    .reset_in_n (aresetn),
-    .test_mode  (test_mode),
-    .early_n    (register_early_n),
-    .late_n     (register_late_n),
-    .up         (register_up)
+    .clk          (aclk),
+    .reset_in_n   (aresetn),
+    .test_mode    (test_mode),
+    .early_n      (register_early_n),
+    .early_edge_n (register_early_edge_n),
+    .late_n       (register_late_n),
+    .up           (register_up)
   );
 
   spa_sync u_register_up_sync (
@@ -101,9 +105,13 @@ module spa
     .q     (aclk_up_sync)
   );
 
+  // The register domain's copy of the compute domain's state has no reset: the
+  // write ready that takes it is reset late and must not see it change
+  // between edges, and it keeps following the compute domain through a
+  // register reset.
   spa_sync u_compute_up_sync (
     .clk   (aclk),
-    .rst_n (register_early_n),
+    .rst_n (1'b1),
     .d     (compute_up),
     .q     (compute_up_sync)
   );
@@ -131,7 +139,8 @@ module spa
 
   spa_sample_in u_sample_in (
     .clk                (clk),
-    .rst_n              (compute_early_n),
+    .rst_n              (compute_late_n),
+    .early_edge_n       (compute_early_edge_n),
     .smp_valid          (smp_valid),
     .smp_i              (smp_i),
     .smp_q              (smp_q),
@@ -579,6 +588,7 @@ module spa
   ) u_regs (
     .aclk              (aclk),
     .early_n           (register_early_n),
+    .early_edge_n      (register_early_edge_n),
     .late_n            (register_late_n),
     .compute_up_sync   (compute_up_sync),
     .readout_free      (readout_free),

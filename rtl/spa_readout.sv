@@ -149,7 +149,13 @@ module spa_readout (
 
   // RESULT STREAM
   // The output register is reset early, so the port closes at once. A word
-  // on the port stays until taken, also when BIST stops the readout.
+  // on the port stays until taken, also when BIST stops the readout. The
+  // stream's own state takes the port's valid and last flag from copies that
+  // only the late reset clears, which equal the port until the early reset,
+  // so that no register here samples a value that changes between edges.
+  logic        word_valid;
+  logic        word_last;
+  logic        word_stale;       // the word held across a BIST flush
   logic [63:0] fifo_data [FIFO_DEPTH];
   logic        fifo_last [FIFO_DEPTH];
   logic [1:0]  fifo_read;
@@ -159,8 +165,8 @@ module spa_readout (
   logic        fifo_pop;
   logic        fifo_push;
 
-  assign take = res_valid && res_ready;
-  assign output_free = !res_valid || take;
+  assign take = word_valid && res_ready;
+  assign output_free = !word_valid || take;
   assign fifo_pop = output_free && fifo_count != 3'd0 && !flush;
   assign fifo_push = land && !(output_free && fifo_count == 3'd0);
 
@@ -184,6 +190,23 @@ module spa_readout (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_last <= 1'b0;
+    end else if (output_free) begin
+      if (fifo_pop) begin
+        word_valid <= 1'b1;
+        word_last <= fifo_last[fifo_read];
+      end else if (land) begin
+        word_valid <= 1'b1;
+        word_last <= read_last[2];
+      end else begin
+        word_valid <= 1'b0;
+      end
+    end
+  end
+
   // A landing word is written at the tail even when it goes straight to the
   // port, which keeps the stream ready off the data enables.
   always_ff @(posedge clk) begin
@@ -200,12 +223,14 @@ module spa_readout (
       fifo_count <= 3'd0;
       credit_count <= 3'd0;
       last_taken <= 1'b0;
+      word_stale <= 1'b0;
     end else if (flush) begin
       fifo_read <= 2'd0;
       fifo_write <= 2'd0;
       fifo_count <= 3'd0;
-      credit_count <= 3'(res_valid && !take);
+      credit_count <= 3'(word_valid && !take);
       last_taken <= 1'b0;
+      word_stale <= word_valid && !take;
     end else begin
       if (fifo_pop) begin
         fifo_read <= fifo_read + 2'd1;
@@ -215,18 +240,24 @@ module spa_readout (
       end
       fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
       credit_count <= credit_count + 3'(read_issue) - 3'(take);
+      // A word that BIST left on the port belongs to no later readout, so
+      // taking it, bin 255 or not, ends none.
+      if (take) begin
+        word_stale <= 1'b0;
+      end
       if (start) begin
         last_taken <= 1'b0;
-      end else if (take && res_last && active) begin
+      end else if (take && word_last && !word_stale && active) begin
         last_taken <= 1'b1;
       end
     end
   end
 
-  // the readout ends once bin 255 is taken and every bin is zero
-  assign finish = active && (last_taken || (take && res_last)) && (zero_due & ~readout_write) == 4'd0;
+  // the readout ends once its bin 255 is taken and every bin is zero
+  assign finish = active && (last_taken || (take && word_last && !word_stale))
+                  && (zero_due & ~readout_write) == 4'd0;
 
-  assign busy = pending || active || res_valid || fifo_count != 3'd0 || credit_count != 3'd0;
+  assign busy = pending || active || word_valid || fifo_count != 3'd0 || credit_count != 3'd0;
 
   // ASSERTIONS
 `ifndef SYNTHESIS

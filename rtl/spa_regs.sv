@@ -4,6 +4,7 @@ module spa_regs #(
 ) (
   input  logic        aclk,
   input  logic        early_n,
+  input  logic        early_edge_n,
   input  logic        late_n,
   input  logic        compute_up_sync,
   input  logic        readout_free,
@@ -68,6 +69,8 @@ module spa_regs #(
   logic        read_compute;
   logic        domain_ready;
   logic        write_ready;
+  logic        write_open;
+  logic        write_waiting;
   logic        read_ready;
   logic        write_accept;
   logic        write_refused;
@@ -85,37 +88,56 @@ module spa_regs #(
   // DOMAIN READY
   // Accesses start one cycle after the late reset ends, which gives the compute
   // domain time to see this domain up before a command toggle can move.
-  always_ff @(posedge aclk or negedge early_n) begin
-    if (!early_n) begin
+  always_ff @(posedge aclk or negedge late_n) begin
+    if (!late_n) begin
       domain_ready <= 1'b0;
     end else begin
-      domain_ready <= late_n;
+      domain_ready <= 1'b1;
     end
   end
 
   // WRITE CHANNEL
   // Ready is a register raised for one cycle once both valids are seen, so a
   // write is accepted in the cycle after address and data arrive together.
-  assign write_accept = write_ready && axi_awvalid && axi_wvalid;
+  // The writable registers load on write_accept and are reset late, so every
+  // term of write_accept changes only on an edge of aclk: write_ready and
+  // write_waiting, the copy of axi_bvalid, are reset late too, and the ready
+  // closes with the early reset as taken at the next edge. A write accepted
+  // at the first edge after the early reset is taken, and the early reset
+  // drops its response.
+  assign write_open = write_ready && early_edge_n;
+  assign write_accept = write_open && axi_awvalid && axi_wvalid;
 
   // A READOUT write is taken only if the compute domain can take it at the
   // next edge of clk, and answers SLVERR otherwise. readout_free is that
   // domain's view of the edge, so the response and the outcome agree.
   assign write_refused = !write_mapped || (write_index == READOUT && !readout_free);
 
-  always_ff @(posedge aclk or negedge early_n) begin
-    if (!early_n) begin
+  always_ff @(posedge aclk or negedge late_n) begin
+    if (!late_n) begin
       write_ready <= 1'b0;
-      axi_bvalid <= 1'b0;
-      axi_bresp <= OKAY;
+      write_waiting <= 1'b0;
     end else begin
       write_ready <= !write_ready
                      && axi_awvalid
                      && axi_wvalid
-                     && !axi_bvalid
+                     && !write_waiting
                      && domain_ready
                      && (!write_compute || compute_up_sync);
 
+      if (write_accept) begin
+        write_waiting <= 1'b1;
+      end else if (axi_bready) begin
+        write_waiting <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge aclk or negedge early_n) begin
+    if (!early_n) begin
+      axi_bvalid <= 1'b0;
+      axi_bresp <= OKAY;
+    end else begin
       if (write_accept) begin
         axi_bvalid <= 1'b1;
         axi_bresp <= write_refused ? SLVERR : OKAY;
@@ -125,8 +147,8 @@ module spa_regs #(
     end
   end
 
-  assign axi_awready = write_ready;
-  assign axi_wready = write_ready;
+  assign axi_awready = write_open;
+  assign axi_wready = write_open;
 
   // WRITABLE REGISTERS
   always_ff @(posedge aclk or negedge late_n) begin

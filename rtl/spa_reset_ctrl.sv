@@ -6,6 +6,7 @@ module spa_reset_ctrl #(
   input  logic reset_in_n,
   input  logic test_mode,
   output logic early_n,
+  output logic early_edge_n,
   output logic late_n,
   output logic up
 );
@@ -29,6 +30,13 @@ module spa_reset_ctrl #(
   end
 
   assign late_n = test_mode ? reset_in_n : delay_line[DELAY-1];
+
+  // EARLY RESET ON AN EDGE
+  // The first stage of the delay line is the early reset as taken at the next
+  // edge. Logic that feeds a register which the early reset leaves alone takes
+  // the early reset from here, never from a value that the early reset clears
+  // between edges.
+  assign early_edge_n = delay_line[0];
 
   // DOMAIN UP
   always_ff @(posedge clk or negedge early_n) begin

@@ -2,6 +2,7 @@
 module spa_sample_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        early_edge_n,
   input  logic        smp_valid,
   input  logic [11:0] smp_i,
   input  logic [11:0] smp_q,
@@ -20,8 +21,16 @@ module spa_sample_in (
 );
 
   // CONTROL FIELDS
+  // The late reset clears them, and the early reset as taken on an edge stops
+  // the samples, so the framer behind never sees them change between edges.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sample_valid <= 1'b0;
+      sample_frame_start <= 1'b0;
+      sample_beam <= 2'd0;
+      sample_down <= 1'b0;
+      sample_bad <= 1'b0;
+    end else if (!early_edge_n) begin
       sample_valid <= 1'b0;
       sample_frame_start <= 1'b0;
       sample_beam <= 2'd0;

@@ -254,8 +254,12 @@ module spa_tb_axi (
       end
       accepted = axi_awvalid && axi_wvalid && axi_awready && axi_wready;
       sample_to_drive();
-      // aresetn falling between the sample point and the edge drops the ready first
+      // aresetn falling between the sample point and the edge leaves the
+      // write ready up to that edge, which takes the write; the reset drops
+      // its response
       if (accepted && reset_since(last_rise)) begin
+        write_accept_cycle = cycle - 1;
+        write_accepted = 1;
         axi_awvalid = 0;
         axi_wvalid = 0;
         return;
@@ -384,7 +388,8 @@ module spa_tb_axi (
     monitor();
   end
 
-  // aresetn falling drops every ready at once
+  // aresetn falling drops the read ready at once and the write ready at the
+  // next edge of aclk
   longint  reset_fell;
   realtime reset_fell_time = -1;
 
@@ -396,13 +401,13 @@ module spa_tb_axi (
     reset_fell = cycle;
     reset_fell_time = $realtime;
     #(quarter / 2);
-    if (!aresetn && (axi_awready || axi_wready || axi_arready))
-      fail("an AXI ready is still high just after aresetn fell");
+    if (!aresetn && axi_arready)
+      fail("axi_arready is still high just after aresetn fell");
   end
 
   function automatic void monitor();
     if (!aresetn) begin
-      if (axi_awready || axi_wready || axi_arready)
+      if (axi_arready || ((axi_awready || axi_wready) && reset_fell_time < last_rise))
         fail($sformatf("AXI ready high while aresetn is low (awready %b wready %b arready %b), %0d cycles after it fell",
                        axi_awready, axi_wready, axi_arready, cycle - reset_fell));
       if (axi_bvalid && !b_before)

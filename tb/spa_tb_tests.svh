@@ -1112,6 +1112,7 @@ task automatic test_bist();
   cycles(2);
   wait_clear_done("after BIST stopped a readout");
   readout(1);
+  bist_held_last();
 
   // BIST cancels a pending readout and drops frames without counting them
   send_up(2);
@@ -1172,6 +1173,63 @@ task automatic test_bist();
   source.set_rate(sample_rate(), 10000);
   bist_in_commit_tail();
   expect_quiet("after BIST");
+endtask
+
+// BIST stops a readout whose bin 255 word waits on the port. The word stays
+// there, with res_last, and is sent first once the SoC takes words again; it
+// ends no later readout, so the next readout sends all 256 words of its beam
+// and clears them.
+task automatic bist_held_last();
+  bit [31:0] data;
+  bit [63:0] held;
+  int waited;
+  send_pair(1);
+  send_pair(2);
+  drain("before a readout held at bin 255");
+  sink.hold = 1;
+  sink.release_words = 255;
+  sink.release_from = cycle;
+  request_readout(1);
+  waited = 0;
+  while (!(res_valid && res_last && sink.words.size() == 255) && waited < 6000) begin
+    cycles(1);
+    waited++;
+  end
+  if (waited == 6000)
+    fail($sformatf("the word of bin 255 of beam 1 not held on the port (%0d words taken)", sink.words.size()));
+  held = res_data;
+  bist_en = 1;
+  board.bist_flush();
+  cycles(50);
+  bist_en = 0;
+  cycles(2);
+  wait_clear_done("after BIST stopped a readout at bin 255");
+  if (!res_valid || !res_last || res_data !== held)
+    fail($sformatf("held word of bin 255 not kept over BIST: res_valid %b res_last %b res_data %h, held %h",
+                   res_valid, res_last, res_data, held));
+  // the held word is owed before the next readout
+  sink.abandon();
+  sink.expected = 1;
+  sink.index = 255;
+  send_pair(2);
+  drain("after a pair behind a held bin 255");
+  request_readout(2);
+  cycles(10);
+  sink.hold = 0;
+  waited = 0;
+  while (sink.words.size() == 0 && waited < 6000) begin
+    cycles(1);
+    waited++;
+  end
+  if (sink.words.size() == 0 || sink.words[0] !== held) begin
+    fail("the held word of bin 255 was not the first word sent after BIST");
+    sink.abandon();
+    return;
+  end
+  void'(sink.words.pop_front());
+  collect_readout(2, readout_accepted);
+  readout(2);
+  expect_quiet("after the readout behind a held bin 255");
 endtask
 
 // A one-cycle BIST pulse swept across the last fused issue of a pair and the

@@ -199,14 +199,20 @@ module readout_busy_tb;
     repeat (16) @(negedge clk);
     clear_busy = 1'b0;
 
-    // the held word is taken in the first cycle of the next readout
-    // Its res_last ends that readout at once, with its first read still in
-    // the pipeline, and only credit_count then keeps busy high.
+    // the held word is taken in the first cycle of the next readout, with
+    // that readout's first read still in the pipeline; it ends no readout
     while (!active) begin
       @(negedge clk);
     end
     res_ready = 1'b1;
-    repeat (64) @(negedge clk);
+    while (active || res_valid) begin
+      @(negedge clk);
+    end
+    repeat (8) @(negedge clk);
+    if (taken != 512) begin
+      $display("end: %0d words taken, 512 expected (the held word and 256 of beam 2)", taken);
+      errors++;
+    end
 
     if (reads != taken || reads != clears) begin
       $display("end: %0d words read, %0d taken, %0d bins cleared", reads, taken, clears);
