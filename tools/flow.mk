@@ -122,6 +122,38 @@ equivalence-issue-gap-fault:
 
 .PHONY: equivalence-issue-gap equivalence-issue-gap-fault
 
+# READOUT BUSY
+# Mutant 91 of the two-lane level's draw drops the term credit_count != 0 from
+# the readout's busy. Every word read counts one credit until taken, and it is
+# in the read pipeline, which runs only while the readout is active, in the
+# FIFO or on the port, which word_valid copies. So the term adds nothing, and
+# the mutated readout is proved equal to spa_readout at its ports from reset
+# (both resets low for one tick, free afterwards). The fault target drops the
+# term active instead, where only a difference (exit 1) passes.
+READOUT_PROOF_DIR := $(BUILD)/readout_proof
+
+# $(call readout_proof,patch) leaves the checker's exit status in status.
+define readout_proof
+dir=$$(realpath -m $(READOUT_PROOF_DIR))/$$(basename $(1) .patch); \
+rm -rf $$dir && mkdir -p $$dir/inputs && \
+patch -s -o $$dir/spa_readout.sv rtl/spa_readout.sv $(1) && \
+gatesyn ref --top spa_readout $(REF_OPTIONS) -o $$dir/inputs/ref.v rtl/spa_readout.sv > $$dir/ref.log 2>&1 && \
+gatesyn --top spa_readout --lib $(RESET_PROOF_LIB) --threads 4 --same-polarity \
+  --stages $$dir/inputs/stages -o $$dir/inputs/net.v $$dir/spa_readout.sv > $$dir/synth.log 2>&1 && \
+grep -q 'self-check: proved' $$dir/synth.log && \
+sed 's|@LIB@|$(RESET_PROOF_LIB)|' tools/eqcheck_readout.yaml > $$dir/job.yaml || exit 1; \
+(cd $$dir && eqcheck --config job.yaml > eqcheck.out 2>&1); status=$$?; \
+echo "$$(basename $(1)): $$(grep -h -o 'Verdict: [A-Z-]*' $$dir/eqcheck.out)"
+endef
+
+equivalence-readout-busy:
+	@$(call readout_proof,tests/mutants/readout_busy_credit.patch); test $$status -eq 0
+
+equivalence-readout-busy-fault:
+	@$(call readout_proof,tests/cases/readout_busy_active.patch); test $$status -eq 1
+
+.PHONY: equivalence-readout-busy equivalence-readout-busy-fault
+
 # SIGN-OFF
 # Each partial run has a folder of its own.
 SIGNOFF_CONFIG := signoff/$(TOP).toml

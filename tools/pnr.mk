@@ -36,7 +36,9 @@ RESET_TIE_GROUP := $(if $(CORE),8,0)
 # off the flow's, moved the worst path of release 2.0 by 0.25 ns (a buf_1
 # with 1.14 ns of slew) and that of the first 2.1 layout by 0.25 ns (a
 # nand2_1 and an a21oi_1 with 1.3 and 1.6 ns). Every net is held to 1.1 ns at
-# the slow corner, 0.77 ns with the repairs' 30 % margin.
+# the slow corner, 0.77 ns with the repairs' 30 % margin. spa times its wires
+# as sign-off does (WIRE_CORNERS) without the bound, which cost it 15,600 um2
+# more cell area for 0.16 ns less setup slack at sign-off.
 FLOW_MAX_SLEW := $(if $(CORE),1.1)
 
 # Since release 2.1 spa4 places spare cells and the revision byte's spare
@@ -192,11 +194,12 @@ ECO_HOLD_MARGIN := 0.02
 
 # Sign-off extracts with the technology LEF's via resistance and scales the
 # rules' nominal capacitance by 1.12 at the slow corner and 0.88 at the fast
-# one. spa4's stages from the clock tree on time their wires the same way,
-# estimated and extracted: on nominal wires the flow read its worst setup
-# path of release 2.0 0.30 ns better than sign-off, most of it at small cells
-# driving long nets. spa keeps the wires of its release.
-WIRE_CORNERS := $(if $(CORE),slow 1.12 fast 0.88)
+# one. The stages from the clock tree on time their wires the same way,
+# estimated and extracted: on nominal wires the flow read spa4's worst setup
+# path of release 2.0 0.30 ns better than sign-off, and spa's after the reset
+# mend 0.20 ns better (+0.145 against -0.058 ns, an xnor2_1 with 2.06 ns of
+# slew into 149 fF), most of it at small cells driving long nets.
+WIRE_CORNERS := slow 1.12 fast 0.88
 
 ROUTE_ENV := $(PNR_ENV) \
   FAST_LIBS="$(FAST_LIBS)" \
