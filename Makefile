@@ -97,8 +97,9 @@ reset-crossing-fault:
 # CI
 # Independent steps run side by side, each at four threads: the sources of
 # both levels with coverage and mutants on spa4, the saturation benches, the
-# unit tests and the tests of the surviving mutants, and the layout of each
-# level through placement, with equivalence and the placed checks of spa4.
+# unit tests and the tests of the surviving mutants, the proofs and the reset
+# crossing check, and the layout of each level through placement, with
+# equivalence and the placed checks of spa4.
 ci:
 	scripts/timed_steps.sh \
 	  "spa4: sign-off of the sources" "$(MAKE) LEVEL=spa4 signoff-function" -- \
@@ -109,6 +110,7 @@ ci:
 	  "tests of the surviving mutants" "$(MAKE) mutant-tests mutant-tests-fault" \
 	  "saturation bound" "$(MAKE) saturation-bound saturation-bound-fault" \
 	  "issue_gap reset proof" "$(MAKE) LEVEL=spa4 equivalence-issue-gap equivalence-issue-gap-fault" \
+	  "readout busy proof" "$(MAKE) equivalence-readout-busy equivalence-readout-busy-fault" \
 	  "reset crossing" "$(MAKE) LEVEL=spa reset-crossing reset-crossing-fault && $(MAKE) LEVEL=spa4 reset-crossing" -- \
 	  "spa4: synthesis" "$(MAKE) LEVEL=spa4 synth" \
 	  "spa4: placement" "$(MAKE) LEVEL=spa4 place" \

@@ -308,6 +308,89 @@ module spa_tb_axi (
     axi_bready = 0;
   endtask
 
+  // WRITE BEHIND A RESPONSE
+  // A second write presented with the first one's acceptance, while its
+  // response waits with bready held low for hold cycles. early_ready counts
+  // the sample points at which a write ready showed before that response
+  // was taken. Callers use it only while no other write is queued.
+  task automatic write_behind_response(input bit [7:0] addr, input bit [31:0] first, input bit [31:0] second,
+                                       input int hold, output int early_ready, output bit [1:0] first_resp,
+                                       output bit [1:0] second_resp, output bit done);
+    bit accepted;
+    bit taken;
+    int waited;
+    early_ready = 0;
+    first_resp = 2'bxx;
+    second_resp = 2'bxx;
+    done = 0;
+    to_drive();
+    axi_awvalid = 1;
+    axi_wvalid = 1;
+    axi_awaddr = addr;
+    axi_wdata = first;
+    axi_wstrb = 4'hF;
+    axi_bready = 0;
+    accepted = 0;
+    waited = 0;
+    while (!accepted && waited < timeout) begin
+      drive_to_sample();
+      accepted = axi_awready && axi_wready;
+      sample_to_drive();
+      waited++;
+    end
+    if (!accepted) begin
+      fail($sformatf("AXI write to 0x%02h not accepted within %0d aclk cycles", addr, timeout));
+      axi_awvalid = 0;
+      axi_wvalid = 0;
+      return;
+    end
+    axi_wdata = second;
+    for (int held = 0; held <= hold; held++) begin
+      axi_bready = held == hold;
+      drive_to_sample();
+      if (axi_awready || axi_wready)
+        early_ready++;
+      taken = axi_bvalid && axi_bready;
+      if (taken)
+        first_resp = axi_bresp;
+      sample_to_drive();
+    end
+    axi_bready = 0;
+    if (!taken) begin
+      fail($sformatf("the response of a write to 0x%02h was not there when bready rose after %0d cycles", addr, hold));
+      axi_awvalid = 0;
+      axi_wvalid = 0;
+      return;
+    end
+    accepted = 0;
+    waited = 0;
+    while (!accepted && waited < timeout) begin
+      drive_to_sample();
+      accepted = axi_awready && axi_wready;
+      sample_to_drive();
+      waited++;
+    end
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    if (!accepted) begin
+      fail($sformatf("AXI write to 0x%02h behind a response not accepted within %0d aclk cycles", addr, timeout));
+      return;
+    end
+    axi_bready = 1;
+    taken = 0;
+    waited = 0;
+    while (!taken && waited < timeout) begin
+      drive_to_sample();
+      taken = axi_bvalid;
+      if (taken)
+        second_resp = axi_bresp;
+      sample_to_drive();
+      waited++;
+    end
+    axi_bready = 0;
+    done = taken;
+  endtask
+
   // READ
   task automatic serve_read(input access_t access, output bit [31:0] data, output bit [1:0] resp, output bit done);
     bit [7:0] addr;

@@ -414,6 +414,19 @@ task automatic test_axi();
   end
   expect_reg(ADDR_CTRL, 32'h1, '1, "CTRL after the joint access");
 
+  // a write presented while the last response waits gets no ready until
+  // that response is taken
+  begin
+    int early_ready;
+    bit [1:0] first_resp, second_resp;
+    axi.write_behind_response(ADDR_CTRL, 32'h0, 32'h1, 8, early_ready, first_resp, second_resp, done);
+    if (early_ready != 0)
+      fail($sformatf("write ready high at %0d sample points while a write response waited", early_ready));
+    if (!done || first_resp !== RESP_OKAY || second_resp !== RESP_OKAY)
+      fail($sformatf("writes behind a held response answered %b and %b (done %b)", first_resp, second_resp, done));
+    expect_reg(ADDR_CTRL, 32'h1, '1, "CTRL after a write behind a held response");
+  end
+
   // read-only registers ignore writes
   for (bit [7:0] addr = ADDR_STATUS; addr <= ADDR_OVERFLOWS; addr += 4)
     if (addr != ADDR_CLEAR)

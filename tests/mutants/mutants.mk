@@ -9,12 +9,16 @@ PDK_ROOT ?= /opt/pdk
 MUTANT_DIR := build/mutants
 MUTANT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 MUTANT_VERILATOR := verilator --binary --timing --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style
-MUTANTS := bist_ren_high readout_busy_credit framer_written_last
+MUTANTS := bist_ren_high framer_written_last
 
 # SURVIVORS
 # For each: its number in the draw of the two-lane level, the change, the
 # RTL file that the patch changes, the testbench and the other sources.
-mutant_number_bist_ren_high := 10
+# readout_busy_credit.patch, mutant 91 of the draw before the reset mend,
+# stays as the input of make equivalence-readout-busy (tools/flow.mk): since
+# the mend the term that it drops adds nothing, and the draw no longer holds
+# it.
+mutant_number_bist_ren_high := 11
 mutant_change_bist_ren_high := u_bist.ren stuck at 1
 mutant_rtl_bist_ren_high := rtl/spa_bist.sv
 mutant_bench_bist_ren_high := bist_bus_tb
@@ -25,13 +29,7 @@ mutant_sources_bist_ren_high := -DFUNCTIONAL \
   $(MUTANT_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   rtl/spa_wm_ram.sv rtl/spa_acc_ram.sv
 
-mutant_number_readout_busy_credit := 91
-mutant_change_readout_busy_credit := u_readout.busy without its term credit_count != 0
-mutant_rtl_readout_busy_credit := rtl/spa_readout.sv
-mutant_bench_readout_busy_credit := readout_busy_tb
-mutant_sources_readout_busy_credit := tb/models/sg13g2_slgcp_1.v rtl/spa_clock_gate.sv
-
-mutant_number_framer_written_last := 104
+mutant_number_framer_written_last := 102
 mutant_change_framer_written_last := u_framer.frame_written set by every FIFO pop
 mutant_rtl_framer_written_last := rtl/spa_framer.sv
 mutant_bench_framer_written_last := framer_written_tb
