@@ -4,38 +4,38 @@ spa,bench_idle_to_ns,25558
 spa,bench_load_from_ns,2682
 spa,bench_load_to_ns,181553
 spa,bench_pair_cycles,1090
-spa,cell_area_um2,759334
-spa,cells_added_after_synthesis,8285
+spa,cell_area_um2,762861
+spa,cells_added_after_synthesis,8651
 spa,core_area_um2,3.15309e+06
 spa,die_area_um2,3.23087e+06
-spa,excepted_endpoints,1974
+spa,excepted_endpoints,1976
 spa,exceptions,8
-spa,hold_slack_ns,0.036519
+spa,hold_slack_ns,0.087241
 spa,max_delays_ns,27.52
 spa,period_ns,7.52
-spa,power_mw,50.8357
-spa,setup_slack_ns,0.558595
-spa,synth_cells,38635
-spa,timed_endpoints,29720
-spa,wire_length_um,4.05966e+06
+spa,power_mw,51.0912
+spa,setup_slack_ns,0.756568
+spa,synth_cells,38643
+spa,timed_endpoints,29738
+spa,wire_length_um,4.0492e+06
 spa4,bench_idle_from_ns,2998
 spa4,bench_idle_to_ns,25558
 spa4,bench_load_from_ns,2682
 spa4,bench_load_to_ns,104751
 spa4,bench_pair_cycles,663
-spa4,cell_area_um2,854060
+spa4,cell_area_um2,855176
 spa4,core_area_um2,3.27604e+06
 spa4,die_area_um2,3.35531e+06
-spa4,excepted_endpoints,1974
+spa4,excepted_endpoints,1976
 spa4,exceptions,8
-spa4,hold_slack_ns,0.067733
+spa4,hold_slack_ns,0.064265
 spa4,max_delays_ns,27.52
 spa4,period_ns,7.52
-spa4,power_mw,63.5687
-spa4,setup_slack_ns,0.513
-spa4,synth_cells,43191
-spa4,timed_endpoints,30930
-spa4,wire_length_um,4.24428e+06
+spa4,power_mw,64.5372
+spa4,setup_slack_ns,0.533084
+spa4,synth_cells,43289
+spa4,timed_endpoints,30946
+spa4,wire_length_um,4.34279e+06
 spa4_2_2,bench_idle_from_ns,2998
 spa4_2_2,bench_idle_to_ns,25558
 spa4_2_2,bench_load_from_ns,2682
