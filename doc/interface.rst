@@ -100,7 +100,8 @@ A readout sends the 256 bin words of one beam in bin order 0 to 255. A word
 is transferred in a cycle in which ``res_valid`` and ``res_ready`` are both
 high. Once ``res_valid`` is high it stays high, with ``res_data`` and
 ``res_last`` unchanged, until the word is taken. While ``res_valid`` is low,
-``res_data`` and ``res_last`` keep the last word sent and its flag.
+``res_data`` and ``res_last`` keep the last word sent and its flag, and are
+0 after the compute reset.
 ``res_ready`` may be held low for any time, and may be high without
 ``res_valid``.
 
@@ -129,13 +130,17 @@ high together, which happens only when both ``axi_awvalid`` and
 ``axi_wvalid`` are high and no write response is waiting. ``axi_bvalid``
 rises in the next cycle. A read is accepted when ``axi_arvalid`` and
 ``axi_arready`` are high, and ``axi_rvalid`` rises in the next cycle.
+``axi_awready`` and ``axi_wready`` rise together one cycle of ``aclk`` after
+both valids are high, and ``axi_arready`` one cycle after ``axi_arvalid``,
+when no response waits and the register's domain is up.
 Address bits 1:0 are ignored. ``axi_wstrb`` is ignored: every write is a full
 word. An address outside the register map gives the response SLVERR (2'b10)
 and reads 0, and so does a write to ``READOUT`` that is not taken. Every
 other access gives OKAY (2'b00).
 
 A register write takes effect in the compute domain before its write
-response is given, so a read accepted after the response sees the effect.
+response is given, so a read accepted at any later edge of ``aclk`` than the
+write sees the effect.
 
 Registers
 ---------
@@ -197,8 +202,9 @@ on a write and read as stated.
      - clk
      - RO
      - 0
-     - bits 15:0 busy cycles of the last committed pair, bits 31:16 the
-       largest value since reset or ``CLEAR``
+     - bits 15:0 busy cycles of the last committed pair (not waits for
+       input or for a readout of the pair's beam), bits 31:16 the largest
+       value since reset or ``CLEAR``
    * - 0x18
      - ``PAIRS``
      - clk
@@ -329,13 +335,16 @@ which is counted too, so no up frame is held while frames are disabled.
 Every other frame start is counted exactly once: as a frame of a committed
 pair (``PAIRS`` counts the pair), in ``PAIR_DROPS`` or in ``FRAME_DROPS``,
 so frames counted = 2 ``PAIRS`` + ``PAIR_DROPS`` + ``FRAME_DROPS`` once the
-engine is idle.
+engine is idle. Frames whose slots BIST frees are not counted. ``ENABLE`` is
+read only at a frame start, so a frame taken while it was 1 completes and
+pairs as usual.
 
 ``FRAME_DROPS`` counts:
 
 - a frame that finds no free slot (dropped whole);
 - a down frame whose previous frame start was not a complete, good up
-  frame of the same beam;
+  frame of the same beam; an up frame dropped whole is no partner, so its
+  down frame is counted here;
 - a frame cut short by a frame start before its 256th sample;
 - a frame with ``smp_bad`` on any of its 256 samples.
 
@@ -343,7 +352,8 @@ engine is idle.
 next frame start was not their down frame, or because that down frame was
 dropped. ``PAIRS`` counts committed pairs.
 
-Two drops at one frame start are counted in consecutive cycles. A slot freed
+Two frame drops at one frame start are counted in consecutive cycles, and a
+pair drop with the first. A slot freed
 at a frame start can be taken by the frame that starts.
 
 Where the block has ``STATUS.DATA_LOST``, every drop counted here also sets it. A
@@ -390,13 +400,17 @@ BIST port (``clk``, south)
 Every BIST input is registered once in the block, and ``bist_dout`` is
 driven from a register. An access presented before rising edge N is done
 by the macro at edge N+1, and read data appear on ``bist_dout`` after edge
-N+3, where they stay until the next read completes. Accesses are taken
+N+3, where they stay until the next read completes or the compute reset
+clears them to 0. Accesses are taken
 only in cycles in which the registered ``bist_en`` is high. ``bist_en``
 reaches the root clock gate through a register of its own, so the BIST unit
 registers it one edge later than the pin: if ``bist_en`` is first sampled
 high at edge N, the first access may be presented after edge N+1 and is
 taken at edge N+2. The stop of functional use and the ``BIST`` status bit
-follow the pin by the same two edges, for a pulse of one cycle too. An
+follow the pin by the same two edges, for a pulse of one cycle too. A frame
+start sampled at the edge after the first edge that samples ``bist_en`` high
+is ignored, and one sampled at the edge after the first edge that samples it
+low is taken. An
 access is taken only at an edge that samples ``bist_en`` high and that
 sampled it high at the two edges before, so a one-cycle low glitch also
 drops the accesses presented in the two cycles after it.
@@ -449,9 +463,12 @@ find no free slot meanwhile are dropped whole and counted.
 
 The readout reads each bin word, clears it to 0 and sends it. The commits
 of other beams have priority at the accumulator banks, so the stream can
-pause during their commits. The readout ends when the word of bin 255 is
-taken. With ``res_ready`` held high it takes 259 cycles of ``clk`` from
-its start, and up to 390 when a commit of another beam overlaps it.
+pause during their commits. The readout ends when the word of bin 255 has
+been taken and every bin is cleared. A commit of another beam can delay the
+last clears by up to 128 cycles after that word. With ``res_ready`` held
+high, the word of bin 255 is taken 262 cycles of ``clk`` from the edge of
+``aclk`` that accepts the ``READOUT`` write when nothing holds it pending,
+and up to 393 when a commit of another beam overlaps it.
 
 Beam-switch gap: the last pair of a dwell is committed at most 570 cycles
 after the dwell's last sample, and a readout requested by then ends at most
@@ -560,6 +577,10 @@ Where requests meet
        reads 1)
    * - ``CLEAR`` and a sticky flag set in the same cycle
      - the flag is set
+   * - ``CLEAR`` and a pair's commit
+     - ``PAIR_CYCLES`` takes a pair one edge of ``clk`` before ``PAIRS``
+       counts it, so a ``CLEAR`` that acts between them leaves ``PAIRS`` at
+       1 and ``PAIR_CYCLES`` at 0
    * - write to ``CTRL`` and a frame start in the same cycle of ``clk``
      - the frame sees the old value
    * - AXI read and write in the same cycle
@@ -568,8 +589,9 @@ Where requests meet
    * - ``bist_en`` and functional use
      - BIST wins. Raising ``bist_en`` frees every slot without counting,
        stops the engine, cancels a pending readout and stops a running one.
-       A word already on ``res_data`` is still held until taken; no further
-       word is sent and ``res_last`` is not sent. When ``bist_en`` falls, the
+       A word already on ``res_data`` is still held until taken, with its
+       ``res_last``; no further word is sent, and the held word ends no
+       later readout. When ``bist_en`` falls, the
        accumulator clear runs before any commit or readout.
    * - ``bist_en`` during the accumulator clear
      - the clear stops and runs again, whole, when ``bist_en`` falls
@@ -591,10 +613,10 @@ run during a reset.
      - Register domain (``aclk``)
    * - ``rst_n`` falls
      - at once: ``res_valid`` low. Samples from the second edge of ``clk``
-       on are ignored, and every frame is lost. Commands from the
-       register domain and ``bist_en`` still act until, after 8 cycles of
-       ``clk``, all compute registers are reset: readout and frames lost,
-       counters 0.
+       on are ignored, and every frame is lost. Commands from the register
+       domain, ``bist_en`` and BIST accesses still act until, after 8
+       cycles of ``clk``, all compute registers are reset: readout and
+       frames lost, counters 0.
      - within 3 cycles of ``aclk``: accesses to compute-domain registers
        get no ready; ``ID`` and ``CTRL`` still answer
    * - ``rst_n`` rises
@@ -612,8 +634,8 @@ run during a reset.
        this edge accepts is taken, without a response. After 4 cycles of
        ``aclk``: register-domain registers reset (``CTRL.ENABLE`` = 1)
    * - ``aresetn`` rises
-     - within 3 cycles of ``clk`` after the register domain leaves reset,
-       commands and ``CTRL`` are taken again
+     - at the third edge of ``clk`` after the 7th rising edge of ``aclk``
+       after ``aresetn`` rises, commands and ``CTRL`` are taken again
      - 6 cycles of ``aclk`` later the registers leave reset. The slave
        accepts its first access at the 9th rising edge of ``aclk`` after
        ``aresetn`` rises.

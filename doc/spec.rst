@@ -111,7 +111,7 @@ Number formats
    * - Windowed sample
      - signed 16 bit
      - ``(x * w[n] + 2048) >>> 12``, the top 16 bits of the 28-bit product
-       rounded half up. The range is -32767 to 32751, so it never overflows.
+       rounded half up. The range is -32767 to 32752, so it never overflows.
    * - Working word
      - {I[15:0], Q[15:0]}
      - I in bits 31:16
@@ -453,7 +453,8 @@ four-lane requirement of 720.
 
 The engine counts its busy cycles for each pair (issue cycles, bubbles,
 turnarounds and drain, from the up job's first issue to the down job's last
-write, not waits for input) into ``PAIR_CYCLES``. The testbench's sustained
+write, not waits for input or for a readout of the pair's beam) into
+``PAIR_CYCLES``. The testbench's sustained
 workload prints ``FIGURE pair_cycles N`` with the largest value of the run.
 The reference model (``model/``) gives the cycles per pair at both rates and
 lane counts, and the FIFO's peak.
@@ -475,7 +476,8 @@ A frame is complete at its 256th sample. A frame cut short by a frame start, or
 with ``smp_bad`` on any of its samples, is dropped when that is known; a down
 frame's partner is then freed too. A good complete up frame becomes a job; a
 good complete down frame becomes a job with its partner. A slot is freed when
-its frame is dropped and no job of it runs, when an up frame's partner is
+its frame is dropped and no job of it is queued or running (a frame becomes a
+job once its last write group is in the banks), when an up frame's partner is
 freed, or after a commit (both slots). So no slot is held for ever. In the
 model at most three slots are in use with two lanes.
 
