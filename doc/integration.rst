@@ -633,7 +633,8 @@ specification gives each step in cycles.
      - First access after release
    * - ``rst_n``
      - 16 cycles of ``clk`` (120.3 ns)
-     - The sample port and result stream close at once. After 8 cycles the
+     - The result stream closes at once, and samples from the second edge
+       of ``clk`` on are ignored. After 8 cycles the
        compute registers are reset, and frames, readouts and counters are lost.
        AXI accesses to the compute-domain registers get no ready, while
        ``ID`` and ``CTRL`` still answer.
@@ -643,7 +644,9 @@ specification gives each step in cycles.
        ready until 4 to 5 cycles of ``aclk`` after that.
    * - ``aresetn``
      - 8 cycles of ``aclk`` (120.3 ns)
-     - Every AXI ready drops at once and no response starts. After 4 cycles
+     - The read ready drops at once, and no response starts. The write
+       ready drops at the next edge of ``aclk``; a write accepted there is
+       taken without a response. After 4 cycles
        the register domain is reset (``CTRL.ENABLE`` = 1). The compute
        domain keeps running with its last ``ENABLE`` and takes no commands.
      - The slave takes its first access at the 9th rising edge of ``aclk``

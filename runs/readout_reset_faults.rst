@@ -98,3 +98,80 @@ Two first versions of the mend failed the bench, and were changed:
   ``CLEAR`` and a ``READOUT`` taken that the bench had seen refused). The
   write ready now closes at that edge, so the port and the block agree, and
   the interface specification (Resets) and the bench's AXI model say so.
+
+Mutants on the mended RTL
+-------------------------
+
+The sign-off's draws on the mended RTL (``signoff run --only
+lock,design,bench,coverage,mutants`` at both levels, before the test below)
+left the survivors of the fold-in under new numbers (``spa`` 11 and 102,
+``spa4`` 0, 22 and 98) and two new ones, both in ``write_waiting``, the copy
+of ``axi_bvalid`` that keeps the write ready low while a response waits:
+
+- ``spa`` 103: ``axi_bready`` inverted as its clear;
+- ``spa4`` 28: never set.
+
+The bench's AXI master takes each response before it presents the next
+write, so nothing could tell. ``test=axi`` now presents a second ``CTRL``
+write with the first one's acceptance and holds ``bready`` low for 8 cycles.
+On the RTL it passes; on copies with either mutation it failed at once::
+
+    FAIL cycle 590 (4439000 ps): write ready high while a write response waits      (spa, 103)
+    FAIL cycle 588 (4424000 ps): write ready high while a write response waits      (spa4, 28)
+
+Mutant 91 of the fold-in's draw (``busy`` without ``credit_count != 0``) is
+not drawn any more. Its unit test passed on it after the mend, because a
+held word no longer ends the next readout. ``make
+equivalence-readout-busy`` proves the mutated readout equal to
+``spa_readout`` at its ports from reset (EQUIVALENT in 40 s); the same job
+on the RTL before the mend gave NOT-EQUIVALENT, and its fault target (the
+term ``active`` dropped) gives NOT-EQUIVALENT.
+
+Layouts
+-------
+
+Both levels were laid out again from synthesis. The flow's figures are at
+the slow corner with its own extraction; the sign-off's come from
+``signoff run --only slack,electrical`` on the same DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Flow setup / hold (ns)
+     - Sign-off setup / hold (ns)
+     - Cells, cell area (um2)
+   * - ``spa``, wires of release 1.2 (first RTL of the mend)
+     - +0.145 / +0.217
+     - -0.058 / +0.058 (fail)
+     - 46,712, 752,833
+   * - ``spa``, sign-off's wires and 1.1 ns slew bound
+     - +0.322 / +0.247
+     - +0.407 / +0.067
+     - 48,518, 784,307
+   * - ``spa``, sign-off's wires (first RTL of the mend)
+     - +0.513 / +0.178
+     - +0.563 / +0.055
+     - 47,712, 768,745
+   * - ``spa``, sign-off's wires, final RTL
+     - +0.661 / +0.229
+     - +0.757 / +0.087
+     - 47,294, 762,861
+   * - ``spa4``, settings of 2.1, final RTL
+     - +0.469 / +0.212
+     - +0.533 / +0.064
+     - 54,469, 855,176
+
+The first layout of ``spa`` failed sign-off by 0.058 ns on one path, from
+accumulator bank 2's read register to ``u_accum.sum[2][48]``: an
+``a21o_2`` drove 157 fF and an ``xnor2_1`` 149 fF with 2.06 ns of slew, which
+the flow, on nominal wires with a tenth of the via resistance, read 0.20 ns
+faster. ``spa4`` has timed its wires as the sign-off does since 2.1 (+0.613
+in its flow against +0.602 at sign-off on its first layout after the mend),
+so ``spa`` takes the same wire settings. With ``spa4``'s slew bound too it
+gained no slack and 15,600 um2 of cell area more, so ``spa`` keeps none.
+The final RTL's ``spa`` DEF came out with the same SHA-256 from two runs.
+
+In ``spa4`` routing left one net at 2.6 ns of slew; the post-route ECO
+repaired it (3 cells added, 8 resized, 21 nets routed again, no router
+marker or antenna), ending at 93% of the flow's 1.1 ns bound.
