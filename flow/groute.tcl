@@ -32,6 +32,17 @@ detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports congestion_repaired.rpt]
 check_placement
 
+# ANTENNAS
+# The router cures antennas against its own ratio, which leaves out the metal that a macro pin holds
+# inside the macro (the LEF's partial metal area). The sign-off counts it, and read a BIST address
+# net of spa4 at 211.47 against the limit of 200 where the router read 195.84. With ANTENNA_MARGIN
+# set, every net that comes within that many percent of a limit on the global routes gets a diode
+# before detailed routing.
+if {$::env(ANTENNA_MARGIN) ne ""} {
+  repair_antennas sg13g2_antennanp -ratio_margin $::env(ANTENNA_MARGIN)
+  check_placement
+}
+
 # REPORT
 estimate_parasitics -global_routing
 report_corner_slacks [file join $reports groute_summary.rpt]

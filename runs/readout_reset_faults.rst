@@ -99,6 +99,15 @@ Two first versions of the mend failed the bench, and were changed:
   write ready now closes at that edge, so the port and the block agree, and
   the interface specification (Resets) and the bench's AXI model say so.
 
+Benches
+-------
+
+On the mended RTL the twelve runs of the bench passed at both levels in
+Verilator (the sign-off's ``bench`` check) and in four states (``make
+bench-four-state`` at both levels, Poppy, seed 1), as did ``make
+bench-saturation``, ``make unit``, ``make mutant-tests`` and the proofs, each
+with its fault, in ``make ci`` on a clean clone of c1048c0 (1,358 s).
+
 Mutants on the mended RTL
 -------------------------
 
@@ -175,3 +184,35 @@ The final RTL's ``spa`` DEF came out with the same SHA-256 from two runs.
 In ``spa4`` routing left one net at 2.6 ns of slew; the post-route ECO
 repaired it (3 cells added, 8 resized, 21 nets routed again, no router
 marker or antenna), ending at 93% of the flow's 1.1 ns bound.
+
+First whole sign-off, and two faults of spa4's layout
+-----------------------------------------------------
+
+``make signoff`` on a fresh clone of 6a6ef02 (107 min, beside ``make ci`` on
+another clone) gave SIGNOFF OPEN ``spa`` on its two pending goals alone and
+SIGNOFF FAIL ``spa4`` on two items:
+
+- ``antenna``: ``net14710`` on Metal3 at
+  ``u_core.g_acc[2].u_acc_ram.u_macro/A_BIST_ADDR[2]``, cumulative ratio
+  211.47 against 200. The router's own check read the same net at 195.84:
+  it leaves out the metal that the macro pin holds inside the macro (the
+  LEF's partial metal area on Metal2, 23.44 of the sign-off's ratio against
+  2.36), so it cured the net only to its own limit. spa4's global routing
+  now keeps a 15% margin below the antenna limits (``ANTENNA_MARGIN``,
+  ``flow/groute.tcl``): 112 nets came within it and got a diode or a
+  repair before detailed routing.
+- own check ``spares``: ``spare_42_flop`` lay 7.6 um below working bank 3,
+  inside the 10 um that the check keeps clear. Its cluster point stood
+  30 um clear, and legalization in the crowded channel between accumulator
+  bank 3 and working bank 3 pushed the flop 16.6 um up. A clearance of 40 um
+  for the points dropped 14 clusters from the narrow channels and left a
+  control register 341 um from a spare, against 250 um, so the points keep
+  30 um; instead the placement stage moves a spare cell that legalization
+  left within 12 um of a macro straight away from it onto the nearest row,
+  sets it firm and legalizes the rest around it (``flow/detail_place.tcl``).
+  In the new layout three cells of cluster 42 moved (the flop and a tie
+  by 7.56 um, a tie by 3.78 um), and the spares check passed with every
+  control register within 213.2 um of a free spare of each kind.
+
+Neither change touches ``spa``: it has no spare cells, and its routing keeps
+no antenna margin, so its layout was built again with the same DEF.
