@@ -201,6 +201,11 @@ ECO_HOLD_MARGIN := 0.02
 # slew into 149 fF), most of it at small cells driving long nets.
 WIRE_CORNERS := slow 1.12 fast 0.88
 
+# spa4's flow keeps a 15 % margin below the antenna limits on the global routes (flow/groute.tcl):
+# the router's ratio leaves out the macro pins' own metal, and sign-off read one BIST net 8 % above
+# the router's figure. spa keeps the routing of its release.
+ANTENNA_MARGIN := $(if $(CORE),15)
+
 ROUTE_ENV := $(PNR_ENV) \
   FAST_LIBS="$(FAST_LIBS)" \
   RCX_RULES=$(RCX_RULES) \
@@ -211,7 +216,8 @@ ROUTE_ENV := $(PNR_ENV) \
   HOLD_MARGIN=$(HOLD_MARGIN) \
   LIMIT_MARGIN=$(LIMIT_MARGIN) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-  WIRE_CORNERS="$(WIRE_CORNERS)"
+  WIRE_CORNERS="$(WIRE_CORNERS)" \
+  ANTENNA_MARGIN=$(ANTENNA_MARGIN)
 ROUTE_SCRIPTS := $(PNR_SCRIPTS) flow/corners.tcl flow/wires.tcl
 
 # run_route_stage,SCRIPT,LOG
@@ -242,7 +248,7 @@ $(PNR_DIR)/repair.odb: $(STAMPS)/repair.sha
 	$(call run_route_stage,flow/repair.tcl,repair)
 
 STAMP_FILES_groute = $(PNR_DIR)/repair.odb flow/groute.tcl $(ROUTE_SCRIPTS)
-STAMP_TEXT_groute = $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIMIT_MARGIN) $(WIRE_CORNERS) $(FLOW_MAX_SLEW)
+STAMP_TEXT_groute = $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIMIT_MARGIN) $(WIRE_CORNERS) $(FLOW_MAX_SLEW) $(ANTENNA_MARGIN)
 $(STAMPS)/groute.sha: $(PNR_DIR)/repair.odb
 $(PNR_DIR)/groute.odb: $(STAMPS)/groute.sha
 	$(call run_route_stage,flow/groute.tcl,groute)
