@@ -23,19 +23,19 @@ spa4,bench_idle_to_ns,25558
 spa4,bench_load_from_ns,2682
 spa4,bench_load_to_ns,104751
 spa4,bench_pair_cycles,663
-spa4,cell_area_um2,855176
+spa4,cell_area_um2,855751
 spa4,core_area_um2,3.27604e+06
 spa4,die_area_um2,3.35531e+06
 spa4,excepted_endpoints,1976
 spa4,exceptions,8
-spa4,hold_slack_ns,0.064265
+spa4,hold_slack_ns,0.061018
 spa4,max_delays_ns,27.52
 spa4,period_ns,7.52
-spa4,power_mw,64.5372
-spa4,setup_slack_ns,0.533084
+spa4,power_mw,62.7595
+spa4,setup_slack_ns,0.798964
 spa4,synth_cells,43289
 spa4,timed_endpoints,30946
-spa4,wire_length_um,4.34279e+06
+spa4,wire_length_um,4.36845e+06
 spa4_2_2,bench_idle_from_ns,2998
 spa4_2_2,bench_idle_to_ns,25558
 spa4_2_2,bench_load_from_ns,2682
