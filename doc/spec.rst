@@ -994,8 +994,10 @@ control registers (register file, pass sequencer, accumulator control and
 readout, without their data buses), which covers most of the middle of the
 die. A grid point inside a macro, within 30 um of one or of a halo, or inside
 a bank strip in front of the macro pins moves to the nearest free place
-within 90 um, and legalization spreads the cells of a cluster around it. No
-cluster lies in a macro strip or a halo.
+within 90 um, and legalization spreads the cells of a cluster around it. A
+spare cell that legalization leaves within 12 um of a macro moves straight
+away from it onto the nearest row and stays there, firm. No cluster lies in
+a macro strip or a halo.
 
 A fix that takes a spare L um away adds about 2L of wire, and each half is
 driven by a cell of size 1. At the slow corner such a cell adds 4.3 ps for
