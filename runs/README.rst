@@ -306,3 +306,16 @@ Records of the decisive runs are beside this file.
      - not run
      - 43,424 synthesized
      - ``budget_150.rst``
+   * - head, reset mend
+     - 1bed098 to dd17eac
+     - both levels to GDS after the mend of the readout and the early reset;
+       ``spa`` on the sign-off's wires; ``spa4`` with spares kept clear of the
+       macros and an antenna margin; ``make signoff`` and ``make signoff-spa4``
+       on fresh clones
+     - ``spa`` +0.661 / 0, ``spa4`` +0.742 / 0 (sign-off +0.757 and +0.799)
+     - ``spa`` +0.229 slow, +0.061 fast; ``spa4`` +0.237 slow, +0.088 fast
+       (sign-off +0.087 and +0.061 fast)
+     - 0 after routing
+     - 0
+     - ``spa`` 38,643 synthesized, 47,294 placed / 762,861; ``spa4`` 43,289, 55,088 / 855,751
+     - ``readout_reset_faults.rst``

@@ -170,6 +170,10 @@ the slow corner with its own extraction; the sign-off's come from
      - +0.469 / +0.212
      - +0.533 / +0.064
      - 54,469, 855,176
+   * - ``spa4``, with the antenna margin and the spares kept clear
+     - +0.742 / +0.237
+     - +0.799 / +0.061
+     - 55,088, 855,751
 
 The first layout of ``spa`` failed sign-off by 0.058 ns on one path, from
 accumulator bank 2's read register to ``u_accum.sum[2][48]``: an
@@ -216,3 +220,19 @@ SIGNOFF FAIL ``spa4`` on two items:
 
 Neither change touches ``spa``: it has no spare cells, and its routing keeps
 no antenna margin, so its layout was built again with the same DEF.
+
+In the final ``spa4`` layout the post-route ECO was refused: rerouting
+detoured a net that it had not touched (230% of the flow's 1.1 ns slew
+bound), so the routed database stands, at 83% of the bound with 9 pins past
+the repairs' 30% margin. Its sign-off record was renewed before the last
+run (``signoff run --only ... --record``: setup +0.533 to +0.799 ns, power
+64.54 to 62.76 mW).
+
+``make signoff-spa4`` on a fresh clone of 3520b1c gave::
+
+    SIGNOFF PASS spa4: 31 passed; not applicable: rebuilt, levels, faults
+    nothing pending (every own check passed: scan flush, reset X, clock tree,
+    idle power, utilization, TopMetal2, placed checks, spares; record 20 of 20)
+
+and the same clone laid ``spa`` out again to DEF 5741ad36..., the one that
+the first run judged.
