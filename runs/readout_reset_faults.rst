@@ -104,7 +104,7 @@ Benches
 
 On the mended RTL the twelve runs of the bench passed at both levels in
 Verilator (the sign-off's ``bench`` check) and in four states (``make
-bench-four-state`` at both levels, Poppy, seed 1), as did ``make
+bench-four-state`` at both levels, seed 1), as did ``make
 bench-saturation``, ``make unit``, ``make mutant-tests`` and the proofs, each
 with its fault, in ``make ci`` on a clean clone of c1048c0 (1,358 s).
 
