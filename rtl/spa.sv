@@ -522,9 +522,11 @@ module spa
   );
 
   // READOUT REQUEST
-  // A request sent at an edge of aclk is taken at the next edge of clk, and
-  // nothing but a request can make a readout pending, so the state before
-  // the edge decides. bist_en_q becomes the readout's flush at that edge.
+  // A request accepted at an edge of aclk is handed over at the next one and
+  // taken at the edge of clk after that. Nothing but a request can make a
+  // readout pending, and the next write is accepted two edges of aclk later
+  // at the earliest, so the state before the accepting edge decides. BIST
+  // raised meanwhile cancels the request, as it cancels a pending readout.
   // Every term changes only on an edge of clk, which is why bist_en_q and
   // aclk_up_sync are reset late: an early reset would clear them between
   // edges while the register domain samples the result.
@@ -609,10 +611,10 @@ module spa
     .axi_rready        (axi_rready),
     .axi_rdata         (axi_rdata),
     .axi_rresp         (axi_rresp),
-    .ctrl_enable       (ctrl_enable),
-    .readout_toggle    (readout_toggle),
-    .readout_beam      (readout_command_beam),
-    .clear_toggle      (clear_toggle),
+    .command_enable    (ctrl_enable),
+    .command_readout   (readout_toggle),
+    .command_beam      (readout_command_beam),
+    .command_clear     (clear_toggle),
     .status            (status),
     .readout_last_beam (readout_beam),
     .pair_cycles       ({pair_cycles_max, pair_cycles_last}),

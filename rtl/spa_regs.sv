@@ -27,10 +27,10 @@ module spa_regs #(
   output logic [31:0] axi_rdata,
   output logic [1:0]  axi_rresp,
 
-  output logic        ctrl_enable,
-  output logic        readout_toggle,
-  output logic [1:0]  readout_beam,
-  output logic        clear_toggle,
+  output logic        command_enable,
+  output logic        command_readout,
+  output logic [1:0]  command_beam,
+  output logic        command_clear,
 
   input  logic [31:0] status,
   input  logic [1:0]  readout_last_beam,
@@ -72,6 +72,12 @@ module spa_regs #(
   logic        write_open;
   logic        write_waiting;
   logic        read_ready;
+  logic        read_open;
+  logic        ctrl_enable;
+  logic        readout_toggle;
+  logic [1:0]  readout_beam;
+  logic        clear_toggle;
+  logic        command_moving;
   logic        write_accept;
   logic        write_refused;
   logic        read_accept;
@@ -100,17 +106,19 @@ module spa_regs #(
   // Ready is a register raised for one cycle once both valids are seen, so a
   // write is accepted in the cycle after address and data arrive together.
   // The writable registers load on write_accept and are reset late, so every
-  // term of write_accept changes only on an edge of aclk: write_ready and
+  // term of write_accept but the valids changes only on an edge of aclk: write_ready and
   // write_waiting, the copy of axi_bvalid, are reset late too, and the ready
   // closes with the early reset as taken at the next edge. A write accepted
-  // at the first edge after the early reset is taken, and the early reset
-  // drops its response.
+  // at the first edge after the early reset gets no response, and its command
+  // is never handed over (COMMAND HANDOVER).
   assign write_open = write_ready && early_edge_n;
   assign write_accept = write_open && axi_awvalid && axi_wvalid;
 
-  // A READOUT write is taken only if the compute domain can take it at the
-  // next edge of clk, and answers SLVERR otherwise. readout_free is that
-  // domain's view of the edge, so the response and the outcome agree.
+  // A READOUT write is taken only if the compute domain can take it when it
+  // is handed over, and answers SLVERR otherwise. readout_free is that
+  // domain's state before the accepting edge, which only BIST or a compute
+  // reset can change before the request arrives, so the response and the
+  // outcome agree.
   assign write_refused = !write_mapped || (write_index == READOUT && !readout_free);
 
   always_ff @(posedge aclk or negedge late_n) begin
@@ -177,6 +185,34 @@ module spa_regs #(
     end
   end
 
+  // COMMAND HANDOVER
+  // The compute domain takes the commands from copies that load one edge of
+  // aclk after the registers above, and only while the early reset as taken
+  // at an edge is still high. The valids that load the registers can change
+  // about the edge at which aresetn falls, so each register may settle on its
+  // own. Such a command is held back if that edge took the early reset;
+  // otherwise it arrives after the compute domain's view of this domain has
+  // fallen (two edges of clk after the fall), and is ignored whole there. A
+  // command loaded cleanly is handed over whole at the next edge.
+  always_ff @(posedge aclk or negedge late_n) begin
+    if (!late_n) begin
+      command_enable <= 1'b1;
+      command_readout <= 1'b0;
+      command_beam <= 2'd0;
+      command_clear <= 1'b0;
+    end else if (early_edge_n) begin
+      command_enable <= ctrl_enable;
+      command_readout <= readout_toggle;
+      command_beam <= readout_beam;
+      command_clear <= clear_toggle;
+    end
+  end
+
+  // A READOUT or CLEAR command on its way: the compute domain acts on it at
+  // the edge of clk after the next edge of aclk, so a read waits that edge
+  // and sees its effect.
+  assign command_moving = readout_toggle != command_readout || clear_toggle != command_clear;
+
   // REVISION
   // Since release 2.1 the revision byte of ID reaches the read path through a net of its own, so
   // that the four-lane layout can drive each bit from a tie cell of its own, which a change of
@@ -190,7 +226,9 @@ module spa_regs #(
   );
 
   // READ CHANNEL
-  assign read_accept = read_ready && axi_arvalid;
+  // The read ready stays up, closed, while a command is on its way.
+  assign read_open = read_ready && !command_moving;
+  assign read_accept = read_open && axi_arvalid;
 
   always_comb begin
     case (read_index)
@@ -214,7 +252,7 @@ module spa_regs #(
       axi_rresp <= OKAY;
       axi_rdata <= 32'd0;
     end else begin
-      read_ready <= !read_ready
+      read_ready <= !read_open
                     && axi_arvalid
                     && !axi_rvalid
                     && domain_ready
@@ -230,7 +268,7 @@ module spa_regs #(
     end
   end
 
-  assign axi_arready = read_ready;
+  assign axi_arready = read_open;
 
 `ifndef SYNTHESIS
   // RESET SEEN

@@ -426,6 +426,7 @@ module spa_tb;
       "axi":      test_axi();
       "bist":     test_bist();
       "readout_response": test_readout_response();
+      "cut_write": test_cut_write();
 `ifdef PRELOAD_BINS
       "saturation": test_saturation();
 `endif

@@ -27,6 +27,7 @@ module spa_tb_axi (
   // SETTINGS
   int ready_delay = 0;                   // largest random delay of bready and rready
   int timeout = 400;                     // aclk cycles for a ready or a response
+  bit hold_through_reset = 0;            // writes: valids held to the first edge after aresetn falls
 
   // RESULTS OF THE LAST ACCESSES
   longint write_accept_cycle;
@@ -246,7 +247,9 @@ module spa_tb_axi (
       axi_wdata = axi_wvalid ? data : random32(STREAM_WRITE);
       axi_wstrb = axi_wvalid ? access.strobe : 4'(random32(STREAM_WRITE));
       drive_to_sample();
-      if (!aresetn) begin
+      // A master that takes aresetn on aclk still drives its valids up to
+      // its first edge after the fall; otherwise they drop at the fall.
+      if (!aresetn && !(hold_through_reset && reset_after(last_rise))) begin
         axi_awvalid = 0;
         axi_wvalid = 0;
         sample_to_drive();
@@ -254,12 +257,16 @@ module spa_tb_axi (
       end
       accepted = axi_awvalid && axi_wvalid && axi_awready && axi_wready;
       sample_to_drive();
-      // aresetn falling between the sample point and the edge leaves the
-      // write ready up to that edge, which takes the write; the reset drops
-      // its response
-      if (accepted && reset_since(last_rise)) begin
+      // aresetn falling before the edge leaves the write ready up to that
+      // edge, which can accept the write; the reset drops its response
+      if (accepted && (reset_since(last_rise) || hold_through_reset && !aresetn)) begin
         write_accept_cycle = cycle - 1;
         write_accepted = 1;
+        axi_awvalid = 0;
+        axi_wvalid = 0;
+        return;
+      end
+      if (!aresetn && hold_through_reset) begin
         axi_awvalid = 0;
         axi_wvalid = 0;
         return;
@@ -475,6 +482,10 @@ module spa_tb_axi (
   // next edge of aclk
   longint  reset_fell;
   realtime reset_fell_time = -1;
+
+  function automatic bit reset_after(realtime edge_time);
+    return reset_fell_time > edge_time;
+  endfunction
 
   function automatic bit reset_since(realtime edge_time);
     return reset_fell_time >= 0 && reset_fell_time <= edge_time && reset_fell_time > edge_time - 2 * quarter;

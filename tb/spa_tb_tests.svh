@@ -23,6 +23,8 @@ task automatic test_workload();
       automatic longint dwell_end = cycle;
       begin
         readout(dwell_beam);
+        note($sformatf("readout of beam %0d ended %0d cycles after the dwell's last sample, last word taken at %0d",
+                       dwell_beam, cycle - dwell_end, sink.last_edge - dwell_end));
         if (cycle - dwell_end > readout_end_limit())
           fail($sformatf("readout of beam %0d ended %0d cycles after the dwell's last sample (bin 0 offered after %0d), more than %0d",
                          dwell_beam, cycle - dwell_end, sink.first_offer + 1 - dwell_end, readout_end_limit()));
@@ -464,7 +466,7 @@ task automatic test_axi();
   expect_lost(0, "after CLEAR");
   drop_beside_clear();
 
-  // a readout takes effect before the write response
+  // a read after the write response sees the readout
   request_readout(32'hFFFF_FFF2);
   reg_read(ADDR_STATUS, data);
   if (!(data[STATUS_RO_PENDING] || data[STATUS_RO_ACTIVE]) || data[5:4] !== 2'd2)
@@ -487,16 +489,62 @@ task automatic test_axi();
     request_readout(1);
     start = readout_accepted;
     collect_readout(1, readout_accepted);
+    note($sformatf("readout with the stream ready: last word taken %0d cycles of clk after the accepting edge",
+                   sink.last_edge - (start + 1)));
     if (cycle - start > 259 + 8)
       fail($sformatf("readout took %0d cycles from its request, more than 259", cycle - start));
   end
 
-  // CLEAR takes effect before its response
+  // a read after the write response sees the CLEAR
   make_drops(2);
   source.pause(20);
   reg_write(ADDR_CLEAR, 32'h1);
   board.clear_counters();
   expect_reg(ADDR_FRAME_DROPS, 32'h0, '1, "FRAME_DROPS read right after CLEAR");
+
+  // A read presented one cycle of aclk behind a READOUT or a CLEAR write would
+  // be accepted at the edge after the write's, before the command reaches
+  // the compute domain: the read ready waits that edge, and the read sees
+  // the command.
+  begin
+    longint write_cycle, read_cycle;
+    bit write_accepted, read_accepted;
+    sink.expect_readout();
+    fork
+      axi.write_timed(ADDR_READOUT, 32'h3, resp, write_accepted, write_cycle);
+      begin
+        aclk_point();
+        aclk_point();
+        axi.read_timed(ADDR_STATUS, read_data, read_resp, read_accepted, read_cycle, 1);
+      end
+    join
+    if (!write_accepted || resp !== RESP_OKAY)
+      fail($sformatf("READOUT write of beam 3 gave response %b", resp));
+    if (read_cycle - write_cycle != 4)
+      fail($sformatf("STATUS read presented one cycle behind a READOUT write accepted %0d cycles of clk after it, expected 4",
+                     read_cycle - write_cycle));
+    if (!(read_data[STATUS_RO_PENDING] || read_data[STATUS_RO_ACTIVE]) || read_data[5:4] !== 2'd3)
+      fail($sformatf("STATUS read behind a READOUT write of beam 3 gives %h", read_data));
+    collect_readout(3, write_cycle);
+
+    make_drops(2);
+    source.pause(20);
+    fork
+      axi.write_timed(ADDR_CLEAR, 32'h1, resp, write_accepted, write_cycle);
+      begin
+        aclk_point();
+        aclk_point();
+        axi.read_timed(ADDR_FRAME_DROPS, read_data, read_resp, read_accepted, read_cycle, 1);
+      end
+    join
+    board.clear_counters();
+    if (read_cycle - write_cycle != 4)
+      fail($sformatf("FRAME_DROPS read presented one cycle behind a CLEAR write accepted %0d cycles of clk after it, expected 4",
+                     read_cycle - write_cycle));
+    if (read_data !== 32'h0)
+      fail($sformatf("FRAME_DROPS read behind a CLEAR write gives %h, expected 0", read_data));
+    check_counters("after a read behind CLEAR");
+  end
 
   // saturation of a counter, with a frame start on every sample, and a
   // drop after the CLEAR that follows
@@ -1539,11 +1587,13 @@ task automatic reset_during_command(input bit register_reset, input bit clear_co
     if (sink.expected != 0)
       collect_readout(beam, readout_accepted);
   end
+  // A command accepted at edge N is taken whole if aresetn fell after the
+  // edge of clk that follows N, and ignored whole if it fell before.
   else if (clear_command) begin
-    if (accepted)
+    if (accepted && reset_cycle > accept_cycle + 1)
       board.clear_counters();
   end
-  else if (accepted) begin
+  else if (accepted && reset_cycle > accept_cycle + 1) begin
     // an accepted request completes although its response was dropped
     int waited;
     waited = 0;
@@ -1938,11 +1988,13 @@ task automatic test_readout_response();
     response_rst_n(0, delay);
   for (int offset = 0; offset < 16; offset++)
     response_register_reset(offset, 0);
+  response_held_valids();
   response_first_access(1, 0);
   response_first_access(0, 1);
   response_first_access(1, 1);
   for (int offset = 0; offset < 16; offset++)
     response_register_reset(offset, 1);
+  cut_write();
 
   check_counters("after the READOUT responses");
   expect_quiet("after the READOUT responses");
@@ -2242,8 +2294,9 @@ task automatic response_rst_n(input int offset, input int delay);
 endtask
 
 // aresetn, alone or with rst_n, falls offset half periods of clk after a
-// READOUT write is presented. Its response is dropped, and an accepted
-// request is still taken. With rst_n the compute reset stops it.
+// READOUT write is presented. Its response is dropped. An accepted request
+// is taken if aresetn fell after the edge of clk that follows the accepting
+// edge, and ignored if it fell before. With rst_n the compute reset stops it.
 task automatic response_register_reset(input int offset, input bit with_compute);
   bit [1:0] resp;
   bit done;
@@ -2288,7 +2341,7 @@ task automatic response_register_reset(input int offset, input bit with_compute)
     expect_no_stream(what, 400);
     board.listening = 1;
   end
-  else if (accepted) begin
+  else if (accepted && fall > accept_edge) begin
     collect_readout(beam, accept_edge - 1);
     expect_readout_state(what, 0, beam);
     last_beam = beam;
@@ -2299,6 +2352,72 @@ task automatic response_register_reset(input int offset, input bit with_compute)
     expect_no_stream(what, 400);
   end
   expect_reg(ADDR_CTRL, 32'h1, '1, {what, ": CTRL"});
+endtask
+
+// A master that takes aresetn on aclk holds its valids up to its first edge
+// of aclk after the fall, so the slave's write ready, which closes at that
+// edge, accepts the write there. aresetn falls a quarter period of clk after
+// edge N + lead of clk, N being the accepting edge: lead -2 is the edge of
+// aclk before N, -1 the edge of clk between them. A request accepted at the
+// first edge after the fall is ignored, and so is one accepted at the last
+// edge before it if aresetn fell before the next edge of clk (lead 0). With
+// the fall after that edge of clk (lead 1) it is taken whole.
+task automatic response_held_valids();
+  bit [1:0] resp;
+  bit done;
+  bit accepted;
+  longint accept_edge;
+  longint start;
+  longint fall;
+  for (int lead = -2; lead <= 1; lead++) begin
+    int beam;
+    bit taken;
+    string what;
+    beam = (last_beam + 1) % 4;
+    sink.expect_readout();
+    axi.hold_through_reset = 1;
+    aclk_point();
+    start = cycle;
+    fork
+      readout_write(beam, 1, resp, done, accepted, accept_edge);
+      begin
+        repeat (write_latency + lead)
+          cycles(1);
+        fall = cycle;
+        aresetn = 0;
+        repeat (16)
+          @(posedge clk);
+        #(quarter);
+        aresetn = 1;
+      end
+    join
+    axi.hold_through_reset = 0;
+    what = $sformatf("READOUT write held through the fall of aresetn after edge %0d, accepted at edge %0d", fall,
+                     accept_edge);
+    if (!accepted || accept_edge != start + write_latency) begin
+      fail($sformatf("%s: expected acceptance at edge %0d", what, start + write_latency));
+      sink.abandon();
+      continue;
+    end
+    if (done)
+      fail($sformatf("%s: a write response was given", what));
+    taken = fall > accept_edge;
+    if (taken != (lead == 1))
+      fail($sformatf("%s: the fall came %0d edges of clk from the accepting edge, expected %0d", what,
+                     fall - accept_edge, lead));
+    wait (aresetn);
+    if (taken) begin
+      collect_readout(beam, accept_edge - 1);
+      expect_readout_state(what, 0, beam);
+      last_beam = beam;
+    end
+    else begin
+      sink.abandon();
+      expect_readout_state(what, 0, last_beam);
+      expect_no_stream(what, 400);
+    end
+    expect_reg(ADDR_CTRL, 32'h1, '1, {what, ": CTRL"});
+  end
 endtask
 
 // A READOUT write presented at the release of rst_n, aresetn or both
@@ -2340,4 +2459,79 @@ task automatic response_first_access(input bit compute, input bit register);
   last_beam = beam;
   board.listening = 1;
   expect_no_stream(what, 400);
+endtask
+
+// A READOUT WRITE CUT BY ARESETN
+// A master reset by the same aresetn drops its valids as aresetn falls, so
+// at an edge that accepts a write the valids can change within the edge's
+// aperture. Here READOUT = 2 meets its accepting edge N with aresetn falling
+// 20 ps before N and both valids unknown from then to 20 ps after N. The
+// command must be ignored whole: the result stream and the AXI outputs stay
+// known, no readout starts, and after the reset READOUT still reads 1 and
+// STATUS shows no readout. Only four-state simulation of a netlist gives
+// the unknown command registers that the valids leave behind. The case ends
+// test=readout_response, and test=cut_write runs it alone, on a netlist too.
+bit watch_unknown = 0;
+int unknown_samples = 0;
+
+always begin
+  @(posedge clk);
+  #(quarter);
+  if (watch_unknown && ($isunknown({res_valid, res_last, axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid})
+                        || res_valid === 1'b1 && $isunknown(res_data)
+                        || axi_rvalid === 1'b1 && $isunknown({axi_rdata, axi_rresp}))) begin
+    if (unknown_samples == 0)
+      fail($sformatf("unknown at the ports after the cut write: res_valid %b res_last %b awready %b wready %b bvalid %b arready %b rvalid %b rdata %h",
+                     res_valid, res_last, axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid, axi_rdata));
+    unknown_samples++;
+  end
+end
+
+task automatic test_cut_write();
+  startup();
+  cut_write();
+endtask
+
+task automatic cut_write();
+  longint request_edge;
+  bit [31:0] data;
+  taken_request(1, request_edge);
+  collect_readout(1, request_edge - 1);
+  expect_reg(ADDR_READOUT, 32'h1, '1, "READOUT after the readout of beam 1");
+
+  // the valids at a drive point; the ready rises at the next edge of aclk
+  aclk_point();
+  axi.axi_awaddr = ADDR_READOUT;
+  axi.axi_wdata = 32'h2;
+  axi.axi_wstrb = 4'hF;
+  axi.axi_awvalid = 1;
+  axi.axi_wvalid = 1;
+  aclk_point();
+  if (axi_awready !== 1'b1 || axi_wready !== 1'b1)
+    fail("the write ready did not rise one cycle of aclk after the valids");
+
+  // edge N is the next rising edge of aclk, 7 quarters of a clk period on
+  watch_unknown = 1;
+  #(7 * quarter - 0.020);
+  aresetn = 0;
+  axi.axi_awvalid = 1'bx;
+  axi.axi_wvalid = 1'bx;
+  #(0.040);
+  axi.axi_awvalid = 0;
+  axi.axi_wvalid = 0;
+  repeat (16)
+    @(posedge clk);
+  #(quarter);
+  aresetn = 1;
+  repeat (24)
+    aclk_point();
+  expect_reg(ADDR_READOUT, 32'h1, '1, "READOUT after the cut write");
+  reg_read(ADDR_STATUS, data);
+  if (data[STATUS_RO_PENDING] || data[STATUS_RO_ACTIVE])
+    fail($sformatf("STATUS %h after the cut write shows a readout", data));
+  expect_no_stream("READOUT write cut by aresetn", 600);
+  expect_quiet("after the cut write");
+  check_counters("after the cut write");
+  watch_unknown = 0;
+  note($sformatf("%0d cycles with unknowns at the ports after the cut write", unknown_samples));
 endtask
