@@ -82,4 +82,40 @@ bench-saturation: $(SIM_DIR)/preload/spa_tb $(SIM_DIR)/files.f
 	  echo "$$line"; case "$$line" in FAIL*) failed=1;; esac; \
 	  exit $$failed; }
 
-.PHONY: bench bench-four-state bench-one bench-saturation
+# CUT WRITE ON A NETLIST
+# +test=cut_write leaves the valids unknown at the edge that accepts a READOUT
+# write while aresetn falls. Only a netlist turns them into unknown command
+# registers: the RTL's if statement takes an unknown enable as false. So
+# bench-cut-write runs it in Poppy on the synthesized netlist with the kit's
+# cell models. bench-cut-write-fault synthesizes a copy of the RTL in which the
+# compute domain takes the command registers as they load
+# (tests/faults/cut_write_handover.patch), and passes only where that run
+# fails on unknown ports.
+CUT_DIR := $(BUILD)/cut_write
+CUT_SIM = poppy sim -f $(1) --top spa_tb --seed $(SIM_SEED) -nospecify +test=cut_write +period_ns=$(SIM_PERIOD)
+
+bench-cut-write: $(SYNTH_NETLIST)
+	@mkdir -p $(CUT_DIR)
+	@printf '%s\n' -DFUNCTIONAL $(addprefix -D,$(BENCH_DEFINES)) -Itb $(NETLIST_MODELS) $(SYNTH_NETLIST) $(BENCH_FILES) \
+	  > $(CUT_DIR)/netlist.f
+	@$(call CUT_SIM,$(CUT_DIR)/netlist.f) > $(CUT_DIR)/netlist.log 2>&1; \
+	last=$$(tail -1 $(CUT_DIR)/netlist.log); \
+	echo "bench-cut-write: $(TOP) synthesized netlist: $$last"; \
+	[ "$$last" = "BENCH PASS" ] || { grep '^FAIL' $(CUT_DIR)/netlist.log | head -5; exit 1; }
+
+bench-cut-write-fault:
+	@rm -rf $(CUT_DIR)/fault && mkdir -p $(CUT_DIR)/fault/synth && cp -r rtl $(CUT_DIR)/fault/
+	@patch -s -d $(CUT_DIR)/fault -p0 < tests/faults/cut_write_handover.patch
+	@EDA_NO_STAMP=1 SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_TOP=$(TOP) SYNTH_CORE=$(if $(CORE),$(CORE)/) \
+	  gatesyn tools/synth.tcl $(CUT_DIR)/fault/synth $(SYNTH_SDC) $(addprefix $(CUT_DIR)/fault/,$(RTL_FILES)) \
+	  > $(CUT_DIR)/fault/synth.log 2>&1 || { grep -E '^(ERROR|Warning)' $(CUT_DIR)/fault/synth.log; exit 1; }
+	@printf '%s\n' -DFUNCTIONAL $(addprefix -D,$(BENCH_DEFINES)) -Itb $(NETLIST_MODELS) $(CUT_DIR)/fault/synth/$(TOP).v \
+	  $(BENCH_FILES) > $(CUT_DIR)/fault/netlist.f
+	@$(call CUT_SIM,$(CUT_DIR)/fault/netlist.f) > $(CUT_DIR)/fault/netlist.log 2>&1; \
+	last=$$(tail -1 $(CUT_DIR)/fault/netlist.log); \
+	echo "bench-cut-write-fault: netlist without the command handover: $$last"; \
+	case "$$last" in "BENCH FAIL"*) ;; *) exit 1;; esac; \
+	grep -q '^FAIL .*unknown at the ports after the cut write' $(CUT_DIR)/fault/netlist.log \
+	  || { echo "bench-cut-write-fault: no unknown at the ports"; exit 1; }
+
+.PHONY: bench bench-four-state bench-one bench-saturation bench-cut-write bench-cut-write-fault
