@@ -98,8 +98,9 @@ reset-crossing-fault:
 # Independent steps run side by side, each at four threads: the sources of
 # both levels with coverage and mutants on spa4, the saturation benches, the
 # unit tests and the tests of the surviving mutants, the proofs and the reset
-# crossing check, and the layout of each level through placement, with
-# equivalence and the placed checks of spa4.
+# crossing check, and the layout of each level through synthesis, with the
+# cut write on the synthesized netlist, and placement, with equivalence and
+# the placed checks of spa4.
 ci:
 	scripts/timed_steps.sh \
 	  "spa4: sign-off of the sources" "$(MAKE) LEVEL=spa4 signoff-function" -- \
@@ -113,12 +114,14 @@ ci:
 	  "readout busy proof" "$(MAKE) equivalence-readout-busy equivalence-readout-busy-fault" \
 	  "reset crossing" "$(MAKE) LEVEL=spa reset-crossing reset-crossing-fault && $(MAKE) LEVEL=spa4 reset-crossing" -- \
 	  "spa4: synthesis" "$(MAKE) LEVEL=spa4 synth" \
+	  "spa4: cut write, netlist" "$(MAKE) LEVEL=spa4 bench-cut-write" \
 	  "spa4: placement" "$(MAKE) LEVEL=spa4 place" \
 	  "spa4: placed checks" "$(MAKE) LEVEL=spa4 check-placed" \
 	  "spa4: equivalence" "$(MAKE) LEVEL=spa4 equivalence" \
 	  "spa4: equivalence, bad netlist" "$(MAKE) LEVEL=spa4 equivalence-fault" \
 	  "spa4: sign-off, early" "$(MAKE) LEVEL=spa4 early" -- \
 	  "spa: synthesis" "$(MAKE) LEVEL=spa synth" \
+	  "spa: cut write, netlist" "$(MAKE) LEVEL=spa bench-cut-write bench-cut-write-fault" \
 	  "spa: placement" "$(MAKE) LEVEL=spa place" \
 	  "spa: equivalence" "$(MAKE) LEVEL=spa equivalence" \
 	  "spa: sign-off, early" "$(MAKE) LEVEL=spa early"
