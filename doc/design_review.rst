@@ -626,8 +626,9 @@ follows and is covered by release 3.0.
 Faults of the head's RTL
 ------------------------
 
-Two faults of the RTL that both levels share, found at the head after the
-fold-in of 2.2 (``runs/readout_reset_faults.rst``).
+Faults of the RTL that both levels share, found at the head after the
+fold-in of 2.2 (W1, W2: ``runs/readout_reset_faults.rst``; W3, W4:
+``runs/readout_cut_write.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -662,3 +663,32 @@ fold-in of 2.2 (``runs/readout_reset_faults.rst``).
        the write ready and clears the sample port's control fields.
      - ``make reset-crossing`` on the RTL of both levels, with its fault
        on two spoiled copies
+   * - W3
+     - After W2, the write channel's valids still loaded the command
+       registers. A master reset by the same ``aresetn`` drops them as it
+       falls, so at the edge that accepts a ``READOUT`` write they could
+       change within its aperture, and the compute domain, which sees the
+       register domain in reset only two edges of ``clk`` later, read out
+       the beam that the registers settled on; in four-state simulation of
+       the netlist the readout state and the stream became unknown.
+     - serious
+     - The compute domain takes the commands from copies that load one edge
+       of ``aclk`` after the command registers, only while the early reset
+       as taken at an edge is high, and acts at the next edge of ``clk``,
+       when it sees the register domain in reset after such a fall. A read
+       waits one edge behind a command on its way.
+     - ``make bench-cut-write`` (``test=cut_write`` on the synthesized
+       netlist in four states, both levels) with its fault; ``test=axi``
+       (reads one cycle behind ``READOUT`` and ``CLEAR`` writes)
+   * - W4
+     - A write accepted at the first edge of ``aclk`` after ``aresetn``
+       fell was ignored or taken depending on where between the edges the
+       fall came, while the documents said that it was taken.
+     - minor
+     - With W3 such a write is always ignored, and one accepted at the
+       edge before the fall is taken only if ``aresetn`` falls after the
+       next edge of ``clk``; the interface specification, the
+       specification and the integration notes say so.
+     - ``test=readout_response`` (a master that holds its valids to its
+       first edge after the fall, the fall at four points around the
+       accepting edge); ``test=resets``
