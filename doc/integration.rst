@@ -639,7 +639,7 @@ specification gives each step in cycles.
        AXI accesses to the compute-domain registers get no ready, while
        ``ID`` and ``CTRL`` still answer.
      - The compute registers leave reset 10 cycles of ``clk`` after the rise,
-       and the 256-cycle accumulator clear starts. Samples before then are
+       and the 256-cycle accumulator clear starts. Samples up to then are
        ignored. An AXI access to a compute-domain register waits without
        ready until 4 to 5 cycles of ``aclk`` after that.
    * - ``aresetn``

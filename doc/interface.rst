@@ -63,7 +63,9 @@ Sample port (``clk``, west)
      - 1
      - this sample is flagged bad by the front end
 
-There is no back-pressure. The other sample inputs are ignored when
+There is no back-pressure. Samples come at the rated rate (40 MS/s in
+``spa``, 80 MS/s in ``spa4``), at most one a cycle and each within one cycle
+of the regular pattern. The other sample inputs are ignored when
 ``smp_valid`` is low, and ``smp_beam`` and ``smp_down`` are ignored on
 samples without ``smp_frame_start``. A frame is the sample with
 ``smp_frame_start`` and the next 255 valid samples. Valid samples after the
@@ -634,7 +636,7 @@ run during a reset.
    * - ``rst_n`` rises
      - 10 cycles of ``clk`` later the compute registers leave reset and the
        accumulator clear starts (256 cycles, ``CLEAR_BUSY`` high). Samples
-       before then are ignored; frames that start during the clear are
+       up to then are ignored; frames that start during the clear are
        taken, and their commit waits for the clear.
      - compute-domain registers answer again 4 to 5 cycles of ``aclk``
        after that
@@ -660,8 +662,8 @@ flight at the reset are dropped.
 A readout request taken before the compute registers are reset may start;
 the reset then stops it. The compute copy of ``ENABLE`` takes ``CTRL``
 again at the third edge of ``clk`` after the compute registers leave reset,
-so a frame that starts at one of those three edges sees its reset value, 1
-(release 1.0 took ``CTRL`` at the first edge).
+so a frame that starts at one of the two edges before it sees its reset
+value, 1 (release 1.0 took ``CTRL`` at the first edge).
 
 Minimum lengths: ``rst_n`` must stay low for at least 16 cycles of
 ``clk`` (120.3 ns), and ``aresetn`` for at least 8 cycles of ``aclk``
