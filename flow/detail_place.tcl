@@ -13,6 +13,72 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 
+# MACRO PIN TIES
+# The repair gives every constant pin of a macro a tie cell of its own: in spa 524, for the mask
+# pins of the eight macros and their delay pins. With MACRO_TIE_GROUP set, the tied pins of each
+# macro are taken in the order of their place along its edge, in groups of at most that many pins
+# of one level, within the Liberty fanout limit of 8. The tie cell of each group's middle pin drives
+# the group, the others are removed, and the group's net is set dont_touch, so that later repairs
+# keep it whole.
+set tie_group $::env(MACRO_TIE_GROUP)
+if {$tie_group ne "" && $tie_group > 0} {
+  set block [ord::get_db_block]
+  set ties_before 0
+  set ties_after 0
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach macro $macros {
+    set tied {}
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set others [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+      if {[llength $others] != 1} {
+        continue
+      }
+      set tie [[lindex $others 0] getInst]
+      set master [[$tie getMaster] getName]
+      if {$master ni {sg13g2_tiehi sg13g2_tielo}} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        error "macro ties: pin [$macro getName]/[[$iterm getMTerm] getName] has no shape"
+      }
+      lappend tied [list $master $x $y $iterm $tie $net]
+    }
+    incr ties_before [llength $tied]
+    foreach master {sg13g2_tiehi sg13g2_tielo} {
+      set pins [lsort -integer -index 1 [lsort -integer -index 2 [lsearch -all -inline -index 0 $tied $master]]]
+      for {set first 0} {$first < [llength $pins]} {incr first $tie_group} {
+        set group [lrange $pins $first [expr {$first + $tie_group - 1}]]
+        set kept [lindex $group [expr {[llength $group] / 2}]]
+        set kept_net [lindex $kept 5]
+        foreach member $group {
+          if {$member eq $kept} {
+            continue
+          }
+          lassign $member - - - iterm tie net
+          $iterm disconnect
+          $iterm connect $kept_net
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $net
+        }
+        $kept_net setDoNotTouch 1
+        incr ties_after
+      }
+    }
+  }
+  puts "macro ties: $ties_before tie cells on macro pins, $ties_after after grouping by $tie_group"
+  detailed_placement
+}
+
 # SPARE CELLS CLEAR OF THE MACROS
 # Legalization can push a spare cell in a crowded channel into the 10 um that the spares check keeps
 # clear of every macro: spare_42_flop of spa4, whose cluster point stood 30 um clear, ended 7.6 um

@@ -8,7 +8,7 @@ unset_case_analysis [get_ports scan_en]
 
 set block [ord::get_db_block]
 set reports [file join $::env(PNR_DIR) reports]
-set setup_margin $::env(SETUP_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set limit_margin $::env(LIMIT_MARGIN)
 
