@@ -41,6 +41,12 @@ RESET_TIE_GROUP := $(if $(CORE),8,0)
 # more cell area for 0.16 ns less setup slack at sign-off.
 FLOW_MAX_SLEW := $(if $(CORE),1.1)
 
+# spa drives the constant pins of its macros (the mask and delay pins) from
+# one tie cell for each group of up to 8 pins along a macro's edge, the
+# Liberty fanout limit, where the repair gives each pin its own: 524 tie cells
+# become 72 (flow/detail_place.tcl). spa4 keeps the ties of its release.
+MACRO_TIE_GROUP := $(if $(CORE),,8)
+
 # Since release 2.1 spa4 places spare cells and the revision byte's spare
 # ties after global placement. spa keeps the layout of release 1.2.
 SPARES := $(if $(CORE),1)
@@ -62,6 +68,7 @@ PNR_ENV := PNR_DIR=$(PNR_DIR) \
   RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
   PLACE_DENSITY=$(PLACE_DENSITY) \
   PLACE_FROM=$(PLACE_FROM) \
+  MACRO_TIE_GROUP=$(MACRO_TIE_GROUP) \
   SPARES=$(SPARES) \
   CHECK_REVISION=$(REVISION) \
   FLOW_MAX_SLEW=$(FLOW_MAX_SLEW) \
@@ -109,7 +116,7 @@ $(PNR_DIR)/spares.odb: $(STAMPS)/spares.sha
 	@cat $(PNR_DIR)/reports/spares.rpt
 
 STAMP_FILES_place = $(PNR_DIR)/$(PLACE_FROM).odb flow/detail_place.tcl $(PNR_SCRIPTS)
-STAMP_TEXT_place = $(DONT_USE_CELLS) $(FLOW_MAX_SLEW)
+STAMP_TEXT_place = $(DONT_USE_CELLS) $(FLOW_MAX_SLEW) $(MACRO_TIE_GROUP)
 $(STAMPS)/place.sha: $(PNR_DIR)/$(PLACE_FROM).odb
 $(PNR_DIR)/place.odb: $(STAMPS)/place.sha
 	$(call run_stage,flow/detail_place.tcl,detail_place)
@@ -190,7 +197,16 @@ LIMIT_MARGIN := $(if $(CORE),30,20)
 
 # The ECO on the routed layout judges hold against extracted wires, where
 # sign-off read 13 ps less at the fast corner than the flow.
-ECO_HOLD_MARGIN := 0.02
+ECO_HOLD_MARGIN := $(if $(CORE),0.02,0.11)
+
+# The ECO repairs setup below SETUP_MARGIN in spa4. spa, which repairs on
+# nominal estimates, takes the endpoints below 0.85 ns of setup and 0.11 ns
+# of hold on the extracted wires, near the figures of the layout with the
+# sign-off's wires (+0.757 and +0.087 ns at sign-off, where the flow read
+# about 0.06 ns more setup and 0.02 ns more hold). On its first layout the
+# repair sized 17 cells and added 4 hold cells: setup rose from +0.464 to
+# +0.690 ns in the flow, and the rest stands on framer paths of 30 cells.
+ECO_SETUP_MARGIN := $(if $(CORE),$(SETUP_MARGIN),0.85)
 
 # Sign-off extracts with the technology LEF's via resistance and scales the
 # rules' nominal capacitance by 1.12 at the slow corner and 0.88 at the fast
@@ -200,6 +216,14 @@ ECO_HOLD_MARGIN := 0.02
 # mend 0.20 ns better (+0.145 against -0.058 ns, an xnor2_1 with 2.06 ns of
 # slew into 149 fF), most of it at small cells driving long nets.
 WIRE_CORNERS := slow 1.12 fast 0.88
+
+# The estimates before routing (clock tree, repair, global routing) take the
+# sign-off's wires in spa4. spa repairs on nominal estimates, as release 1.2
+# did, which gave 752,833 um2 against 768,745 with the sign-off's wires on the
+# first RTL of the reset mend, and leaves the last misses that its extracted
+# wires show to the post-route ECO (-0.058 ns at sign-off on one accumulator
+# path in that layout).
+ESTIMATE_CORNERS := $(if $(CORE),$(WIRE_CORNERS))
 
 # spa4's flow keeps a 15 % margin below the antenna limits on the global routes (flow/groute.tcl):
 # the router's ratio leaves out the macro pins' own metal, and sign-off read one BIST net 8 % above
@@ -216,7 +240,9 @@ ROUTE_ENV := $(PNR_ENV) \
   HOLD_MARGIN=$(HOLD_MARGIN) \
   LIMIT_MARGIN=$(LIMIT_MARGIN) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   WIRE_CORNERS="$(WIRE_CORNERS)" \
+  ESTIMATE_CORNERS="$(ESTIMATE_CORNERS)" \
   ANTENNA_MARGIN=$(ANTENNA_MARGIN)
 ROUTE_SCRIPTS := $(PNR_SCRIPTS) flow/corners.tcl flow/wires.tcl
 
@@ -236,19 +262,19 @@ $(PNR_DIR)/stitch.odb: $(STAMPS)/stitch.sha
 	$(call run_route_stage,flow/scan_stitch.tcl,scan_stitch)
 
 STAMP_FILES_cts = $(PNR_DIR)/stitch.odb flow/cts.tcl $(ROUTE_SCRIPTS)
-STAMP_TEXT_cts = $(CTS_MAX_SKEW) $(MACRO_CLOCK_LEAD) $(CTS_STRAY_DISTANCE) $(FAST_LIBS) $(WIRE_CORNERS) $(FLOW_MAX_SLEW)
+STAMP_TEXT_cts = $(CTS_MAX_SKEW) $(MACRO_CLOCK_LEAD) $(CTS_STRAY_DISTANCE) $(FAST_LIBS) $(ESTIMATE_CORNERS) $(WIRE_CORNERS) $(FLOW_MAX_SLEW)
 $(STAMPS)/cts.sha: $(PNR_DIR)/stitch.odb
 $(PNR_DIR)/cts.odb: $(STAMPS)/cts.sha
 	$(call run_route_stage,flow/cts.tcl,cts)
 
 STAMP_FILES_repair = $(PNR_DIR)/cts.odb flow/repair.tcl $(ROUTE_SCRIPTS)
-STAMP_TEXT_repair = $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIMIT_MARGIN) $(WIRE_CORNERS) $(FLOW_MAX_SLEW)
+STAMP_TEXT_repair = $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIMIT_MARGIN) $(ESTIMATE_CORNERS) $(WIRE_CORNERS) $(FLOW_MAX_SLEW)
 $(STAMPS)/repair.sha: $(PNR_DIR)/cts.odb
 $(PNR_DIR)/repair.odb: $(STAMPS)/repair.sha
 	$(call run_route_stage,flow/repair.tcl,repair)
 
 STAMP_FILES_groute = $(PNR_DIR)/repair.odb flow/groute.tcl $(ROUTE_SCRIPTS)
-STAMP_TEXT_groute = $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIMIT_MARGIN) $(WIRE_CORNERS) $(FLOW_MAX_SLEW) $(ANTENNA_MARGIN)
+STAMP_TEXT_groute = $(SETUP_MARGIN) $(HOLD_MARGIN) $(LIMIT_MARGIN) $(ESTIMATE_CORNERS) $(WIRE_CORNERS) $(FLOW_MAX_SLEW) $(ANTENNA_MARGIN)
 $(STAMPS)/groute.sha: $(PNR_DIR)/repair.odb
 $(PNR_DIR)/groute.odb: $(STAMPS)/groute.sha
 	$(call run_route_stage,flow/groute.tcl,groute)
@@ -260,7 +286,7 @@ $(PNR_DIR)/droute.odb: $(STAMPS)/droute.sha
 	$(call run_route_stage,flow/droute.tcl,droute)
 
 STAMP_FILES_eco = $(PNR_DIR)/droute.odb flow/eco.tcl $(ROUTE_SCRIPTS)
-STAMP_TEXT_eco = $(SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(LIMIT_MARGIN) $(WIRE_CORNERS) $(FLOW_MAX_SLEW)
+STAMP_TEXT_eco = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(LIMIT_MARGIN) $(WIRE_CORNERS) $(FLOW_MAX_SLEW)
 $(STAMPS)/eco.sha: $(PNR_DIR)/droute.odb
 $(PNR_DIR)/eco.odb: $(STAMPS)/eco.sha
 	$(call run_route_stage,flow/eco.tcl,eco)
