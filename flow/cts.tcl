@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] corners.tcl]
 
 open_stage stitch
-estimate_corner_wires
+estimate_corner_wires $::env(WIRE_CORNERS)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]

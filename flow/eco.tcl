@@ -308,10 +308,12 @@ if {[llength $limit_nets] > 0} {
 }
 
 # SETUP
-# The repair stays off the clock tree and moves no placed cell.
+# The repair stays off the clock tree, moves no placed cell and adds no buffer: it sizes and swaps
+# cells. On spa's routed layout with a setup margin of 0.85 ns it once added 995 buffers, whose
+# nets, routed again, broke the slew and load limits, and the ECO was refused.
 if {[llength $setup_misses] > 0} {
   repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp \
-    -skip_buffer_removal
+    -skip_buffer_removal -skip_buffering
 }
 
 # HOLD

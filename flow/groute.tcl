@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] corners.tcl]
 
 set ::clock_tree_built 1
 open_stage repair
-estimate_corner_wires
+estimate_corner_wires $::env(ESTIMATE_CORNERS)
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]

@@ -37,18 +37,18 @@ proc extract_routed_wires {} {
 }
 
 # ESTIMATES
-# With ESTIMATE_CORNERS set (as WIRE_CORNERS), the wire estimates before routing take the same
-# capacitance scaling and the technology LEF's via resistance, so that the repairs see the delays
-# that routing will give. Without it they stay nominal, and the post-route ECO repairs what the
-# extracted wires show.
-proc estimate_corner_wires {} {
-  if {$::env(ESTIMATE_CORNERS) eq ""} {
+# Given corners and scales (as WIRE_CORNERS), the wire estimates before routing take the same
+# capacitance scaling and the technology LEF's via resistance, so that the tree and the repairs see
+# the delays that routing will give. Given none, they stay nominal, and the post-route ECO repairs
+# what the extracted wires show.
+proc estimate_corner_wires {corners} {
+  if {$corners eq ""} {
     return
   }
   set channel [open $::env(RC_FILE)]
   set lines [split [read $channel] \n]
   close $channel
-  foreach {corner scale} $::env(ESTIMATE_CORNERS) {
+  foreach {corner scale} $corners {
     set layers 0
     set wires 0
     foreach line $lines {
