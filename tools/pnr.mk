@@ -202,10 +202,8 @@ ECO_HOLD_MARGIN := $(if $(CORE),0.02,0.11)
 # The ECO repairs setup below SETUP_MARGIN in spa4. spa, which repairs on
 # nominal estimates, takes the endpoints below 0.85 ns of setup and 0.11 ns
 # of hold on the extracted wires, near the figures of the layout with the
-# sign-off's wires (+0.757 and +0.087 ns at sign-off, where the flow read
-# about 0.06 ns more setup and 0.02 ns more hold). On its first layout the
-# repair sized 17 cells and added 4 hold cells: setup rose from +0.464 to
-# +0.690 ns in the flow, and the rest stands on framer paths of 30 cells.
+# sign-off's wires for every estimate (+0.757 and +0.087 ns at sign-off,
+# where the flow read about 0.06 ns more setup and 0.02 ns more hold).
 ECO_SETUP_MARGIN := $(if $(CORE),$(SETUP_MARGIN),0.85)
 
 # Sign-off extracts with the technology LEF's via resistance and scales the
@@ -217,12 +215,14 @@ ECO_SETUP_MARGIN := $(if $(CORE),$(SETUP_MARGIN),0.85)
 # slew into 149 fF), most of it at small cells driving long nets.
 WIRE_CORNERS := slow 1.12 fast 0.88
 
-# The estimates before routing (clock tree, repair, global routing) take the
-# sign-off's wires in spa4. spa repairs on nominal estimates, as release 1.2
-# did, which gave 752,833 um2 against 768,745 with the sign-off's wires on the
-# first RTL of the reset mend, and leaves the last misses that its extracted
-# wires show to the post-route ECO (-0.058 ns at sign-off on one accumulator
-# path in that layout).
+# The clock tree is built on the sign-off's wires in both levels. The repairs
+# before routing and at global routing take them in spa4; spa repairs on
+# nominal estimates, as release 1.2 did, which gave 752,833 um2 against
+# 768,745 with the sign-off's wires on the first RTL of the reset mend, and
+# leaves the last misses that its extracted wires show to the post-route ECO
+# (-0.058 ns at sign-off on one accumulator path in that layout). With
+# nominal estimates for the tree too, spa's tree took 1,563 buffers against
+# 1,068 and 1.9 mW more clock power at sign-off.
 ESTIMATE_CORNERS := $(if $(CORE),$(WIRE_CORNERS))
 
 # spa4's flow keeps a 15 % margin below the antenna limits on the global routes (flow/groute.tcl):
@@ -262,7 +262,7 @@ $(PNR_DIR)/stitch.odb: $(STAMPS)/stitch.sha
 	$(call run_route_stage,flow/scan_stitch.tcl,scan_stitch)
 
 STAMP_FILES_cts = $(PNR_DIR)/stitch.odb flow/cts.tcl $(ROUTE_SCRIPTS)
-STAMP_TEXT_cts = $(CTS_MAX_SKEW) $(MACRO_CLOCK_LEAD) $(CTS_STRAY_DISTANCE) $(FAST_LIBS) $(ESTIMATE_CORNERS) $(WIRE_CORNERS) $(FLOW_MAX_SLEW)
+STAMP_TEXT_cts = $(CTS_MAX_SKEW) $(MACRO_CLOCK_LEAD) $(CTS_STRAY_DISTANCE) $(FAST_LIBS) $(WIRE_CORNERS) $(FLOW_MAX_SLEW)
 $(STAMPS)/cts.sha: $(PNR_DIR)/stitch.odb
 $(PNR_DIR)/cts.odb: $(STAMPS)/cts.sha
 	$(call run_route_stage,flow/cts.tcl,cts)
