@@ -319,3 +319,15 @@ Records of the decisive runs are beside this file.
      - 0
      - ``spa`` 38,643 synthesized, 47,294 placed / 762,861; ``spa4`` 43,289, 55,088 / 855,751
      - ``readout_reset_faults.rst``
+   * - head, command handover
+     - 87ed2b2 to cfb25d6
+     - both levels to GDS after the command handover; ``spa`` with nominal
+       estimates for its repairs, the tree on the sign-off's wires, macro
+       ties by 8 and a sizing ECO against the extracted wires
+     - ``spa`` +0.663 / 0, ``spa4`` +0.592 / 0 (sign-off +0.702 and +0.740)
+     - ``spa`` +0.316 slow, +0.109 fast; ``spa4`` +0.188 slow, +0.083 fast
+       (sign-off +0.087 and +0.074 fast)
+     - 0 after routing
+     - 0
+     - ``spa`` 38,704 synthesized, 45,924 placed / 750,104; ``spa4`` 43,288, 54,343 / 854,249
+     - ``readout_cut_write.rst``
