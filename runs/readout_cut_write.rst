@@ -1,5 +1,5 @@
 A write cut by aresetn, the first edge after the fall, and spa's layout figures
-==============================================================================
+===============================================================================
 
 Three items on the RTL and layout that both levels share: a ``READOUT``
 write whose valids change at the edge at which ``aresetn`` falls, the
