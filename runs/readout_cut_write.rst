@@ -177,3 +177,17 @@ goal of 0.376 ns and the +0.559 ns listed before the reset mend; hold is
 +0.087 ns, as before, and power 50.93 mW against 51.09.
 A setting of the layout tool's own that weighs area less in the ECO's
 repair was tried once and changed nothing, so it is not kept.
+
+Whole sign-off
+--------------
+
+``make signoff`` on a fresh clone of 745ba8a, with empty build and home
+folders, took 118 min beside ``make ci`` on another clone. It built both
+levels to the DEFs above (``spa`` 661cca45..., ``spa4`` 4b300e58...) and
+gave SIGNOFF OPEN ``spa`` (30 passed; open: goals, both on the pending list)
+and SIGNOFF PASS ``spa4`` (31 passed), with every own check passing on both
+and the record 21 of 21 and 20 of 20. ``make ci`` on that commit failed the
+saturation bench of both levels: the run preloads its drop counters right
+after a ``CLEAR`` response, and the clear, which now acts two edges of
+``clk`` after the response, cleared them. With a wait before the preload
+(d718c21) ``make ci`` on a clean clone passed every step in 1,857 s.
