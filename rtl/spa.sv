@@ -522,11 +522,9 @@ module spa
   );
 
   // READOUT REQUEST
-  // A request accepted at an edge of aclk is handed over at the next one and
-  // taken at the edge of clk after that. Nothing but a request can make a
-  // readout pending, and the next write is accepted two edges of aclk later
-  // at the earliest, so the state before the accepting edge decides. BIST
-  // raised meanwhile cancels the request, as it cancels a pending readout.
+  // A request sent at an edge of aclk is taken at the next edge of clk, and
+  // nothing but a request can make a readout pending, so the state before
+  // the edge decides. bist_en_q becomes the readout's flush at that edge.
   // Every term changes only on an edge of clk, which is why bist_en_q and
   // aclk_up_sync are reset late: an early reset would clear them between
   // edges while the register domain samples the result.

@@ -42,8 +42,7 @@ module spa_readout (
 
   assign start = pending && !clear_busy && !pair_ready_beam[beam] && !flush;
 
-  // A request is only sent while no readout is pending or running, and takes
-  // its beam also when BIST, raised after the request was accepted, cancels it.
+  // A request is only sent while no readout is pending or running.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beam <= 2'd0;
@@ -283,11 +282,9 @@ module spa_readout (
     end
   end
 
-  // BIST raised after the register domain accepted the request may cancel it
-  // as it arrives; the beam is taken all the same.
   a_request_taken: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
-    request |-> !pending && !active)
-    else $error("a readout request that the register domain answered OKAY came to a readout pending or running");
+    request |-> !pending && !active && !flush)
+    else $error("a readout request that the register domain answered OKAY was not taken");
   a_credit_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) credit_count <= 3'(CREDITS));
   a_fifo_room: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) fifo_push |-> fifo_count < 3'(FIFO_DEPTH));
   a_stream_hold: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || stream_rst_n !== 1'b1)

@@ -72,12 +72,16 @@ module spa_regs #(
   logic        write_open;
   logic        write_waiting;
   logic        read_ready;
-  logic        read_open;
+  logic        write_start;
+  logic        write_ctrl;
+  logic        write_readout;
+  logic        write_clear;
+  logic        write_unmapped;
+  logic [1:0]  write_data;
   logic        ctrl_enable;
   logic        readout_toggle;
   logic [1:0]  readout_beam;
   logic        clear_toggle;
-  logic        command_moving;
   logic        write_accept;
   logic        write_refused;
   logic        read_accept;
@@ -105,39 +109,68 @@ module spa_regs #(
   // WRITE CHANNEL
   // Ready is a register raised for one cycle once both valids are seen, so a
   // write is accepted in the cycle after address and data arrive together.
-  // The writable registers load on write_accept and are reset late, so every
-  // term of write_accept but the valids changes only on an edge of aclk: write_ready and
-  // write_waiting, the copy of axi_bvalid, are reset late too, and the ready
-  // closes with the early reset as taken at the next edge. A write accepted
-  // at the first edge after the early reset gets no response, and its command
-  // is never handed over (COMMAND HANDOVER).
-  assign write_open = write_ready && early_edge_n;
-  assign write_accept = write_open && axi_awvalid && axi_wvalid;
+  // The edge that raises the ready also registers what the write does
+  // (WRITE HELD), and the accepting edge loads the command registers from
+  // those copies, from write_ready and from the early reset as taken at the
+  // previous edge. AXI has the master hold its valids, address and data from
+  // the edge that raised the ready to the handshake, and drop its valids
+  // only in reset, so the live valids need not take part. Every term of
+  // write_accept then changes only on an edge of aclk, and no command
+  // register can be cut at the accepting edge, whenever aresetn falls.
+  // write_ready, write_waiting (the copy of axi_bvalid) and the copies are
+  // reset late, and the ready closes with the early reset as taken at the
+  // next edge.
+  assign write_start = !write_ready
+                       && axi_awvalid
+                       && axi_wvalid
+                       && !write_waiting
+                       && domain_ready
+                       && (!write_compute || compute_up_sync);
 
-  // A READOUT write is taken only if the compute domain can take it when it
-  // is handed over, and answers SLVERR otherwise. readout_free is that
-  // domain's state before the accepting edge, which only BIST or a compute
-  // reset can change before the request arrives, so the response and the
-  // outcome agree.
-  assign write_refused = !write_mapped || (write_index == READOUT && !readout_free);
+  assign write_open = write_ready && early_edge_n;
+  assign write_accept = write_open;
+
+  // A READOUT write is taken only if the compute domain can take it at the
+  // next edge of clk, and answers SLVERR otherwise. readout_free is that
+  // domain's view of the edge, so the response and the outcome agree.
+  assign write_refused = write_unmapped || (write_readout && !readout_free);
 
   always_ff @(posedge aclk or negedge late_n) begin
     if (!late_n) begin
       write_ready <= 1'b0;
       write_waiting <= 1'b0;
     end else begin
-      write_ready <= !write_ready
-                     && axi_awvalid
-                     && axi_wvalid
-                     && !write_waiting
-                     && domain_ready
-                     && (!write_compute || compute_up_sync);
+      write_ready <= write_start;
 
       if (write_accept) begin
         write_waiting <= 1'b1;
       end else if (axi_bready) begin
         write_waiting <= 1'b0;
       end
+    end
+  end
+
+  // WRITE HELD
+  // Only these copies and write_ready can be cut, by a fall of aresetn about
+  // the edge that raises the ready, which the valids and the payload of a
+  // master reset by the same aresetn may miss. That edge comes one edge of
+  // aclk, two of clk, before the accepting edge, and the compute domain
+  // takes the command at the third edge of clk after such a fall, when its
+  // view of this domain (aclk_up_sync) has fallen: a command that the fall
+  // could have cut is ignored whole.
+  always_ff @(posedge aclk or negedge late_n) begin
+    if (!late_n) begin
+      write_ctrl <= 1'b0;
+      write_readout <= 1'b0;
+      write_clear <= 1'b0;
+      write_unmapped <= 1'b0;
+      write_data <= 2'd0;
+    end else if (write_start) begin
+      write_ctrl <= write_index == CTRL;
+      write_readout <= write_index == READOUT;
+      write_clear <= write_index == CLEAR;
+      write_unmapped <= !write_mapped;
+      write_data <= axi_wdata[1:0];
     end
   end
 
@@ -159,6 +192,8 @@ module spa_regs #(
   assign axi_wready = write_open;
 
   // WRITABLE REGISTERS
+  // The compute domain takes them at the next edge of clk, before the write
+  // response can be taken.
   always_ff @(posedge aclk or negedge late_n) begin
     if (!late_n) begin
       ctrl_enable <= 1'b1;
@@ -166,52 +201,23 @@ module spa_regs #(
       readout_beam <= 2'd0;
       clear_toggle <= 1'b0;
     end else if (write_accept) begin
-      case (write_index)
-        CTRL: begin
-          ctrl_enable <= axi_wdata[0];
-        end
-        READOUT: begin
-          readout_toggle <= readout_toggle ^ readout_free;
-          readout_beam <= axi_wdata[1:0];
-        end
-        CLEAR: begin
-          if (axi_wdata[0]) begin
-            clear_toggle <= !clear_toggle;
-          end
-        end
-        default: begin
-        end
-      endcase
+      if (write_ctrl) begin
+        ctrl_enable <= write_data[0];
+      end
+      if (write_readout) begin
+        readout_toggle <= readout_toggle ^ readout_free;
+        readout_beam <= write_data;
+      end
+      if (write_clear && write_data[0]) begin
+        clear_toggle <= !clear_toggle;
+      end
     end
   end
 
-  // COMMAND HANDOVER
-  // The compute domain takes the commands from copies that load one edge of
-  // aclk after the registers above, and only while the early reset as taken
-  // at an edge is still high. The valids that load the registers can change
-  // about the edge at which aresetn falls, so each register may settle on its
-  // own. Such a command is held back if that edge took the early reset;
-  // otherwise it arrives after the compute domain's view of this domain has
-  // fallen (two edges of clk after the fall), and is ignored whole there. A
-  // command loaded cleanly is handed over whole at the next edge.
-  always_ff @(posedge aclk or negedge late_n) begin
-    if (!late_n) begin
-      command_enable <= 1'b1;
-      command_readout <= 1'b0;
-      command_beam <= 2'd0;
-      command_clear <= 1'b0;
-    end else if (early_edge_n) begin
-      command_enable <= ctrl_enable;
-      command_readout <= readout_toggle;
-      command_beam <= readout_beam;
-      command_clear <= clear_toggle;
-    end
-  end
-
-  // A READOUT or CLEAR command on its way: the compute domain acts on it at
-  // the edge of clk after the next edge of aclk, so a read waits that edge
-  // and sees its effect.
-  assign command_moving = readout_toggle != command_readout || clear_toggle != command_clear;
+  assign command_enable = ctrl_enable;
+  assign command_readout = readout_toggle;
+  assign command_beam = readout_beam;
+  assign command_clear = clear_toggle;
 
   // REVISION
   // Since release 2.1 the revision byte of ID reaches the read path through a net of its own, so
@@ -226,9 +232,7 @@ module spa_regs #(
   );
 
   // READ CHANNEL
-  // The read ready stays up, closed, while a command is on its way.
-  assign read_open = read_ready && !command_moving;
-  assign read_accept = read_open && axi_arvalid;
+  assign read_accept = read_ready && axi_arvalid;
 
   always_comb begin
     case (read_index)
@@ -252,7 +256,7 @@ module spa_regs #(
       axi_rresp <= OKAY;
       axi_rdata <= 32'd0;
     end else begin
-      read_ready <= !read_open
+      read_ready <= !read_ready
                     && axi_arvalid
                     && !axi_rvalid
                     && domain_ready
@@ -268,7 +272,7 @@ module spa_regs #(
     end
   end
 
-  assign axi_arready = read_open;
+  assign axi_arready = read_ready;
 
 `ifndef SYNTHESIS
   // RESET SEEN
@@ -304,6 +308,16 @@ module spa_regs #(
   assert property (@(posedge aclk) disable iff (!reset_seen || !early_n)
                    axi_rvalid && !axi_rready |=> axi_rvalid && $stable({axi_rdata, axi_rresp}))
     else $error("rvalid or rdata changed before rready");
+  // The accepting edge takes the write as the edge that raised the ready
+  // registered it, which the master holds to the handshake.
+  assert property (@(posedge aclk) disable iff (!reset_seen || !early_n)
+                   write_accept |-> axi_awvalid && axi_wvalid
+                                    && write_ctrl == (write_index == CTRL)
+                                    && write_readout == (write_index == READOUT)
+                                    && write_clear == (write_index == CLEAR)
+                                    && write_unmapped == !write_mapped
+                                    && write_data == axi_wdata[1:0])
+    else $error("write accepted without the valids, address and data that raised the ready");
   assert property (@(posedge aclk) disable iff (!reset_seen || !early_n)
                    write_accept |=> axi_bvalid && !write_ready)
     else $error("write response missing after acceptance");

@@ -248,11 +248,19 @@ module spa_tb_axi (
       axi_wstrb = axi_wvalid ? access.strobe : 4'(random32(STREAM_WRITE));
       drive_to_sample();
       // A master that takes aresetn on aclk still drives its valids up to
-      // its first edge after the fall; otherwise they drop at the fall.
+      // its first edge after the fall; otherwise they drop at the fall. A
+      // write ready that an edge before the fall raised stays up to the next
+      // edge, and the slave accepts there the write that it saw, with or
+      // without the valids.
       if (!aresetn && !(hold_through_reset && reset_after(last_rise))) begin
+        accepted = axi_awready === 1'b1 && axi_wready === 1'b1;
         axi_awvalid = 0;
         axi_wvalid = 0;
         sample_to_drive();
+        if (accepted) begin
+          write_accept_cycle = cycle - 1;
+          write_accepted = 1;
+        end
         return;
       end
       accepted = axi_awvalid && axi_wvalid && axi_awready && axi_wready;

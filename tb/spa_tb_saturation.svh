@@ -138,9 +138,6 @@ endtask
 // is a state that no port reaches, since every count sets the flag. It shows
 // that a drop at a saturated counter still sets the flag.
 task automatic preload_drops(input bit [15:0] frame_drops, input bit [15:0] pair_drops);
-  // a CLEAR written just before acts at the third edge of clk after its
-  // accepting edge, after its response: the preload waits for it
-  cycles(4);
   `SPA_CORE.u_status.frame_drops = frame_drops;
   `SPA_CORE.u_status.pair_drops = pair_drops;
   board.frame_drops = frame_drops;

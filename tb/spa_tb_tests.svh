@@ -465,8 +465,9 @@ task automatic test_axi();
   check_counters("after CLEAR");
   expect_lost(0, "after CLEAR");
   drop_beside_clear();
+  ctrl_beside_frame_start();
 
-  // a read after the write response sees the readout
+  // a readout takes effect before the write response
   request_readout(32'hFFFF_FFF2);
   reg_read(ADDR_STATUS, data);
   if (!(data[STATUS_RO_PENDING] || data[STATUS_RO_ACTIVE]) || data[5:4] !== 2'd2)
@@ -491,21 +492,23 @@ task automatic test_axi();
     collect_readout(1, readout_accepted);
     note($sformatf("readout with the stream ready: last word taken %0d cycles of clk after the accepting edge",
                    sink.last_edge - (start + 1)));
-    if (cycle - start > 259 + 8)
-      fail($sformatf("readout took %0d cycles from its request, more than 259", cycle - start));
+    // interface specification, Readout: 262 cycles with res_ready high
+    if (sink.last_edge - (start + 1) != 262)
+      fail($sformatf("readout with the stream ready: the word of bin 255 was taken %0d cycles of clk after the accepting edge, expected 262",
+                     sink.last_edge - (start + 1)));
   end
 
-  // a read after the write response sees the CLEAR
+  // CLEAR takes effect before its response
   make_drops(2);
   source.pause(20);
   reg_write(ADDR_CLEAR, 32'h1);
   board.clear_counters();
   expect_reg(ADDR_FRAME_DROPS, 32'h0, '1, "FRAME_DROPS read right after CLEAR");
 
-  // A read presented one cycle of aclk behind a READOUT or a CLEAR write would
-  // be accepted at the edge after the write's, before the command reaches
-  // the compute domain: the read ready waits that edge, and the read sees
-  // the command.
+  // A read presented one cycle of aclk behind a READOUT or a CLEAR write is
+  // accepted at the edge after the write's, one cycle after its valid, and
+  // sees the command, which the compute domain took at the edge of clk
+  // between.
   begin
     longint write_cycle, read_cycle;
     bit write_accepted, read_accepted;
@@ -520,8 +523,8 @@ task automatic test_axi();
     join
     if (!write_accepted || resp !== RESP_OKAY)
       fail($sformatf("READOUT write of beam 3 gave response %b", resp));
-    if (read_cycle - write_cycle != 4)
-      fail($sformatf("STATUS read presented one cycle behind a READOUT write accepted %0d cycles of clk after it, expected 4",
+    if (read_cycle - write_cycle != 2)
+      fail($sformatf("STATUS read presented one cycle behind a READOUT write accepted %0d cycles of clk after it, expected 2",
                      read_cycle - write_cycle));
     if (!(read_data[STATUS_RO_PENDING] || read_data[STATUS_RO_ACTIVE]) || read_data[5:4] !== 2'd3)
       fail($sformatf("STATUS read behind a READOUT write of beam 3 gives %h", read_data));
@@ -538,8 +541,8 @@ task automatic test_axi();
       end
     join
     board.clear_counters();
-    if (read_cycle - write_cycle != 4)
-      fail($sformatf("FRAME_DROPS read presented one cycle behind a CLEAR write accepted %0d cycles of clk after it, expected 4",
+    if (read_cycle - write_cycle != 2)
+      fail($sformatf("FRAME_DROPS read presented one cycle behind a CLEAR write accepted %0d cycles of clk after it, expected 2",
                      read_cycle - write_cycle));
     if (read_data !== 32'h0)
       fail($sformatf("FRAME_DROPS read behind a CLEAR write gives %h, expected 0", read_data));
@@ -572,6 +575,14 @@ endtask
 // in and after the cycle in which the clear acts. Each step starts with the
 // flag set by an earlier drop. The counter tells which side the drop fell
 // on, and the sweep must see both sides.
+//
+// The write's valids come at the drive point after aclk edge A, so it is
+// accepted at edge c = A + 4 of clk, and its response is taken at c + 2. A
+// drop presented delay cycles on is taken by the port at edge A + delay + 1
+// and counted two edges later, at c + delay - 1. The clear acts at the
+// first edge of clk after c, so the drops of delays 0 and 1 are cleared and
+// those from delay 2 on are kept: delay 2 is counted in the clear's cycle,
+// delay 3 at the edge that takes the write response.
 task automatic drop_beside_clear();
   frame_t samples;
   bit [31:0] drops;
@@ -608,6 +619,9 @@ task automatic drop_beside_clear();
       cleared = 1;
     if (drops != 0 && kept_from < 0)
       kept_from = delay;
+    if ((drops != 0) != (delay >= 2))
+      fail($sformatf("a drop presented %0d cycles behind a CLEAR write, counted %0d edges of clk after its accepting edge, was %s",
+                     delay, delay - 1, drops != 0 ? "kept, expected cleared" : "cleared, expected kept"));
   end
   if (!cleared || kept_from < 0)
     fail($sformatf("no drop fell before the clear's cycle and one in it (first kept at a delay of %0d)", kept_from));
@@ -616,6 +630,72 @@ task automatic drop_beside_clear();
   source.set_rate(sample_rate(), 10000);
   reg_write(ADDR_CLEAR, 32'h1);
   board.clear_counters();
+endtask
+
+// A frame start taken by the port at edge c + d of clk, c being the edge
+// that accepts a CTRL write, sees the new ENABLE for d >= 1 and the old one
+// for d <= 0 (interface specification, Where requests meet); d = 2 is the
+// edge that takes the write response. The start opens an up frame of 10
+// samples, and a one-sample down frame of another beam follows at once,
+// which ENABLE high drops and which cuts the up frame if that was taken, so
+// FRAME_DROPS tells which value the first start saw: with ENABLE going low,
+// 1 if it saw the old value and 0 if the new; going high, 1 and 2.
+task automatic ctrl_beside_frame_start();
+  frame_t samples;
+  bit [31:0] drops;
+  bit [1:0] resp;
+  bit accepted;
+  longint accept_cycle;
+  longint start_edge;
+  foreach (samples[n])
+    samples[n] = 0;
+  source.set_rate(1, 1);
+  for (int to_value = 0; to_value <= 1; to_value++) begin
+    for (int d = -6; d <= 6; d++) begin
+      int expected;
+      string what;
+      reg_write(ADDR_CTRL, !to_value);
+      reg_write(ADDR_CLEAR, 32'h1);
+      board.clear_counters();
+      board.lost_unknown();
+      board.listening = 0;
+      aclk_point();
+      // the write's valids at the drive point after aclk edge A + 8, so it
+      // is accepted at c = A + 12; the start at edge A + 12 + d
+      fork
+        begin
+          cycles(8);
+          axi.write_timed(ADDR_CTRL, to_value, resp, accepted, accept_cycle, 1);
+        end
+        begin
+          cycles(11 + d);
+          start_edge = cycle + 1;
+          source.send_frame(1, 0, samples, 10);
+          source.send_frame(2, 1, samples, 1);
+        end
+      join
+      source.pause(20);
+      reg_read(ADDR_FRAME_DROPS, drops);
+      what = $sformatf("frame start %0d edges of clk after a CTRL write of %0d", start_edge - (accept_cycle + 1),
+                       to_value);
+      if (!accepted || resp !== RESP_OKAY) begin
+        fail($sformatf("%s: the write gave response %b", what, resp));
+        continue;
+      end
+      if (start_edge - (accept_cycle + 1) != d)
+        fail($sformatf("%s: expected the start %0d edges after the accepting edge", what, d));
+      expected = (d >= 1 ? to_value : !to_value) + to_value;
+      if (drops !== expected)
+        fail($sformatf("%s: FRAME_DROPS %0d, expected %0d (the start sees ENABLE %0d)", what, drops, expected,
+                       d >= 1 ? to_value : !to_value));
+    end
+  end
+  reg_write(ADDR_CTRL, 1);
+  board.enabled = 1;
+  reg_write(ADDR_CLEAR, 32'h1);
+  board.clear_counters();
+  board.listening = 1;
+  source.set_rate(sample_rate(), 10000);
 endtask
 
 // Down frames with no up frame before them, one sample each
@@ -895,6 +975,10 @@ task automatic test_races();
         if (cycle - start > 390 + 8)
           fail($sformatf("readout of beam 2 beside a commit took %0d cycles from its request, more than 390",
                          cycle - start));
+        // interface specification, Readout: up to 393 cycles beside a commit
+        if (sink.last_edge - (start + 1) > 393)
+          fail($sformatf("readout of beam 2 beside a commit: the word of bin 255 was taken %0d cycles of clk after the accepting edge, more than 393",
+                         sink.last_edge - (start + 1)));
       end
     join
   end
@@ -1588,12 +1672,13 @@ task automatic reset_during_command(input bit register_reset, input bit clear_co
       collect_readout(beam, readout_accepted);
   end
   // A command accepted at edge N is taken whole if aresetn fell after the
-  // edge of clk that follows N, and ignored whole if it fell before.
+  // edge of clk before N, and ignored whole if it fell before. accept_cycle
+  // is N - 1, and the fall came after edge reset_cycle.
   else if (clear_command) begin
-    if (accepted && reset_cycle > accept_cycle + 1)
+    if (accepted && reset_cycle >= accept_cycle)
       board.clear_counters();
   end
-  else if (accepted && reset_cycle > accept_cycle + 1) begin
+  else if (accepted && reset_cycle >= accept_cycle) begin
     // an accepted request completes although its response was dropped
     int waited;
     waited = 0;
@@ -2295,8 +2380,8 @@ endtask
 
 // aresetn, alone or with rst_n, falls offset half periods of clk after a
 // READOUT write is presented. Its response is dropped. An accepted request
-// is taken if aresetn fell after the edge of clk that follows the accepting
-// edge, and ignored if it fell before. With rst_n the compute reset stops it.
+// is taken if aresetn fell after the edge of clk before the accepting edge,
+// and ignored if it fell before. With rst_n the compute reset stops it.
 task automatic response_register_reset(input int offset, input bit with_compute);
   bit [1:0] resp;
   bit done;
@@ -2341,7 +2426,7 @@ task automatic response_register_reset(input int offset, input bit with_compute)
     expect_no_stream(what, 400);
     board.listening = 1;
   end
-  else if (accepted && fall > accept_edge) begin
+  else if (accepted && fall >= accept_edge - 1) begin
     collect_readout(beam, accept_edge - 1);
     expect_readout_state(what, 0, beam);
     last_beam = beam;
@@ -2358,10 +2443,11 @@ endtask
 // of aclk after the fall, so the slave's write ready, which closes at that
 // edge, accepts the write there. aresetn falls a quarter period of clk after
 // edge N + lead of clk, N being the accepting edge: lead -2 is the edge of
-// aclk before N, -1 the edge of clk between them. A request accepted at the
-// first edge after the fall is ignored, and so is one accepted at the last
-// edge before it if aresetn fell before the next edge of clk (lead 0). With
-// the fall after that edge of clk (lead 1) it is taken whole.
+// aclk before N, which raised the ready, -1 the edge of clk between them. A
+// request accepted at the first edge after the fall is ignored if aresetn
+// fell before the edge of clk between (lead -2) and taken whole if it fell
+// after it (lead -1); one accepted at the last edge before the fall is taken
+// whole (leads 0 and 1).
 task automatic response_held_valids();
   bit [1:0] resp;
   bit done;
@@ -2401,8 +2487,8 @@ task automatic response_held_valids();
     end
     if (done)
       fail($sformatf("%s: a write response was given", what));
-    taken = fall > accept_edge;
-    if (taken != (lead == 1))
+    taken = fall >= accept_edge - 1;
+    if (taken != (lead >= -1))
       fail($sformatf("%s: the fall came %0d edges of clk from the accepting edge, expected %0d", what,
                      fall - accept_edge, lead));
     wait (aresetn);
@@ -2463,14 +2549,23 @@ endtask
 
 // A READOUT WRITE CUT BY ARESETN
 // A master reset by the same aresetn drops its valids as aresetn falls, so
-// at an edge that accepts a write the valids can change within the edge's
-// aperture. Here READOUT = 2 meets its accepting edge N with aresetn falling
-// 20 ps before N and both valids unknown from then to 20 ps after N. The
-// command must be ignored whole: the result stream and the AXI outputs stay
-// known, no readout starts, and after the reset READOUT still reads 1 and
-// STATUS shows no readout. Only four-state simulation of a netlist gives
-// the unknown command registers that the valids leave behind. The case ends
-// test=readout_response, and test=cut_write runs it alone, on a netlist too.
+// at an edge the valids can change within the edge's aperture. The slave
+// registers the write at the edge that raises its ready, R, and accepts it
+// at the next edge of aclk, N, from those copies alone. Two cases, each
+// with aresetn falling 20 ps before the edge and both valids unknown from
+// then to 20 ps after it:
+// - at R, with READOUT = 3: the ready that R raises is closed by the early
+//   reset as R takes it, so nothing is accepted and the command is ignored
+//   whole: READOUT still reads 1 and no readout starts;
+// - at N, with READOUT = 2 and the valids held high through R: N accepts
+//   the write as R registered it, and the compute domain, which sees the
+//   register domain up until two edges of clk after the fall, takes it at
+//   the next edge of clk: the readout of beam 2 runs whole and READOUT
+//   reads 2.
+// The result stream and the AXI outputs must stay known throughout. Only
+// four-state simulation of a netlist gives the unknown registers that the
+// valids leave behind. The case ends test=readout_response, and
+// test=cut_write runs it alone, on a netlist too.
 bit watch_unknown = 0;
 int unknown_samples = 0;
 
@@ -2498,8 +2593,41 @@ task automatic cut_write();
   taken_request(1, request_edge);
   collect_readout(1, request_edge - 1);
   expect_reg(ADDR_READOUT, 32'h1, '1, "READOUT after the readout of beam 1");
+  watch_unknown = 1;
 
-  // the valids at a drive point; the ready rises at the next edge of aclk
+  // edge R is the next rising edge of aclk after the drive point, 7
+  // quarters of a clk period on
+  aclk_point();
+  axi.axi_awaddr = ADDR_READOUT;
+  axi.axi_wdata = 32'h3;
+  axi.axi_wstrb = 4'hF;
+  axi.axi_awvalid = 1;
+  axi.axi_wvalid = 1;
+  #(7 * quarter - 0.020);
+  aresetn = 0;
+  axi.axi_awvalid = 1'bx;
+  axi.axi_wvalid = 1'bx;
+  #(0.040);
+  axi.axi_awvalid = 0;
+  axi.axi_wvalid = 0;
+  #(5 * quarter);
+  if (axi_awready !== 1'b0 || axi_wready !== 1'b0)
+    fail($sformatf("the write ready after aresetn fell at the edge that would raise it: awready %b wready %b",
+                   axi_awready, axi_wready));
+  repeat (16)
+    @(posedge clk);
+  #(quarter);
+  aresetn = 1;
+  repeat (24)
+    aclk_point();
+  expect_reg(ADDR_READOUT, 32'h1, '1, "READOUT after the write cut at the edge that raises the ready");
+  reg_read(ADDR_STATUS, data);
+  if (data[STATUS_RO_PENDING] || data[STATUS_RO_ACTIVE])
+    fail($sformatf("STATUS %h after the write cut at the edge that raises the ready shows a readout", data));
+  expect_no_stream("READOUT write cut by aresetn at the edge that raises the ready", 600);
+
+  // the valids at a drive point; the ready rises at the next edge of aclk, R
+  sink.expect_readout();
   aclk_point();
   axi.axi_awaddr = ADDR_READOUT;
   axi.axi_wdata = 32'h2;
@@ -2511,7 +2639,7 @@ task automatic cut_write();
     fail("the write ready did not rise one cycle of aclk after the valids");
 
   // edge N is the next rising edge of aclk, 7 quarters of a clk period on
-  watch_unknown = 1;
+  request_edge = cycle + 2;
   #(7 * quarter - 0.020);
   aresetn = 0;
   axi.axi_awvalid = 1'bx;
@@ -2523,13 +2651,15 @@ task automatic cut_write();
     @(posedge clk);
   #(quarter);
   aresetn = 1;
+  collect_readout(2, request_edge - 1);
+  last_beam = 2;
   repeat (24)
     aclk_point();
-  expect_reg(ADDR_READOUT, 32'h1, '1, "READOUT after the cut write");
+  expect_reg(ADDR_READOUT, 32'h2, '1, "READOUT after the write cut at its accepting edge");
   reg_read(ADDR_STATUS, data);
   if (data[STATUS_RO_PENDING] || data[STATUS_RO_ACTIVE])
-    fail($sformatf("STATUS %h after the cut write shows a readout", data));
-  expect_no_stream("READOUT write cut by aresetn", 600);
+    fail($sformatf("STATUS %h after the readout of the write cut at its accepting edge shows a readout", data));
+  expect_no_stream("after the readout of the write cut at its accepting edge", 600);
   expect_quiet("after the cut write");
   check_counters("after the cut write");
   watch_unknown = 0;
