@@ -83,13 +83,13 @@ bench-saturation: $(SIM_DIR)/preload/spa_tb $(SIM_DIR)/files.f
 	  exit $$failed; }
 
 # CUT WRITE ON A NETLIST
-# +test=cut_write leaves the valids unknown at the edge that accepts a READOUT
-# write while aresetn falls. Only a netlist turns them into unknown command
-# registers: the RTL's if statement takes an unknown enable as false. So
-# bench-cut-write runs it in Poppy on the synthesized netlist with the kit's
-# cell models. bench-cut-write-fault synthesizes a copy of the RTL in which the
-# compute domain takes the command registers as they load
-# (tests/faults/cut_write_handover.patch), and passes only where that run
+# +test=cut_write leaves the valids unknown while aresetn falls, at the edge
+# that raises the write ready and at the edge that accepts a READOUT write.
+# Only a netlist turns them into unknown registers: the RTL's if statement
+# takes an unknown enable as false. So bench-cut-write runs it in Poppy on the
+# synthesized netlist with the kit's cell models. bench-cut-write-fault
+# synthesizes a copy of the RTL whose accepting edge takes the live valids
+# (tests/faults/cut_write_live_valids.patch), and passes only where that run
 # fails on unknown ports.
 CUT_DIR := $(BUILD)/cut_write
 CUT_SIM = poppy sim -f $(1) --top spa_tb --seed $(SIM_SEED) -nospecify +test=cut_write +period_ns=$(SIM_PERIOD)
@@ -105,7 +105,7 @@ bench-cut-write: $(SYNTH_NETLIST)
 
 bench-cut-write-fault:
 	@rm -rf $(CUT_DIR)/fault && mkdir -p $(CUT_DIR)/fault/synth && cp -r rtl $(CUT_DIR)/fault/
-	@patch -s -d $(CUT_DIR)/fault -p0 < tests/faults/cut_write_handover.patch
+	@patch -s -d $(CUT_DIR)/fault -p0 < tests/faults/cut_write_live_valids.patch
 	@EDA_NO_STAMP=1 SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_TOP=$(TOP) SYNTH_CORE=$(if $(CORE),$(CORE)/) \
 	  gatesyn tools/synth.tcl $(CUT_DIR)/fault/synth $(SYNTH_SDC) $(addprefix $(CUT_DIR)/fault/,$(RTL_FILES)) \
 	  > $(CUT_DIR)/fault/synth.log 2>&1 || { grep -E '^(ERROR|Warning)' $(CUT_DIR)/fault/synth.log; exit 1; }
@@ -113,7 +113,7 @@ bench-cut-write-fault:
 	  $(BENCH_FILES) > $(CUT_DIR)/fault/netlist.f
 	@$(call CUT_SIM,$(CUT_DIR)/fault/netlist.f) > $(CUT_DIR)/fault/netlist.log 2>&1; \
 	last=$$(tail -1 $(CUT_DIR)/fault/netlist.log); \
-	echo "bench-cut-write-fault: netlist without the command handover: $$last"; \
+	echo "bench-cut-write-fault: netlist whose accepting edge takes the live valids: $$last"; \
 	case "$$last" in "BENCH FAIL"*) ;; *) exit 1;; esac; \
 	grep -q '^FAIL .*unknown at the ports after the cut write' $(CUT_DIR)/fault/netlist.log \
 	  || { echo "bench-cut-write-fault: no unknown at the ports"; exit 1; }
