@@ -312,13 +312,13 @@ if {[llength $limit_nets] > 0} {
 # cells. On spa's routed layout with a setup margin of 0.85 ns it once added 995 buffers, whose
 # nets, routed again, broke the slew and load limits, and the ECO was refused.
 if {[llength $setup_misses] > 0} {
-  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_last_gasp \
-    -skip_buffer_removal -skip_buffering
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal -skip_buffering \
+    {*}$::env(ECO_SETUP_OPTIONS)
 }
 
 # HOLD
 if {[llength $hold_misses] > 0} {
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+  repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_HOLD_OPTIONS)
 }
 
 # The hold repair can leave a few endpoints short. Each gets delay cells in front of its pin,
