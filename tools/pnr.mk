@@ -26,10 +26,12 @@ MACRO_LEF_FILES := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
 # LEVEL SETTINGS
 # Each level has a pin table of its own. spa keeps the scan swap of its
 # release. spa4 gives the accumulator's capture registers the size-2 scan
-# flop and each group of eight unreset flops a tie cell of its own.
+# flop. Each group of eight unreset flops has a tie cell of its own for its
+# reset pins, in spa since the mend of the command timing: one tie for all of
+# spa's 5,000 took a tree of about 980 buffers for the fanout limit of 8.
 PIN_TABLE := flow/pins$(if $(CORE),_$(LEVEL)).tcl
 CAPTURE_FLOP := $(if $(CORE),sg13g2_sdfrbpq_2)
-RESET_TIE_GROUP := $(if $(CORE),8,0)
+RESET_TIE_GROUP := 8
 
 # In spa4 a small cell must not drive a long net with a slow edge: there the
 # delay follows the load most closely, so the sign-off's wires, a few percent
@@ -184,8 +186,11 @@ MACRO_CLOCK_LEAD := 0.5
 CTS_STRAY_DISTANCE := $(if $(CORE),150)
 
 # Sign-off read setup 0.12 ns worse than the flow's own extraction. Hold into
-# the SRAMs needs margin at the slow corner once the wires are extracted.
-SETUP_MARGIN := 0.1
+# the SRAMs needs margin at the slow corner once the wires are extracted. spa
+# keeps 0.4 ns before routing since its reset ties come in groups of 8: with
+# 0.1 ns its setup at sign-off fell to +0.248 ns, under the goal of 0.376 ns,
+# on accumulator sum paths that the post-route ECO's sizing did not reach.
+SETUP_MARGIN := $(if $(CORE),0.1,0.4)
 HOLD_MARGIN := 0.1
 
 # Sign-off reads 12 % more wire capacitance at the slow corner than the
@@ -194,6 +199,10 @@ HOLD_MARGIN := 0.1
 # from a small inverter, and its slower edge adds to the gap: sign-off read
 # 0.578 ns where the flow read 0.475 ns, 22 % more. spa4 keeps 30 %.
 LIMIT_MARGIN := $(if $(CORE),30,20)
+
+# The ECO moves no placed cell, and its hold repair pads only the ends that miss.
+ECO_SETUP_OPTIONS := -skip_cell_moves
+ECO_HOLD_OPTIONS := -hold_missed_only -skip_cell_moves
 
 # The ECO on the routed layout judges hold against extracted wires, where
 # sign-off read 13 ps less at the fast corner than the flow.
@@ -241,6 +250,8 @@ ROUTE_ENV := $(PNR_ENV) \
   LIMIT_MARGIN=$(LIMIT_MARGIN) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_SETUP_OPTIONS="$(ECO_SETUP_OPTIONS)" \
+  ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" \
   WIRE_CORNERS="$(WIRE_CORNERS)" \
   ESTIMATE_CORNERS="$(ESTIMATE_CORNERS)" \
   ANTENNA_MARGIN=$(ANTENNA_MARGIN)
@@ -286,7 +297,7 @@ $(PNR_DIR)/droute.odb: $(STAMPS)/droute.sha
 	$(call run_route_stage,flow/droute.tcl,droute)
 
 STAMP_FILES_eco = $(PNR_DIR)/droute.odb flow/eco.tcl $(ROUTE_SCRIPTS)
-STAMP_TEXT_eco = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(LIMIT_MARGIN) $(WIRE_CORNERS) $(FLOW_MAX_SLEW)
+STAMP_TEXT_eco = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(LIMIT_MARGIN) $(WIRE_CORNERS) $(FLOW_MAX_SLEW) $(ECO_SETUP_OPTIONS) $(ECO_HOLD_OPTIONS)
 $(STAMPS)/eco.sha: $(PNR_DIR)/droute.odb
 $(PNR_DIR)/eco.odb: $(STAMPS)/eco.sha
 	$(call run_route_stage,flow/eco.tcl,eco)
