@@ -628,7 +628,7 @@ Faults of the head's RTL
 
 Faults of the RTL that both levels share, found at the head after the
 fold-in of 2.2 (W1, W2: ``runs/readout_reset_faults.rst``; W3, W4:
-``runs/readout_cut_write.rst``).
+``runs/readout_cut_write.rst``; W5: ``runs/command_timing.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -672,23 +672,46 @@ fold-in of 2.2 (W1, W2: ``runs/readout_reset_faults.rst``; W3, W4:
        the beam that the registers settled on; in four-state simulation of
        the netlist the readout state and the stream became unknown.
      - serious
-     - The compute domain takes the commands from copies that load one edge
-       of ``aclk`` after the command registers, only while the early reset
-       as taken at an edge is high, and acts at the next edge of ``clk``,
-       when it sees the register domain in reset after such a fall. A read
-       waits one edge behind a command on its way.
+     - First, copies of the command registers that loaded one edge of
+       ``aclk`` later; that cost two edges of ``clk`` on every command
+       (W5). Now the edge that raises the write ready registers the write's
+       address and data, and the accepting edge loads the command
+       registers from those copies, the ready and the early reset as taken
+       at the edge before, none of which changes between edges. A fall
+       about the edge that raises the ready can cut only the copies, and
+       the compute domain sees the register domain in reset before it
+       would take such a command.
      - ``make bench-cut-write`` (``test=cut_write`` on the synthesized
-       netlist in four states, both levels) with its fault; ``test=axi``
-       (reads one cycle behind ``READOUT`` and ``CLEAR`` writes)
+       netlist in four states, both levels: the valids unknown at the
+       edge that raises the ready and at the accepting edge) with its
+       fault, a netlist whose accepting edge takes the live valids
    * - W4
      - A write accepted at the first edge of ``aclk`` after ``aresetn``
        fell was ignored or taken depending on where between the edges the
        fall came, while the documents said that it was taken.
      - minor
-     - With W3 such a write is always ignored, and one accepted at the
-       edge before the fall is taken only if ``aresetn`` falls after the
-       next edge of ``clk``; the interface specification, the
-       specification and the integration notes say so.
+     - With W3 and W5 a write accepted at edge N is taken whole if
+       ``aresetn`` falls after the edge of ``clk`` before N, also when N is
+       the first edge after the fall, and ignored whole if it falls
+       before; the interface specification, the specification and the
+       integration notes say so.
      - ``test=readout_response`` (a master that holds its valids to its
        first edge after the fall, the fall at four points around the
        accepting edge); ``test=resets``
+   * - W5
+     - The first fix of W3 handed the commands over one edge of ``aclk``
+       after they loaded, so ``CTRL``, ``READOUT`` and ``CLEAR`` acted at
+       the third edge of ``clk`` after the accepting edge, after the write
+       response could be taken, where the interface specification had
+       given the first: frame starts at the next two edges still saw the
+       old ``ENABLE``, a count at the edge of the response was cleared,
+       the readout's last word came at 264 cycles, not 262, and a read
+       behind a ``READOUT`` or ``CLEAR`` write waited one more edge.
+     - serious
+     - The accepting edge takes the write from registered copies (W3), so
+       the compute domain acts at the first edge of ``clk`` again and no
+       read waits. The documents give the figures as before W3.
+     - ``test=axi`` (frame starts from 6 edges before to 6 after a
+       ``CTRL`` write both ways, drops swept across a ``CLEAR``, bin 255 at
+       262 cycles, reads one cycle behind ``READOUT`` and ``CLEAR``
+       writes), ``test=races`` (at most 393 cycles beside a commit)

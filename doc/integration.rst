@@ -646,8 +646,9 @@ specification gives each step in cycles.
      - 8 cycles of ``aclk`` (120.3 ns)
      - The read ready drops at once, and no response starts. The write
        ready drops at the next edge of ``aclk``; a write accepted there gets
-       no response and is ignored, and so is one accepted at the edge before
-       the fall if ``aresetn`` falls before the next edge of ``clk``. After 4 cycles
+       no response, and is taken whole if ``aresetn`` fell after the edge of
+       ``clk`` before it and ignored whole otherwise, whether or not the
+       master still holds its valids. After 4 cycles
        the register domain is reset (``CTRL.ENABLE`` = 1). The compute
        domain keeps running with its last ``ENABLE`` and takes no commands.
      - The slave takes its first access at the 9th rising edge of ``aclk``
@@ -656,8 +657,9 @@ specification gives each step in cycles.
 An access accepted before its domain's registers are reset completes, except
 a write that ``aresetn`` cuts as above, and a response or read data in
 flight at the reset are dropped. A command written over AXI acts in the
-compute domain at the third edge of ``clk`` after the edge that accepts it;
-a read accepted at a later edge sees it.
+compute domain at the first edge of ``clk`` after the edge that accepts it,
+before its write response can be taken; a read accepted at a later edge
+sees it.
 
 Port budgets
 ------------

@@ -134,19 +134,19 @@ rises in the next cycle. A read is accepted when ``axi_arvalid`` and
 ``axi_arready`` are high, and ``axi_rvalid`` rises in the next cycle.
 ``axi_awready`` and ``axi_wready`` rise together one cycle of ``aclk`` after
 both valids are high, and ``axi_arready`` one cycle after ``axi_arvalid``,
-when no response waits and the register's domain is up. In the cycle after
-an edge that accepts a ``READOUT`` write that is taken or a ``CLEAR`` write
-with bit 0 set, ``axi_arready`` is low.
+when no response waits and the register's domain is up. The edge that
+raises ``axi_awready`` and ``axi_wready`` registers the write's address and
+data, and the accepting edge takes the write as registered there: AXI has
+the master hold its valids, address and data from that edge to the
+handshake.
 Address bits 1:0 are ignored. ``axi_wstrb`` is ignored: every write is a full
 word. An address outside the register map gives the response SLVERR (2'b10)
 and reads 0, and so does a write to ``READOUT`` that is not taken. Every
 other access gives OKAY (2'b00).
 
-A register write reaches the compute domain one edge of ``aclk`` after the
-edge that accepts it, and acts there at the next edge of ``clk``, the third
-after the accepting edge. A read accepted at any later edge of ``aclk`` than
-the write sees the effect: a read that the next edge would accept waits one
-edge.
+A register write takes effect in the compute domain before its write
+response is given, so a read accepted at any later edge of ``aclk`` than the
+write sees the effect.
 
 Registers
 ---------
@@ -472,9 +472,9 @@ of other beams have priority at the accumulator banks, so the stream can
 pause during their commits. The readout ends when the word of bin 255 has
 been taken and every bin is cleared. A commit of another beam can delay the
 last clears by up to 128 cycles after that word. With ``res_ready`` held
-high, the word of bin 255 is taken 264 cycles of ``clk`` from the edge of
+high, the word of bin 255 is taken 262 cycles of ``clk`` from the edge of
 ``aclk`` that accepts the ``READOUT`` write when nothing holds it pending,
-and up to 395 when a commit of another beam overlaps it.
+and up to 393 when a commit of another beam overlaps it.
 
 Beam-switch gap: the last pair of a dwell is committed at most 570 cycles
 after the dwell's last sample, and a readout requested by then ends at most
@@ -499,13 +499,11 @@ Readout request and response
 
 The register domain decides on a ``READOUT`` write at the edge of ``aclk``
 that accepts it (edge N), from the compute domain's state just before that
-edge. It answers in the next cycle, as for every write, and hands a taken
-request to the compute domain at the next edge of ``aclk``; the compute
-domain takes it at the edge of ``clk`` after that, the third after edge N.
-Only a taken request can make a readout pending, so between edge N and that
-edge of ``clk`` only BIST and the resets change the outcome (table below).
-The request is taken, and answers OKAY, when all of these hold just before
-edge N:
+edge. It answers in the next cycle, as for every write, and sends a taken
+request to the compute domain, which takes it at the next edge of ``clk``.
+Only a taken request can make a readout pending, so nothing that happens
+between edge N and that edge of ``clk`` changes the outcome. The request is
+taken, and answers OKAY, when all of these hold just before edge N:
 
 - no readout is pending or running (``RO_PENDING`` and ``RO_ACTIVE`` are 0);
 - ``bist_en`` was sampled low at the edge of ``clk`` before edge N;
@@ -513,8 +511,8 @@ edge N:
   the register domain up.
 
 Otherwise the request is ignored and answers SLVERR. A taken request sets
-``RO_PENDING`` at the third edge of ``clk`` after edge N, and ``READOUT`` then
-reads its beam; a read accepted after edge N sees both. An ignored one changes no state: no readout starts and ``READOUT``
+``RO_PENDING`` at the next edge of ``clk``, and ``READOUT`` then reads its
+beam. An ignored one changes no state: no readout starts and ``READOUT``
 keeps the beam of the last taken request. The third condition never
 refuses a write in practice, because a ``READOUT`` write gets no ready
 while the compute registers are in reset. The outcomes where the two
@@ -532,26 +530,29 @@ domains meet are these:
        and taken when the readout ended at an edge of ``clk`` before N
    * - ``bist_en`` rises
      - SLVERR if ``bist_en`` was sampled high at the edge of ``clk`` before
-       N. OKAY and taken if it was first sampled high at edge N or later:
-       ``READOUT`` reads the beam written, and BIST cancels the request, as
-       it cancels any pending readout
+       N. OKAY and taken if it was first sampled high at edge N or later;
+       BIST then cancels the request at a later edge, as it cancels any
+       pending readout
    * - ``bist_en`` falls
      - SLVERR while ``bist_en`` was sampled high at the edge of ``clk``
        before N. OKAY and taken once it was sampled low there; the readout
        starts after the accumulator clear that follows BIST
    * - ``rst_n`` falls
-     - OKAY, also for the writes that are accepted in the three cycles of
-       ``aclk`` after the fall. The compute registers are reset 8 cycles of
-       ``clk`` after the fall, which clears the request, or ignores it if
-       it arrives later. Later writes get no ready until the compute domain
-       is up again
+     - OKAY and taken, also for the writes that are accepted in the three
+       cycles of ``aclk`` after the fall. The compute registers are reset 8
+       cycles of ``clk`` after the fall, which clears the request. Later
+       writes get no ready until the compute domain is up again
    * - ``aresetn`` falls
      - the write response is dropped, as for every write in flight at this
-       reset. If the conditions above hold, the request is taken whole when
-       ``aresetn`` falls after the edge of ``clk`` that follows edge N, and
-       ignored whole when it falls before that edge, as it does when edge N
-       is the first after the fall or the valids change at edge N. A fall
-       at that edge of ``clk`` gives one of the two
+       reset. Edge N accepts the write as the edge of ``aclk`` before it
+       registered it, whether or not the master still holds its valids. If
+       the conditions above hold, the request is taken whole when
+       ``aresetn`` falls after the edge of ``clk`` between the two edges of
+       ``aclk``, also when edge N is the first after the fall, and ignored
+       whole when it falls before that edge of ``clk``, also when the
+       valids change at the edge before N. A fall at that edge of ``clk``
+       gives one of the two. A write whose ready the first edge after the
+       fall would raise gets none
    * - both resets fall
      - as for ``aresetn``, and the compute reset then clears the request
    * - first access after either reset, or both, ends
@@ -593,10 +594,9 @@ Where requests meet
      - ``PAIR_CYCLES`` takes a pair one edge of ``clk`` before ``PAIRS``
        counts it, so a ``CLEAR`` that acts between them leaves ``PAIRS`` at
        1 and ``PAIR_CYCLES`` at 0
-   * - write to ``CTRL`` and a frame start
-     - a frame start sampled at the edge of ``aclk`` that accepts the write
-       or at one of the next two edges of ``clk`` sees the old value; from
-       the third edge of ``clk`` after it, the new one
+   * - write to ``CTRL`` and a frame start in the same cycle of ``clk``
+     - the frame sees the old value; a frame start sampled at any later
+       edge of ``clk`` sees the new one
    * - AXI read and write in the same cycle
      - independent; a read of a register written in the same cycle returns
        the old value
@@ -645,8 +645,9 @@ run during a reset.
        from the register domain; ``ENABLE`` keeps its last value
      - at once: ``axi_arready`` low, no response starts. At the next edge
        of ``aclk``: ``axi_awready`` and ``axi_wready`` low; a write that
-       this edge accepts gets no response and is ignored. After 4 cycles of
-       ``aclk``: register-domain registers reset (``CTRL.ENABLE`` = 1)
+       this edge accepts gets no response, and is taken if ``aresetn`` fell
+       after the edge of ``clk`` before it. After 4 cycles of ``aclk``:
+       register-domain registers reset (``CTRL.ENABLE`` = 1)
    * - ``aresetn`` rises
      - at the third edge of ``clk`` after the 7th rising edge of ``aclk``
        after ``aresetn`` rises, commands and ``CTRL`` are taken again
@@ -656,7 +657,7 @@ run during a reset.
 
 An access accepted before its domain's registers are reset completes
 normally, except a write that ``aresetn`` cuts: where ``aresetn`` falls
-before the edge of ``clk`` that follows the accepting edge, the command is
+before the edge of ``clk`` before the accepting edge, the command is
 ignored whole (Readout request and response). A response or read data in
 flight at the reset are dropped.
 A readout request taken before the compute registers are reset may start;

@@ -521,19 +521,21 @@ sample port's control fields there. ``make reset-crossing`` checks this rule
 on the RTL of each level. Every register whose output crosses is reset late,
 on its own clock, and the register domain's copy of the compute domain's
 state has no reset. The other domain sees the early reset two or three of
-its edges later. The register domain hands its commands (``CTRL``,
-``READOUT`` and ``CLEAR``) to the compute domain through copies that load
-one edge of ``aclk`` after the command registers, and only while the early
-reset as taken at an edge is still high; the compute domain acts on them at
-the next edge of ``clk``. A write's valids can change about the edge at
-which ``aresetn`` falls, and leave each command register settled on its own.
-Such a command is held back, or it arrives after the compute domain has seen
-the register domain in reset, and is ignored whole; a command loaded cleanly
-is taken whole when ``aresetn`` falls after the edge of ``clk`` that follows
-its accepting edge, and ignored whole when it falls before. A read waits
-one edge behind a command on its way, so it sees the command's effect.
-``make bench-cut-write`` checks the cut write in four-state simulation of
-the synthesized netlist. A domain that sees the other in reset holds its copies of the
+its edges later. The register domain's command registers (``CTRL``,
+``READOUT`` and ``CLEAR``) load at the accepting edge only from terms that
+change on edges of ``aclk``: the write ready, the early reset as taken at
+the edge before, and the write's address and data as registered at the edge
+that raised the ready, which AXI has the master hold to the handshake. The
+compute domain acts on them at the next edge of ``clk``, before the write
+response can be taken. A master reset by the same ``aresetn`` can drop its
+valids about the fall, so only the registered copies can be cut, at the
+edge that raises the ready; the compute domain would take such a command
+at the third edge of ``clk`` after the fall, when it has seen the register
+domain in reset, and ignores it whole. A command accepted at edge N is
+taken whole when ``aresetn`` falls after the edge of ``clk`` before N, also
+when N is the first edge after the fall, and ignored whole when it falls
+before. ``make bench-cut-write`` checks a write cut at either edge in
+four-state simulation of the synthesized netlist. A domain that sees the other in reset holds its copies of the
 other's commands and configuration, and resynchronizes its toggle copies on
 the other's release without acting on them. The interface specification gives
 what each port does and the minimum length of each reset.

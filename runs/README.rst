@@ -331,3 +331,15 @@ Records of the decisive runs are beside this file.
      - 0
      - ``spa`` 38,704 synthesized, 45,924 placed / 750,104; ``spa4`` 43,288, 54,343 / 854,249
      - ``readout_cut_write.rst``
+   * - head, command timing
+     - aec407d to 77db931
+     - both levels to GDS after the mend of the command timing; ``spa``
+       with its reset pins tied in groups of 8 and 0.4 ns of setup margin
+       before routing, six other layouts of ``spa`` compared in the record
+     - ``spa`` +0.832 / 0, ``spa4`` +0.229 / 0 (sign-off +0.907 and +0.240)
+     - ``spa`` +0.110 fast; ``spa4`` +0.060 fast (sign-off +0.046 and
+       +0.063)
+     - 0 after routing
+     - 0
+     - ``spa`` 38,662 synthesized, 45,498 placed / 748,112; ``spa4`` 43,405, 53,774 / 848,911
+     - ``command_timing.rst``

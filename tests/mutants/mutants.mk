@@ -29,7 +29,7 @@ mutant_sources_bist_ren_high := -DFUNCTIONAL \
   $(MUTANT_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   rtl/spa_wm_ram.sv rtl/spa_acc_ram.sv
 
-mutant_number_framer_written_last := 102
+mutant_number_framer_written_last := 103
 mutant_change_framer_written_last := u_framer.frame_written set by every FIFO pop
 mutant_rtl_framer_written_last := rtl/spa_framer.sv
 mutant_bench_framer_written_last := framer_written_tb
