@@ -194,3 +194,18 @@ for it, +0.8% of area, which raised setup everywhere; on the new netlist
 nothing missed there. The worst path now runs from
 ``u_accum.stage_index[4]`` through a chain of repair inverters into
 ``u_accum.power_pair[1][142]``. It was not changed.
+
+Whole sign-off
+--------------
+
+Before it the records of both levels were renewed from the same DEFs
+(``signoff run --only size,placement,routing,power,slack,constrained,exceptions,goals
+--record``): sign-off power 50.39 mW for ``spa`` (50.93 before) and 62.13 mW
+for ``spa4`` (62.92). ``make signoff`` on a fresh clone of 8487e5c, with
+empty build and home folders, took 95 min beside ``.ci/run`` on another
+clone. It built both levels to the DEFs above (``spa`` e9a93fd3...,
+``spa4`` e2ea79d3..., the same as the working layouts) and gave SIGNOFF
+OPEN ``spa`` (30 passed; open: goals, both on the pending list) and SIGNOFF
+PASS ``spa4`` (31 passed), with every own check passing on both and the
+record 21 of 21 and 20 of 20. ``.ci/run`` on a clean clone of 8487e5c passed
+every step in 1,402 s.
