@@ -672,15 +672,13 @@ fold-in of 2.2 (W1, W2: ``runs/readout_reset_faults.rst``; W3, W4:
        the beam that the registers settled on; in four-state simulation of
        the netlist the readout state and the stream became unknown.
      - serious
-     - First, copies of the command registers that loaded one edge of
-       ``aclk`` later; that cost two edges of ``clk`` on every command
-       (W5). Now the edge that raises the write ready registers the write's
-       address and data, and the accepting edge loads the command
-       registers from those copies, the ready and the early reset as taken
-       at the edge before, none of which changes between edges. A fall
-       about the edge that raises the ready can cut only the copies, and
-       the compute domain sees the register domain in reset before it
-       would take such a command.
+     - The edge that raises the write ready registers the write's address
+       and data, and the accepting edge loads the command registers from
+       those copies, the ready and the early reset as taken at the edge
+       before, none of which changes between edges. A fall about the edge
+       that raises the ready can cut only the copies, and the compute
+       domain sees the register domain in reset before it would take such
+       a command.
      - ``make bench-cut-write`` (``test=cut_write`` on the synthesized
        netlist in four states, both levels: the valids unknown at the
        edge that raises the ready and at the accepting edge) with its
@@ -709,8 +707,8 @@ fold-in of 2.2 (W1, W2: ``runs/readout_reset_faults.rst``; W3, W4:
        behind a ``READOUT`` or ``CLEAR`` write waited one more edge.
      - serious
      - The accepting edge takes the write from registered copies (W3), so
-       the compute domain acts at the first edge of ``clk`` again and no
-       read waits. The documents give the figures as before W3.
+       the compute domain acts at the first edge of ``clk`` after it and no
+       read waits, as the interface specification gives.
      - ``test=axi`` (frame starts from 6 edges before to 6 after a
        ``CTRL`` write both ways, drops swept across a ``CLEAR``, bin 255 at
        262 cycles, reads one cycle behind ``READOUT`` and ``CLEAR``
